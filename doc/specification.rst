@@ -1,0 +1,555 @@
+Parowan-DME specification
+=========================
+
+Parowan-DME encodes displacement micromaps for the BVH builder of a ray-tracing
+GPU. A base triangle arrives on the south stream with up to 561 micro-vertex
+displacements (subdivision level 5, 11-bit unorm). One of the encode lanes
+compresses it level by level, tries eight shifts per level in two passes of
+four for both block formats, and the bit packer sends the chosen block out of
+the north stream. The block has one clock (``clk``, 1.05 GHz at SS, 0.63 V,
+100 C) and is signed off as one level on ASAP7.
+
+This document is the plan that the RTL, the reference model (``model/``) and
+the testbench are written from. Port, packet and register tables are in the
+interface document.
+
+Function
+--------
+
+Grid and levels
+~~~~~~~~~~~~~~~
+
+Vertices are named by barycentric coordinates ``(i, j)`` on the level-5 grid,
+with ``i, j >= 0`` and ``i + j <= 32``. Row ``i`` holds ``33 - i`` vertices.
+The three corners are A = (0, 0), B = (0, 32) and C = (32, 0).
+
+A vertex belongs to level ``l`` (1 to 5) when ``i`` and ``j`` are multiples of
+``h = 2^(5-l)`` but not both multiples of ``2h``. The corners are level 0.
+Level ``l`` adds 3, 9, 30, 108 and 408 vertices for ``l`` = 1 to 5. A triangle
+of level ``L`` (0 to 5) holds the vertices of levels 0 to ``L``, still named by
+their level-5 coordinates, so a level-``L`` triangle is the first ``L`` levels
+of a level-5 one.
+
+The three outer edges run A to B, B to C and C to A:
+
+======  ==========================  ==============================
+edge    vertex at position ``k``    corners (position 0, 32)
+======  ==========================  ==============================
+0       (0, k)                      A, B
+1       (k, 32 - k)                 B, C
+2       (32 - k, 0)                 C, A
+======  ==========================  ==============================
+
+A level-``L`` triangle has ``2^L + 1`` vertices on each edge. They are counted
+by the edge index ``m = k / 2^(5-L)``, from 0 to ``2^L``. Every vertex of
+level 1 or more that lies on edge ``e`` (corners excluded) is in group ``e``,
+and the rest are in group 3, the interior.
+
+The level order of the vertices of one level is: edge 0 by rising position,
+then edge 1, then edge 2, then the interior in row-major order (``i`` rising,
+then ``j`` rising). Codes and error sums follow it.
+
+Prediction
+~~~~~~~~~~
+
+A level-``l`` vertex splits a level-``(l-1)`` lattice edge, with ``h = 2^(5-l)``:
+
+=========================  ===============================
+``i/h``, ``j/h``           endpoints
+=========================  ===============================
+odd, even                  (i - h, j) and (i + h, j)
+even, odd                  (i, j - h) and (i, j + h)
+odd, odd                   (i - h, j + h) and (i + h, j - h)
+=========================  ===============================
+
+An edge vertex is therefore predicted only from vertices of its own edge. The
+prediction is ``p = (a + b + 1) >> 1``, where ``a`` and ``b`` are the
+reconstructed values of the endpoints in the format being tried (the anchor
+value for a corner).
+
+Quantizer
+~~~~~~~~~
+
+For a vertex with target ``t``, prediction ``p``, shift ``s`` (0 to 7) and code
+width ``w``:
+
+1. ``r = t - p`` (-2047 to 2047).
+2. ``q0 = (r + (2^s >> 1)) >> s``, an arithmetic shift, so the residual is
+   rounded to the nearest step with halves rounded up. For ``s = 0``,
+   ``q0 = r``.
+3. ``hi = min(2^(w-1) - 1, (2047 - p) >> s)`` and
+   ``lo = max(-2^(w-1), -(p >> s))``.
+4. ``q = min(max(q0, lo), hi)``. The code is ``q`` in ``w``-bit two's
+   complement.
+5. The reconstruction is ``p + q * 2^s``, which always lies in 0 to 2047, and
+   the error is ``|t - (p + q * 2^s)|``.
+
+For example, ``t = 1000``, ``p = 990``, ``s = 2`` and ``w = 4`` give
+``r = 10``, ``q0 = (10 + 2) >> 2 = 3``, ``hi = 7``, ``lo = -8``, ``q = 3``,
+a reconstruction of 1002 and an error of 2.
+
+Formats
+~~~~~~~
+
+Two formats cover each level. The code width of a level-``l`` vertex depends
+only on ``l``:
+
+=========  ====  ====  ====  ====  ====  ====
+level      0     1     2     3     4     5
+=========  ====  ====  ====  ====  ====  ====
+D width    11    11    8     4     2     1
+W width    11    11    10    7     4     2
+=========  ====  ====  ====  ====  ====  ====
+
+Level 0 holds the anchors, which are sent as plain 11-bit values. A format's
+block has a fixed number of 256-bit data words for each triangle level. W has
+twice the words of D:
+
+==================  ====  ====  ====  ====  ====  ====
+triangle level      0     1     2     3     4     5
+==================  ====  ====  ====  ====  ====  ====
+D data words        1     1     1     2     3     4
+W data words        2     2     2     4     6     8
+D bits used         33    78    162   294   522   942
+W bits used         33    78    180   402   846   1674
+==================  ====  ====  ====  ====  ====  ====
+
+At level 5 this is format D in 128 bytes (1024 micro-triangles in 128 bytes)
+and format W in 256 bytes. Every W width is at least the D width, so W can
+reproduce any edge that either format produced.
+
+Error sums and shift select
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each format keeps its own reconstructions, so both formats are encoded side by
+side. For every level ``l``, format, group and shift, the lane adds up the
+errors of the group's level-``l`` vertices quantized with that shift. These
+are the 64 error sums of a level (2 formats x 4 groups x 8 shifts). A sum is
+at most 360 x 2047, so it fits in 20 bits.
+
+After a level, each group of each format takes the shift with the least sum.
+On a tie the smaller shift wins, so a group with no vertices (the interior at
+level 1) takes shift 0. The level's vertices are then reconstructed with the
+winning shifts, and those reconstructions are the endpoints of the next
+level.
+
+The total error of a format is the sum of the winning sums of every group at
+every level, at most 558 x 2047 (21 bits).
+
+Locked edges and anchors
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+An edge can be loaded from an edge slot (see Edge slots). A loaded edge is
+locked: its ``2^L + 1`` values replace the triangle's own targets on that edge,
+corners included. The anchors are then taken in this order:
+
+======  ====================================================================
+corner  anchor
+======  ====================================================================
+A       edge 0's value at position 0 if edge 0 is loaded, else edge 2's at 32
+        if edge 2 is loaded, else the payload's edge 0 value at position 0
+B       edge 0's value at 32 if edge 0 is loaded, else edge 1's at position 0
+C       edge 1's value at 32 if edge 1 is loaded, else edge 2's at position 0
+======  ====================================================================
+
+For an edge that is not loaded, the payload's copy of its end corner
+(position 32) is not used.
+
+A loaded edge is exact in a format when both of its corner values equal the
+anchors at those corners and its group's winning sum is zero at every level.
+Because an edge vertex is predicted only from its own edge, this means that
+the block decodes to the loaded values bit for bit. Two loaded edges that
+disagree on their shared corner make the higher-numbered edge inexact in both
+formats.
+
+Format decision
+~~~~~~~~~~~~~~~
+
+Each triangle carries the configuration that was in force when its header
+passed the ingest (see Configuration). Format D is kept when D is enabled, its
+total error is at most the error bound, and each of its loaded edges is exact.
+Otherwise W is kept if it is enabled, and D if it is not. A disabled format is
+never sent. The block header says whether the kept format met the bound and
+whether its loaded edges are all exact (true when no edge is loaded), and it
+gives both formats' total errors.
+
+Block contents
+~~~~~~~~~~~~~~
+
+The data words of a block carry one bit stream, bit ``n`` in bit ``n mod 256``
+of data word ``n / 256``. Unused bits are zero. The stream holds, in order:
+
+1. the anchors A, B and C, 11 bits each;
+2. for each level 1 to ``L``, the winning shifts of groups 0, 1, 2 and 3, three
+   bits each;
+3. for each level 1 to ``L``, the codes of that level's vertices in level order,
+   each in its format's width.
+
+Values are sent least significant bit first. A level-0 block holds the anchors
+alone.
+
+The edge values that a decoder gets from the block are the decoded edge. A
+stored edge writes exactly these values to its slot, with the anchors at its
+corners.
+
+Packets
+-------
+
+South packets
+~~~~~~~~~~~~~
+
+The south stream carries packets of 128-bit beats. The first beat is the
+header, and the header's beat count gives the payload beats that follow.
+There are two packet types, triangle (1) and configuration (2). Any other type
+is skipped by its beat count and answered by an error block. The header
+fields are listed in the interface document.
+
+A triangle header is checked in this order, and the first failure gives the
+error code of its error block: a level above 5 (code 2), a beat count other
+than the level's payload length (code 3), an edge operation of 3 or two edges
+that name the same slot (code 4), and a configuration that enables neither
+format (code 5). An unknown type gives code 1. A packet that fails is skipped
+by its beat count.
+
+Triangle payload
+~~~~~~~~~~~~~~~~
+
+The payload is the grid slot image, two 55-bit words a beat: word ``2b`` in
+bits 54 to 0 of payload beat ``b`` and word ``2b + 1`` in bits 109 to 55.
+Bits 127 to 110 are ignored, as is the upper word of the last beat when the
+word count is odd. A word holds five values, value ``v`` in bits
+``11v + 10`` to ``11v``.
+
+The words of a level-``L`` triangle are laid out as follows, each region
+starting on a word boundary and padded with zeros:
+
+1. edge 0, edge 1 and edge 2, each as ``2^L + 1`` values by rising edge index,
+   in ``E = ceil((2^L + 1) / 5)`` words;
+2. the interior vertices of level 2, then level 3, 4 and 5 as far as ``L``,
+   each level in row-major order.
+
+==============  ====  ====  ====  ====  ====  ====
+level           0     1     2     3     4     5
+==============  ====  ====  ====  ====  ====  ====
+edge words E    1     1     1     2     4     7
+interior words  0     0     1     5     22    94
+total words     3     3     4     11    34    115
+payload beats   2     2     2     6     17    58
+==============  ====  ====  ====  ====  ====  ====
+
+The interior takes 1, 4, 17 and 72 words at levels 2 to 5. This layout puts
+the targets in the order that the passes and the drain read them, and gives
+each edge whole words, so that a loaded edge replaces words without a
+read-modify-write.
+
+Configuration
+~~~~~~~~~~~~~
+
+A configuration packet sets the error bound (24 bits, unsigned) and the format
+enables (D, W). It applies to every triangle whose header follows it in the
+stream, including triangles that are still ahead of it in the lanes, which
+keep their own copy. Its payload beats, if any, are skipped. It gives no
+output block. After reset the bound is 0 and both formats are enabled.
+
+North blocks
+~~~~~~~~~~~~
+
+Every triangle packet gives exactly one block: an encoded block, or an error
+block when it was skipped. Every packet of unknown type gives an error block.
+A block is a 256-bit header word followed by its data words, and each word
+leaves as two beats, bits 127 to 0 first. An error block has no data words.
+Blocks leave in completion order, tagged with their packet's tag, so the order
+on the north port is free. A block's beats are never interleaved with
+another's.
+
+Edge slots
+----------
+
+The edge table holds 128 slots. A slot holds one decoded edge, 33 values by
+slot index plus the level of the triangle that stored it. A triangle header
+names, for each edge, no operation, a store to a slot or a load from a slot,
+with a 7-bit slot number and a reverse bit. Edge index ``m`` of a level-``L``
+triangle maps to slot index ``m``, or to ``2^L - m`` when the reverse bit is
+set, for stores and loads alike. Two triangles that share an edge traverse it
+in opposite directions, so one of them normally sets the reverse bit.
+
+A slot is stored and loaded in turn in stream order. The dispatch keeps a
+full bit for each slot, and handles each triangle's loads before its stores,
+each in edge order:
+
+- a store sets the bit;
+- a load that finds the bit set clears it and takes the value of the last
+  store dispatched ahead of it to that slot;
+- a load that finds the bit clear is unmatched: its edge is encoded from the
+  triangle's own targets and the header marks it so;
+- a skipped triangle clears the bit of every slot that it names for a store,
+  so a later load of that slot is unmatched; its loads have no effect.
+
+A loaded value whose stored level differs from the loading triangle's level is
+not used either: the edge is marked unmatched and is encoded unlocked.
+
+Every outcome thus follows from stream order alone, and the reference model
+computes it so. Timing only decides when a lane may go on:
+
+- a load waits until the store that it takes has been written;
+- a store's write waits until every earlier store to that slot has been
+  written and every load dispatched ahead of it from that slot is done.
+
+Every wait therefore points at an earlier triangle in stream order, and the
+earliest triangle in flight waits on nothing. A lane asks for the packer only
+once each slot that it stores is free to be written, so a drain that holds the
+packer never waits on the edge-slot order. The throughput figure holds for
+streams in which a slot is loaded at least ``LANES + 1`` triangles after it
+was stored.
+
+Reset and modes
+---------------
+
+``rst_n`` is synchronous and active low. It is registered at the west edge and
+then pipelined in two more stages to the units, so that each unit is reset
+three cycles after the pin. Every flop has a synchronous reset or none, and
+SRAM contents are never relied on after reset.
+
+The minimum reset is ``rst_n`` low at four consecutive rising edges. That
+covers the three-stage reset pipeline and one cycle in which every unit,
+including both skid buffers, is held in reset. No transfer takes place at an
+edge at which ``rst_n`` is low: the south capture drops such a beat and the
+north outputs do not advance. ``s_ready`` and ``n_valid`` are low from the
+first edge after ``rst_n`` is sampled low until the units have left reset,
+which is at least four edges after ``rst_n`` is sampled high. A sender may
+hold ``s_valid`` high through reset and will see ``s_ready`` rise when the
+block can take the beat. Triangles in flight at a reset are lost, and the
+configuration returns to its reset values.
+
+There are two modes. In mode func, ``test_mode`` and ``scan_en`` are 0 and
+``clk`` runs at 0.952 ns. In mode shift, ``test_mode`` and ``scan_en`` are 1
+and ``clk`` runs at 10 ns. Test mode opens every clock gate and holds every
+SRAM's chip enable off. The 16 scan chains run from ``scan_in[15:0]`` to
+``scan_out[15:0]``, which the RTL drives low until the chains are stitched.
+
+Units
+-----
+
+=================  ==================  ==================================================
+unit               module              job
+=================  ==================  ==================================================
+ingest             dme_ingest          south capture flops, 2-entry skid buffer, packet
+                                       decode and checks, configuration registers
+dispatch           dme_dispatch        lane choice, registered broadcast bus, edge-slot
+                                       full bits and counts
+encode lanes       dme_lane            grid buffer, two candidate stores, 8 quantizers,
+                                       64 error sums, winner select, drain
+edge table         dme_edge_table      two banks, request arbiter, registered return bus
+bit packer         dme_packer          lane and error arbiter, block assembly, output
+                                       buffer, north skid buffer
+=================  ==================  ==================================================
+
+The top, ``parowan_dme``, has the parameter ``LANES`` (3 to 8). SRAMs and clock
+gates sit behind the wrappers ``dme_sram_grid``, ``dme_sram_candidate``,
+``dme_sram_edge``, ``dme_sram_output`` and ``dme_clock_gate``.
+
+Ingest
+~~~~~~
+
+The south port's data and valid go straight into capture flops, and
+``s_ready`` comes straight from a flop. Behind the capture flops a 2-entry skid
+buffer absorbs the cycle that ``s_ready`` takes to fall. The decoder checks
+each header, updates the configuration registers, and passes on each triangle
+with its configuration snapshot, or a skip record for a packet that fails, in
+stream order.
+
+Dispatch
+~~~~~~~~
+
+The dispatch gives each triangle to the lowest-numbered lane that has a free
+grid slot, and applies the edge-slot rules at that moment. For every slot it
+keeps the full bit, the count of stores dispatched but not yet written and
+the count of loads dispatched but not yet done (4 bits each). The triangle's
+descriptor carries, for each edge, the counts that its wait needs:
+
+- for a load of a full slot, the stores of that slot still unwritten;
+- for a store, the earlier stores of that slot still unwritten and the loads
+  of that slot still not done.
+
+The lane counts these down on the edge table's write and load events. The
+descriptor and the payload beats go out on one registered broadcast bus. A
+skip record is turned into an error request to the packer.
+
+Encode lane
+~~~~~~~~~~~
+
+A lane holds two triangles: the one being encoded and the next, whose payload
+and loaded edges are written into the other half of the grid buffer
+meanwhile.
+
+- The grid buffer (256 x 64) holds two grid slots of 128 words in the payload
+  layout.
+- The two candidate stores (128 x 64, one read and one write port with a bit
+  mask), one per format, hold a value for every vertex at the vertex's grid
+  address: its prediction, then its reconstruction. From word 115 on they hold
+  the codes of levels 1 to ``L - 1`` as the packed bit stream, 441 bits for D
+  (7 words) and 765 bits for W (12 words) at level 5.
+
+Each level is encoded in two passes over its vertices in level order, one
+vertex a cycle. Fetch takes the target from the grid buffer through a small
+prefetch FIFO and the endpoints from a two-row line buffer per format that is
+filled from the candidate stores. Predict, quantize (2 formats x 4 shifts),
+error and accumulate follow. Pass A tries shifts 0 to 3 and pass B shifts 4 to
+7, and pass B also writes each prediction into its format's store. Pass A's
+sums are final during pass B, so its best shift of each group is found then,
+over several cycles. The winner select then takes exactly one cycle and
+compares five candidates of each group (pass A's best and pass B's four)
+pairwise in parallel, ten comparators a group.
+
+A level-``l`` vertex is committed when it is first read as an endpoint in
+pass A of level ``l + 1``: the fill reads its stored prediction and its
+target, applies the group's winning shift, writes the reconstruction in place
+of the prediction and appends the code to the code area. Level order makes
+the first reads, and so the codes, come in level order. The level turnaround,
+from the last vertex of pass B entering the lane to the first prediction of
+the next level, is at most 8 cycles, because the first rows are fetched at the
+end of pass B and only the select and the commit arithmetic wait.
+
+Vertices of the triangle's last level are never endpoints. The drain reads the
+code area and then the last level's words (five vertices a word), makes those
+codes from the stored predictions and targets, computes the decoded values of
+stored edges and writes them to the edge table. The winning shifts are copied
+at the format decision. The lane's next triangle starts its passes once the
+drain has finished, so nothing that the drain reads can be overwritten.
+
+Edge table
+~~~~~~~~~~
+
+Slot ``n`` lives in bank ``n mod 2`` at words ``3 (n / 2)`` to
+``3 (n / 2) + 2`` (384 of 512 words in use). A slot's 384 bits hold value
+``m`` in bits ``11m + 10`` to ``11m`` and the level in bits 365 to 363. The
+arbiter grants one lane request at a time, rotating. A load streams the three
+words to the lane on the registered return bus, and a store takes three words
+from the lane. The table broadcasts a write event when a store's last word is
+written and a load event when a load's last word has been read.
+
+Bit packer
+~~~~~~~~~~
+
+The packer grants a requesting lane, or a pending error request, in rotating
+order when the output buffer has room for the whole block. The granted lane
+sends the header fields and then its bit stream in chunks of up to 64 bits,
+which the packer assembles into 256-bit words. The output buffer (64 x 256) is
+a FIFO of words, 5 per level-5 D block and 9 per level-5 W block including the
+header, so it holds 7 W blocks. The north skid buffer sends each word as two
+beats.
+
+Lane pipeline and budget
+------------------------
+
+A level-5 triangle in one lane, with the drain in series:
+
+==============================================  ======
+step                                            cycles
+==============================================  ======
+anchors and set-up                              8
+passes A and B, 2 x 558 vertices                1116
+pass A to B gaps, 5 x 4                         20
+level turnarounds, 4 x 8                        32
+format decision                                 2
+drain: 19 code-area words, 93 level-5 words     112
+total, against 1,300                            1290
+==============================================  ======
+
+The drain reads the D and W code areas (7 and 12 words) and the 21 edge words
+and 72 level-5 interior words, and the packer takes at most one 64-bit chunk a
+cycle. The lane period is then 1,290 cycles plus the dispatch hand-over, so six
+lanes give a level-5 block every 1290 / 6 = 215 cycles, within the 217 of the
+target. The south port needs 59 beats a triangle, and each lane takes a beat
+every two cycles (two grid words), so the bus is busy about 118 of every 215
+cycles.
+
+The grid buffer port serves pass target reads (up to 113 a pass at level 5),
+commit target reads, drain reads and ingest writes (115 a triangle). Pass reads
+come first, because no pass may stall on the port, and ingest writes fill the
+rest.
+
+Memories
+--------
+
+=================  ==================  ========  ======================================  ===================
+instance           macro               count     role                                    use
+=================  ==================  ========  ======================================  ===================
+grid buffer        fakeram_256x64      LANES     targets of two triangles                2 x 115 of 256
+candidate store    fakeregfile_128x64  2 LANES   values and codes, D and W               122 (D), 127 (W)
+edge table         fakeram_256x128     2         128 slots of 3 words                    384 of 512
+output buffer      fakeram7_64x256     1         FIFO of 256-bit words                   7 W blocks
+=================  ==================  ========  ======================================  ===================
+
+At six lanes that is 21 SRAMs. The W store is full to within one word, so the
+9 spare bits of each value word are the reserve if the layout ever grows. All
+four macros have typical-only Liberty, so every SRAM timing figure is an
+estimate and carries a 10% derate. The project has its own simulation model
+of each macro in ``sram/``, because the shipped models are missing, have the
+wrong ports or OR each write into the old word.
+
+Interface timing
+----------------
+
+====================  ==========================  ==============================
+interface             budget (func)               budget (shift)
+====================  ==========================  ==============================
+south, ``s_*``        620 ps input and output     65% of 10 ns
+north, ``n_*``        430 ps input and output     45%
+west, ``rst_n``,      475 ps                      50%
+``test_mode``,
+``scan_*``
+====================  ==========================  ==============================
+
+Budgets count from the mean clock arrival at the registers. The south side
+leaves 952 - 620 - 30 = 302 ps for the capture flop's setup and the wire from
+the pin, and the same for ``s_ready``'s clock-to-output and wire, so the
+capture flops sit within a few microns of their pins and ``s_ready`` has only
+a buffer after its flop. The north side leaves 492 ps each way. Uncertainty
+is 30 ps for setup and 8 ps for hold at every corner, with 5% derates on cells
+and nets.
+
+Clocking
+--------
+
+``clk`` enters on the west edge. The tree is built from clock buffers on M5
+wires, with the SRAM clock pins hung on the register tree, and the insertion
+delay at SS is at most 380 ps to match the neighbors that share the south
+budget. Each lane and the packer have a clock gate (``dme_clock_gate``, an
+ICG cell whose test enable is ``test_mode``), and synthesis adds gates for
+enabled register groups.
+
+Floorplan
+---------
+
+The outline is a 1.6:1 rectangle, wider east to west. Data flows north: the
+ingest band along the south edge, the lane strips, and the packer band along
+the north edge. The edge table's two banks sit side by side in a centre column
+between lanes 2 and 3, because the table serves every lane, with the output
+buffer beside them. Each lane strip holds its grid buffer and two candidate
+stores stacked in a column (42 + 33.6 + 33.6 = 109.2 um), pins facing the
+lane's logic. Lanes west of the centre use MY and lanes east of it R0, so the
+macro columns sit at the strip edges and no channel lies between two facing
+pin edges. Macros stay in R0 and MY because their pins are on M4 along one
+side.
+
+Utilization is the standard-cell area (taps, buffers and clock cells
+included, fill and decap excluded) over the core area less the macro area.
+Revision B cedes the north 10% of the height at 63% utilization, so the
+outline is chosen for about 52% in revision A, and every macro lies inside
+revision B's core from the start. South pins (``s_*``) sit on the south edge,
+north pins (``n_*``) on the north edge, and ``clk``, ``rst_n``, ``test_mode``
+and ``scan_*`` on the southern 90% of the west edge. The east edge has no
+pins. Signals route on M1 to M7, and M8 and M9 carry the power grid, with vias
+down to the M1 rails and to the macros' M4 pins. Static IR drop is at most 2%
+per rail, with 2 mW for each SRAM.
+
+Sizes
+-----
+
+The macro area at six lanes is 6 x 687.97 + 12 x 275.19 + 2 x 1375.94 +
+1517.41 = 11,699 um2 by Liberty (11,949 um2 by LEF outline). We expect about
+10,000 cells a lane and 8,000 in the shared units, so 70,000 to 80,000 at six
+lanes before layout adds its buffers. Trial synthesis counts them, and
+``LANES`` is then set to come nearest 80,000, which moves the throughput
+target to 1290 / ``LANES`` cycles.
