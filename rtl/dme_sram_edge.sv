@@ -1,0 +1,21 @@
+// Edge table bank, 256 x 128 single port
+module dme_sram_edge (
+  input  logic clk,
+  input  logic test_mode,
+  input  logic ce,
+  input  logic we,
+  input  logic [7:0] addr,
+  input  logic [127:0] wdata,
+  output logic [127:0] rdata
+);
+
+  fakeram_256x128 u_macro (
+    .clk(clk),
+    .ce_in(ce && !test_mode),
+    .we_in(we),
+    .addr_in(addr),
+    .wd_in(wdata),
+    .rd_out(rdata)
+  );
+
+endmodule

@@ -1,0 +1,21 @@
+// Lane grid buffer, 256 x 64 single port
+module dme_sram_grid (
+  input  logic clk,
+  input  logic test_mode,
+  input  logic ce,
+  input  logic we,
+  input  logic [7:0] addr,
+  input  logic [63:0] wdata,
+  output logic [63:0] rdata
+);
+
+  fakeram_256x64 u_macro (
+    .clk(clk),
+    .ce_in(ce && !test_mode),
+    .we_in(we),
+    .addr_in(addr),
+    .wd_in(wdata),
+    .rd_out(rdata)
+  );
+
+endmodule

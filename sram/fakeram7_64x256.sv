@@ -1,0 +1,23 @@
+// Simulation model of the fakeram7_64x256 macro: a write replaces the word, a read
+// updates rd_out in the next cycle, and rd_out is unknown after a write.
+module fakeram7_64x256 (
+  input  logic clk,
+  input  logic ce_in,
+  input  logic we_in,
+  input  logic [5:0] addr_in,
+  input  logic [255:0] wd_in,
+  output logic [255:0] rd_out
+);
+
+  logic [255:0] memory [64];
+
+  always_ff @(posedge clk) begin
+    if (ce_in && we_in) begin
+      memory[addr_in] <= wd_in;
+      rd_out <= 'x;
+    end else if (ce_in) begin
+      rd_out <= memory[addr_in];
+    end
+  end
+
+endmodule
