@@ -117,7 +117,7 @@ package dme_pkg;
   endfunction
 
   function automatic int data_words(input logic format, input int level);
-    int d_words [6] = '{1, 1, 1, 2, 3, 4};
+    int d_words [8] = '{1, 1, 1, 2, 3, 4, 0, 0};
     return format ? 2 * d_words[level] : d_words[level];
   endfunction
 
