@@ -1,0 +1,164 @@
+Parowan-DME design review
+=========================
+
+The plan was reviewed before design work by readers who had only the
+requirements and the plan, and a second reading of the plan followed. The
+table keeps each finding with its failing case, its severity, the fix that the
+specification carries, and the test or run that covers it. Bench runs are
+named by their ``+test`` plusarg.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - With targets in row-major order the drain reads about 3.6 level-5
+       targets a word and takes about 117 cycles, leaving 5 cycles of margin.
+     - high
+     - Targets are stored in read order, each edge in its own word-aligned
+       region and the interior level by level, so level 5 is read in 93
+       whole words.
+     - ``workload`` (triangle_cycles), and the lane's assertion on the
+       drain length in every run
+   * - 2
+     - An overlapped drain sends the next triangle's level-1 values to the
+       edge table, so a neighbor locks onto values that the block never
+       decodes to.
+     - high
+     - The winning shifts are copied at the format decision, and the next
+       triangle starts its passes only after the drain has finished.
+     - ``edges`` (back-to-back triangles in one lane with stored edges, each
+       loader checked for a bit-exact decode)
+   * - 3
+     - With a three-state slot, a loader takes an older store's value when
+       slots are reused while all are in flight, and a later store waits
+       forever.
+     - high
+     - A full bit and two counts for each slot; a load waits for the store
+       that it takes, and a store waits for every earlier store and every
+       load dispatched ahead of it.
+     - ``edges`` (strip with slot reuse, every lane busy), checked against
+       the model
+   * - 4
+     - A load with no store ahead of it, or after a dropped store, holds its
+       lane forever and six such loads stop the block.
+     - high
+     - Such a load finds the full bit clear, does not wait, and is encoded
+       unlocked with status 3.
+     - ``edges`` (load before its store, load after a refused store, then
+       ordinary traffic)
+   * - 5
+     - The centre column with the output buffer above the banks is 11.8 um
+       taller than revision B's core.
+     - high
+     - The output buffer sits beside the banks, and every macro lies inside
+       revision B's core from the start.
+     - the floorplan check in CI (``scripts/check_floorplan``)
+   * - 6
+     - A pairwise eight-way select costs 1,344 comparators over six lanes and
+       pushes the block past what one sign-off level fits.
+     - high
+     - Pass A's best is found during pass B, and the one-cycle select
+       compares five candidates, ten comparators a group.
+     - the cell count of the trial synthesis and the placed timing of the
+       select (runs/)
+   * - 7
+     - Empty 10 um pin channels take 8,700 um2 where only about 7,100 um2 are
+       free at 63%.
+     - high
+     - Pin channels hold their SRAM's interface cells, and only their mouths
+       get soft blockages.
+     - placement density and global-route overflow of the first placed run
+       (runs/)
+   * - 8
+     - A slot loaded exactly LANES triangles after its store stalls the lane
+       for 30 read-modify-writes, about 225 cycles a triangle.
+     - medium
+     - A loaded edge replaces whole words of its region. The throughput
+       figure is stated for loads at least LANES + 1 triangles after their
+       store.
+     - ``workload_shared`` (FIGURE triangle_cycles_shared)
+   * - 9
+     - Without a length field, the word after an unknown header is taken as
+       a header.
+     - medium
+     - Every header carries its payload beat count; unknown packets are
+       skipped by it and answered by an error block.
+     - ``errors``
+   * - 10
+     - A slot without its corners lets a loader predict differently, no shift
+       makes the edge exact, and W leaves with no flag.
+     - medium
+     - A slot holds all 33 values, the loaded corners become the anchors,
+       and a header bit flags a kept format whose locked edge is not exact.
+     - ``edges`` (mismatched corners, and two loaded edges that disagree on
+       a corner)
+   * - 11
+     - The output buffer was said to hold 8 W blocks, which leaves no words
+       for their headers.
+     - low
+     - The capacity is 7 W blocks with one header word each.
+     - ``fill`` (n_ready held low until the block stops accepting)
+   * - 12
+     - A configuration enables D only, and a triangle loads an edge stored in
+       W; no D shift makes it exact, and the old rule sends W.
+     - medium
+     - A disabled format is never sent; with one format enabled that one is
+       sent, with its flags.
+     - ``config`` (W to D only while a W edge waits for its neighbor)
+
+Second reading
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - A
+     - Four level-5 triangles in four lanes: T1 stores slot 7, T2 loads 7 and
+       stores 3, T3 loads 3, T4 stores 3. T4 takes the packer and then waits
+       for T3's load, which waits for T2's store, which needs the packer.
+     - high
+     - A lane asks for the packer only once every slot that it stores is
+       free to be written.
+     - ``edges`` (case a)
+   * - B
+     - With n_ready low, the next triangle in the lane overwrites the
+       predictions and shifts that a stopped drain still needs.
+     - high
+     - The next triangle starts its passes only after the drain has
+       finished, so nothing the drain reads can change.
+     - ``fill`` (case b)
+   * - C
+     - A refused triangle that carried a load leaves the slot's next store
+       waiting for a load that never happens.
+     - high
+     - A store waits only for loads actually dispatched; a refused
+       triangle's loads have no effect.
+     - ``edges`` (case c)
+   * - D
+     - With counts alone, a load after a dropped store locks to an older
+       neighbor's edge or not depending on timing, and the counts drift.
+     - high
+     - The full bit, set by a store and cleared by a load or a refused
+       store, decides at dispatch whether a load is matched.
+     - ``edges`` (case d)
+   * - E
+     - Two loaded edges that disagree on a shared corner pass the exactness
+       check, because anchors have no error sum.
+     - medium
+     - Each loaded edge's corner values are compared with the anchors used.
+     - ``edges`` (case e)
