@@ -4,7 +4,7 @@
 module parowan_dme
   import dme_pkg::*;
 #(
-  parameter int LANES = 6
+  parameter int LANES = 3
 ) (
   input  logic clk,
   input  logic rst_n,
