@@ -1,0 +1,77 @@
+# Layout settings by stage
+
+# Libraries
+set platform_dir $::env(PLATFORM_DIR)
+set site_name asap7sc7p5t
+set tap_master TAPCELL_ASAP7_75t_L
+set macro_masters {fakeram_256x64 fakeregfile_128x64 fakeram_256x128 fakeram7_64x256}
+
+# Floorplan
+# The outline is 1.6 wide to 1 tall. Its area follows from the netlist: the
+# cell area grows by the scan swap, taps, repair buffers and the clock tree
+# before it is held to the target utilization over the core less the macros.
+set target_utilization 0.52
+set aspect_ratio 1.6
+set cell_area_growth 1.10
+set core_margin 2.16
+set revision_b_height_share 0.90
+set utilization_limits {0.47 0.57}
+set revision_b_utilization_max 0.63
+
+# Routing layers
+set min_routing_layer M2
+set max_routing_layer M7
+set min_clock_layer M4
+
+# Macros
+# Halos keep rows and cells off the macro edges. The pin edge needs only room
+# for the router to leave the M4 pins, since the channel beside it holds the
+# SRAM's own interface cells.
+set macro_halo 1.08
+set macro_stack_gap 2.16
+
+# Macro rows step by 2.16 um, eight cell rows and 45 M4 tracks, so that the
+# M4 pins land on tracks and the macro stays on the placement grid.
+set macro_y_step 2.16
+set centre_gap 4.32
+set edge_logic_width 10.8
+set output_channel_width 8.64
+set channel_mouth_depth 3.24
+
+# Pins
+set pin_hor_layer M4
+set pin_ver_layer M5
+set west_pin_share 0.90
+set pin_min_distance 0.5
+set pin_corner_avoidance 5.0
+
+# Taps
+set tap_distance 25
+
+# Power grid
+# M9 straps are narrow and close, so that every channel between macros holds
+# both nets and every rail reaches M9. The M8 straps are cut wherever a rail
+# stack of the other net passes, so they join the M9 straps only locally.
+set rail_width 0.018
+set m9_width 0.4
+set m9_pitch 5.4
+set m9_offset 1.35
+set m8_width 1.6
+set m8_pitch 10.8
+set m8_offset 2.7
+set rail_cut_pitch 0.078
+set mesh_cut_pitch 0.114
+
+# Scan
+set scan_flop_map {DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L}
+
+# Cells that repair may not use
+# Scan flops and clock gates may change size, never kind.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFF* DHL* DLL* SDFL* ICGx*DC_*}
+
+# Global placement
+set place_density 0.62
+set place_seed 1
+
+# Timing report
+set report_path_count 20
