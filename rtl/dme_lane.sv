@@ -1,9 +1,12 @@
 // Encode lane. It holds two triangles in the two halves of its grid buffer: one
 // being encoded and the next, whose payload and loaded edges are written in
-// meanwhile. A triangle reads its corners, runs both passes of every level
-// through the pass and fill units, picks its format, waits until its stored
-// slots are free and then drains to the packer. Captures of the bus, the
-// events and the return bus run on the free clock; the rest is gated.
+// meanwhile. A triangle takes its corners from the grid writes, runs both
+// passes of every level through the pass and fill units, picks its format,
+// waits until its stored slots are free and then drains to the packer. The
+// next triangle starts once the drain has read its last word, because the
+// drain keeps its own copy of everything else. Captures of the bus, the events
+// and the return bus run on the free clock; the rest is gated, with the reset
+// opening the gate.
 module dme_lane
   import dme_pkg::*;
   import dme_lane_pkg::*;
@@ -81,6 +84,7 @@ module dme_lane
   logic take_desc;
   logic take_beat;
   logic drain_done;
+  logic handover;
   logic load_done;
   logic load_matched;
   logic load_active;
@@ -114,7 +118,7 @@ module dme_lane
       if (load_done) begin
         load_state[load_ctx][load_edge] <= load_matched ? LOAD_LOCKED : LOAD_UNMATCHED;
       end
-      if (drain_done) begin
+      if (handover) begin
         ctx_valid[head] <= 1'b0;
       end
       if (take_desc) begin
@@ -172,7 +176,7 @@ module dme_lane
 
   always_comb begin
     for (int k = 0; k < 2; k++) begin
-      ctx_valid_next[k] = (ctx_valid[k] && !(drain_done && (head == 1'(k))))
+      ctx_valid_next[k] = (ctx_valid[k] && !(handover && (head == 1'(k))))
         || (take_desc && (tail == 1'(k)));
     end
   end
@@ -203,7 +207,7 @@ module dme_lane
       if (take_beat && bus_last) begin
         payload_open <= 1'b0;
       end
-      if (drain_done) begin
+      if (handover) begin
         payload_complete[head] <= 1'b0;
       end
       if (take_desc) begin
@@ -227,25 +231,21 @@ module dme_lane
     end
   end
 
-  assign busy = (|ctx_valid) || (beat_count != 3'd0) || stage_busy;
-  assign gate_enable = busy || busy_q || bus_hit;
+  // The reset opens the gate, so that every gated flop is reset whatever state
+  // the lane starts in.
+  assign busy = (|ctx_valid) || (beat_count != 3'd0) || stage_busy || drain_running;
+  assign gate_enable = busy || busy_q || bus_hit || rst;
 
   // active triangle
   lane_desc_t desc;
   logic [2:0] level;
   logic [2:0] region_words;
-  logic [5:0] corner;
   logic [2:0] locked;
   logic [2:0] stored;
-  logic [2:0] corner_word;
-  logic [2:0] corner_lane;
 
   assign desc = ctx_desc[head];
   assign level = desc.level;
   assign region_words = edge_words_of(level);
-  assign corner = 6'd1 << level;
-  assign corner_word = div5(corner);
-  assign corner_lane = mod5(corner);
 
   always_comb begin
     for (int e = 0; e < 3; e++) begin
@@ -256,43 +256,53 @@ module dme_lane
 
   // lane sequence
   localparam logic [2:0] STEP_IDLE = 3'd0;
-  localparam logic [2:0] STEP_SETUP = 3'd1;
-  localparam logic [2:0] STEP_PASSES = 3'd2;
-  localparam logic [2:0] STEP_DECIDE = 3'd3;
-  localparam logic [2:0] STEP_REQUEST = 3'd4;
-  localparam logic [2:0] STEP_DRAIN = 3'd5;
+  localparam logic [2:0] STEP_PASSES = 3'd1;
+  localparam logic [2:0] STEP_DECIDE = 3'd2;
+  localparam logic [2:0] STEP_REQUEST = 3'd3;
+  localparam logic [2:0] STEP_DRAIN = 3'd4;
 
   logic [2:0] step;
-  logic [2:0] setup_issued;
-  logic [2:0] setup_captured;
-  logic setup_request;
-  logic setup_grant;
-  logic setup_inflight_1;
-  logic setup_inflight_2;
-  logic [5:0][10:0] setup_value;
-  logic [6:0] setup_word;
-  logic [2:0] setup_lane_1;
-  logic [2:0] setup_lane_2;
   logic triangle_start;
+  logic triangle_go;
   logic [10:0] anchor_a;
   logic [10:0] anchor_b;
   logic [10:0] anchor_c;
   logic [2:0] corner_ok;
   logic passes_done;
   logic codes_written;
-  logic [1:0] decide_stage;
   logic [1:0] within_bound;
   logic [1:0] exact_format;
   logic drain_start;
-
-  assign drain_start = (step == STEP_REQUEST) && pk_req && pk_gnt;
-  logic head_ready;
+  logic drain_running;
+  logic drain_reads_done;
+  logic scratch_busy;
+  logic start_ctx;
+  logic start_ready;
+  logic [2:0] start_locked;
   logic stores_free;
   logic [63:0] grid_data;
+  logic grid_ce;
+  logic grid_we;
+  logic [7:0] grid_address;
+  logic [63:0] grid_wdata;
+  logic drain_port;
 
-  assign head_ready = ctx_valid[head] && payload_complete[head]
-    && (load_state[head][0] != LOAD_PENDING) && (load_state[head][1] != LOAD_PENDING)
-    && (load_state[head][2] != LOAD_PENDING);
+  assign drain_start = (step == STEP_REQUEST) && pk_req && pk_gnt;
+
+  // The next triangle may start in the cycle of the hand-over, so the start
+  // looks at the context that will be the head. A grid write in flight to it
+  // may still carry a corner.
+  assign start_ctx = (step == STEP_DRAIN) ? !head : head;
+  assign start_ready = ctx_valid[start_ctx] && payload_complete[start_ctx]
+    && (load_state[start_ctx][0] != LOAD_PENDING) && (load_state[start_ctx][1] != LOAD_PENDING)
+    && (load_state[start_ctx][2] != LOAD_PENDING)
+    && !(grid_ce && grid_we && (grid_address[7] == start_ctx));
+
+  always_comb begin
+    for (int e = 0; e < 3; e++) begin
+      start_locked[e] = (load_state[start_ctx][e] == LOAD_LOCKED);
+    end
+  end
 
   always_comb begin
     stores_free = 1'b1;
@@ -303,19 +313,42 @@ module dme_lane
     end
   end
 
-  // corner words: edge 0 at position 0 and at its end, then edges 1 and 2
+  // Corner values are taken from the grid writes of each context, payload and
+  // loaded edges alike, so the start needs no grid reads. A loaded edge is
+  // written after the payload and so replaces the payload's corners.
+  logic [1:0][5:0][10:0] corner_value;
+  logic write_ctx;
+  logic [2:0] write_level;
+  logic [2:0] write_region;
+  logic [5:0] write_corner;
+  logic [5:0][6:0] corner_address;
+  logic [5:0][2:0] corner_position;
+
+  assign write_ctx = grid_address[7];
+  assign write_level = ctx_desc[write_ctx].level;
+  assign write_region = edge_words_of(write_level);
+  assign write_corner = 6'd1 << write_level;
+
   always_comb begin
-    case (setup_issued)
-      3'd0: setup_word = 7'd0;
-      3'd1: setup_word = {4'd0, corner_word};
-      3'd2: setup_word = {4'd0, region_words};
-      3'd3: setup_word = {4'd0, region_words} + {4'd0, corner_word};
-      3'd4: setup_word = 7'(2 * region_words);
-      default: setup_word = 7'(2 * region_words) + {4'd0, corner_word};
-    endcase
+    for (int j = 0; j < 6; j++) begin
+      corner_address[j] = 7'((j / 2) * write_region);
+      corner_position[j] = 3'd0;
+      if (j % 2 == 1) begin
+        corner_address[j] = corner_address[j] + {4'd0, div5(write_corner)};
+        corner_position[j] = mod5(write_corner);
+      end
+    end
   end
 
-  assign setup_request = (step == STEP_SETUP) && (setup_issued != 3'd6);
+  always_ff @(posedge gated_clk) begin
+    if (grid_ce && grid_we && !drain_port) begin
+      for (int j = 0; j < 6; j++) begin
+        if (grid_address[6:0] == corner_address[j]) begin
+          corner_value[write_ctx][j] <= grid_wdata[11 * corner_position[j] +: 11];
+        end
+      end
+    end
+  end
 
   logic [10:0] corner_a0;
   logic [10:0] corner_b0;
@@ -324,97 +357,146 @@ module dme_lane
   logic [10:0] corner_c2;
   logic [10:0] corner_a2;
 
-  assign corner_a0 = setup_value[0];
-  assign corner_b0 = setup_value[1];
-  assign corner_b1 = setup_value[2];
-  assign corner_c1 = setup_value[3];
-  assign corner_c2 = setup_value[4];
-  assign corner_a2 = setup_value[5];
+  assign corner_a0 = corner_value[start_ctx][0];
+  assign corner_b0 = corner_value[start_ctx][1];
+  assign corner_b1 = corner_value[start_ctx][2];
+  assign corner_c1 = corner_value[start_ctx][3];
+  assign corner_c2 = corner_value[start_ctx][4];
+  assign corner_a2 = corner_value[start_ctx][5];
+
+  // format decision, made once the passes and the code area are complete and
+  // the previous drain has let go of its copy registers
+  logic passes_finished;
+  logic decide_now;
+  logic decide_go;
+  logic [1:0] within_next;
+  logic kept_next;
+  logic kept;
+  logic met_bound;
+  logic exact;
+  logic [1:0] exact_q;
+
+  assign passes_finished = (step == STEP_PASSES) && !triangle_start
+    && ((level == 3'd0) || passes_done);
+  assign decide_now = passes_finished || (step == STEP_DECIDE);
+  assign decide_go = decide_now && codes_written && !drain_running;
+
+  always_comb begin
+    for (int f = 0; f < 2; f++) begin
+      within_next[f] = ({3'd0, total[f]} <= desc.bound);
+    end
+    if (desc.enable[0] && within_next[0] && exact_format[0]) begin
+      kept_next = 1'b0;
+    end else begin
+      kept_next = desc.enable[1];
+    end
+  end
+
+  // copies that the drain and the edge stores work from
+  logic drain_ctx;
+  logic drain_format;
+  logic [2:0] drain_level;
+  logic [2:0] drain_edge_words;
+  logic [2:0] drain_stored;
+  logic [2:0][6:0] drain_slot;
+  logic [2:0] drain_reverse;
+  logic [10:0] drain_anchor_a;
+  logic [10:0] drain_anchor_b;
+  logic [10:0] drain_anchor_c;
+  logic [5:1][3:0][2:0] drain_shifts;
+
+  always_ff @(posedge gated_clk) begin
+    if (decide_go) begin
+      within_bound <= within_next;
+      exact_q <= exact_format;
+      kept <= kept_next;
+      drain_ctx <= head;
+      drain_format <= kept_next;
+      drain_level <= level;
+      drain_edge_words <= region_words;
+      drain_stored <= stored;
+      drain_anchor_a <= anchor_a;
+      drain_anchor_b <= anchor_b;
+      drain_anchor_c <= anchor_c;
+      drain_shifts <= winners[kept_next];
+      for (int e = 0; e < 3; e++) begin
+        drain_slot[e] <= desc.edges[e].slot;
+        drain_reverse[e] <= desc.edges[e].reverse;
+      end
+    end
+  end
+
+  // The head context is released once the drain has read its last word and
+  // the stored edges are back from their scratch words.
+  assign handover = (step == STEP_DRAIN) && drain_reads_done && !scratch_busy;
+  assign triangle_go = start_ready && ((step == STEP_IDLE) || handover);
 
   always_ff @(posedge gated_clk) begin
     if (rst) begin
       step <= STEP_IDLE;
-      setup_issued <= 3'd0;
-      setup_captured <= 3'd0;
-      setup_inflight_1 <= 1'b0;
-      setup_inflight_2 <= 1'b0;
       triangle_start <= 1'b0;
-      decide_stage <= 2'd0;
       pk_req <= 1'b0;
     end else begin
       triangle_start <= 1'b0;
-      setup_inflight_1 <= setup_request && setup_grant;
-      setup_inflight_2 <= setup_inflight_1;
-      setup_lane_1 <= setup_issued[0] ? corner_lane : 3'd0;
-      setup_lane_2 <= setup_lane_1;
-      if (setup_request && setup_grant) begin
-        setup_issued <= setup_issued + 3'd1;
-      end
-      if (setup_inflight_2) begin
-        setup_captured <= setup_captured + 3'd1;
-      end
       case (step)
         STEP_IDLE: begin
-          if (head_ready && !drain_done) begin
-            step <= STEP_SETUP;
-            setup_issued <= 3'd0;
-            setup_captured <= 3'd0;
-          end
-        end
-        STEP_SETUP: begin
-          if (setup_captured == 3'd6) begin
-            anchor_a <= (locked[0] || !locked[2]) ? corner_a0 : corner_a2;
-            anchor_b <= locked[0] ? corner_b0 : corner_b1;
-            anchor_c <= locked[1] ? corner_c1 : corner_c2;
-            corner_ok[0] <= 1'b1;
-            corner_ok[1] <= !(locked[1] && locked[0] && (corner_b1 != corner_b0));
-            corner_ok[2] <= !(locked[2] && ((locked[1] && (corner_c2 != corner_c1))
-              || (locked[0] && (corner_a2 != corner_a0))));
-            triangle_start <= 1'b1;
+          if (start_ready) begin
             step <= STEP_PASSES;
           end
         end
         STEP_PASSES: begin
-          if (!triangle_start && ((level == 3'd0) || passes_done)) begin
-            step <= STEP_DECIDE;
-            decide_stage <= 2'd0;
+          if (passes_finished) begin
+            step <= decide_go ? STEP_REQUEST : STEP_DECIDE;
           end
         end
         STEP_DECIDE: begin
-          if (codes_written) begin
-            decide_stage <= decide_stage + 2'd1;
-          end
-          if (decide_stage == 2'd1) begin
+          if (decide_go) begin
             step <= STEP_REQUEST;
           end
         end
         STEP_REQUEST: begin
           if (pk_req && pk_gnt) begin
-            pk_req <= 1'b0;
             step <= STEP_DRAIN;
-          end else if (stores_free) begin
-            pk_req <= 1'b1;
           end
         end
         default: begin
-          if (drain_done) begin
-            step <= STEP_IDLE;
+          if (handover) begin
+            step <= start_ready ? STEP_PASSES : STEP_IDLE;
           end
         end
       endcase
+      if (triangle_go) begin
+        anchor_a <= (start_locked[0] || !start_locked[2]) ? corner_a0 : corner_a2;
+        anchor_b <= start_locked[0] ? corner_b0 : corner_b1;
+        anchor_c <= start_locked[1] ? corner_c1 : corner_c2;
+        corner_ok[0] <= 1'b1;
+        corner_ok[1] <= !(start_locked[1] && start_locked[0] && (corner_b1 != corner_b0));
+        corner_ok[2] <= !(start_locked[2] && ((start_locked[1] && (corner_c2 != corner_c1))
+          || (start_locked[0] && (corner_a2 != corner_a0))));
+        triangle_start <= 1'b1;
+      end
+      if (decide_go) begin
+        pk_req <= stores_free;
+      end else if (step == STEP_REQUEST) begin
+        pk_req <= !(pk_req && pk_gnt) && stores_free;
+      end
     end
   end
 
   always_ff @(posedge gated_clk) begin
-    if (setup_inflight_2) begin
-      setup_value[setup_captured] <= grid_data[11 * setup_lane_2 +: 11];
+    if (rst) begin
+      drain_running <= 1'b0;
+    end else if (drain_start) begin
+      drain_running <= 1'b1;
+    end else if (drain_done) begin
+      drain_running <= 1'b0;
     end
   end
 
   always_ff @(posedge gated_clk) begin
     if (rst) begin
       head <= 1'b0;
-    end else if (drain_done) begin
+    end else if (handover) begin
       head <= !head;
     end
   end
@@ -533,11 +615,6 @@ module dme_lane
   );
 
   // format decision
-  logic kept;
-  logic met_bound;
-  logic exact;
-  logic [1:0] exact_q;
-
   always_comb begin
     for (int f = 0; f < 2; f++) begin
       exact_format[f] = 1'b1;
@@ -545,21 +622,6 @@ module dme_lane
         if (locked[e] && !(corner_ok[e] && ((level == 3'd0) || zero_error[f][e]))) begin
           exact_format[f] = 1'b0;
         end
-      end
-    end
-  end
-
-  always_ff @(posedge gated_clk) begin
-    if ((step == STEP_DECIDE) && (decide_stage == 2'd0)) begin
-      within_bound[0] <= {3'd0, total[0]} <= desc.bound;
-      within_bound[1] <= {3'd0, total[1]} <= desc.bound;
-      exact_q <= exact_format;
-    end
-    if ((step == STEP_DECIDE) && (decide_stage == 2'd1)) begin
-      if (desc.enable[0] && within_bound[0] && exact_q[0]) begin
-        kept <= 1'b0;
-      end else begin
-        kept <= desc.enable[1];
       end
     end
   end
@@ -589,30 +651,28 @@ module dme_lane
   logic [6:0] drain_store_word;
   logic drain_grid_read;
   logic [6:0] drain_grid_word;
-  logic stage_write;
-  logic [1:0] stage_edge;
-  logic [2:0] stage_index;
-  logic [4:0][10:0] stage_value;
-  logic stage_accept;
-  logic drain_active;
+  logic scratch_write;
+  logic [1:0] scratch_edge;
+  logic [2:0] scratch_index;
+  logic [54:0] scratch_values;
 
-  assign drain_active = (step == STEP_DRAIN);
+  assign drain_port = drain_running && !drain_reads_done;
 
   dme_lane_drain u_drain (
     .clk(gated_clk),
     .rst(rst),
     .start(drain_start),
-    .format(kept),
-    .level(level),
-    .edge_words(region_words),
-    .anchor_a(anchor_a),
-    .anchor_b(anchor_b),
-    .anchor_c(anchor_c),
-    .shifts(winners[kept]),
-    .stored(stored),
+    .format(drain_format),
+    .level(drain_level),
+    .edge_words(drain_edge_words),
+    .anchor_a(drain_anchor_a),
+    .anchor_b(drain_anchor_b),
+    .anchor_c(drain_anchor_c),
+    .shifts(drain_shifts),
+    .stored(drain_stored),
     .store_read(drain_store_read),
     .store_word(drain_store_word),
-    .store_data(store_data[kept]),
+    .store_data(store_data[drain_format]),
     .grid_read(drain_grid_read),
     .grid_word(drain_grid_word),
     .grid_data(grid_data[54:0]),
@@ -621,11 +681,11 @@ module dme_lane
     .pk_bits(pk_bits),
     .pk_last(pk_last),
     .pk_ready(pk_ready),
-    .stage_write(stage_write),
-    .stage_edge(stage_edge),
-    .stage_index(stage_index),
-    .stage_value(stage_value),
-    .stage_accept(stage_accept),
+    .scratch_write(scratch_write),
+    .scratch_edge(scratch_edge),
+    .scratch_index(scratch_index),
+    .scratch_values(scratch_values),
+    .reads_done(drain_reads_done),
     .done(drain_done)
   );
 
@@ -642,18 +702,11 @@ module dme_lane
   logic [7:0] load_write_address;
   logic [54:0] load_write_data;
   logic load_write_grant;
-  logic [2:0][6:0] store_slot;
-  logic [2:0] store_reverse;
+  logic scratch_read;
+  logic [6:0] scratch_read_word;
   logic load_found;
   logic load_found_ctx;
   logic [1:0] load_found_edge;
-
-  always_comb begin
-    for (int e = 0; e < 3; e++) begin
-      store_slot[e] = desc.edges[e].slot;
-      store_reverse[e] = desc.edges[e].reverse;
-    end
-  end
 
   // loads of a context whose payload is in, one at a time
   always_comb begin
@@ -704,15 +757,19 @@ module dme_lane
     .clk(clk),
     .gated_clk(gated_clk),
     .rst(rst),
-    .store_level(level),
-    .store_edge_words(region_words),
-    .store_slot(store_slot),
-    .store_reverse(store_reverse),
-    .stage_write(stage_write),
-    .stage_edge(stage_edge),
-    .stage_index(stage_index),
-    .stage_value(stage_value),
-    .stage_accept(stage_accept),
+    .store_start(drain_start),
+    .store_level(drain_level),
+    .store_edge_words(drain_edge_words),
+    .store_mask(drain_stored),
+    .store_slot(drain_slot),
+    .store_reverse(drain_reverse),
+    .scratch_write(scratch_write),
+    .scratch_edge(scratch_edge),
+    .scratch_index(scratch_index),
+    .scratch_read(scratch_read),
+    .scratch_word(scratch_read_word),
+    .scratch_data(store_data[!drain_format][54:0]),
+    .scratch_busy(scratch_busy),
     .stage_busy(stage_busy),
     .load_request(load_request),
     .load_slot(load_slot),
@@ -740,27 +797,20 @@ module dme_lane
 
   // grid port: pass reads first, the commit reads ahead of targets while the
   // target FIFO holds two words, bus writes last
-  logic grid_ce;
-  logic grid_we;
-  logic [7:0] grid_address;
-  logic [63:0] grid_wdata;
   logic payload_request;
   logic port_closing;
 
   // Bus and edge writes stop one cycle before the drain takes the port, since a
   // write granted then would reach the macro after the port has switched.
-  assign port_closing = drain_active || ((step == STEP_REQUEST) && pk_req && pk_gnt);
+  assign port_closing = drain_port || drain_start;
   assign payload_request = (beat_count != 3'd0) && !port_closing;
 
   always_comb begin
-    setup_grant = 1'b0;
     pass_target_grant = 1'b0;
     fill_target_grant = 1'b0;
     load_write_grant = 1'b0;
     beat_pop = 1'b0;
-    if (setup_request) begin
-      setup_grant = 1'b1;
-    end else if (fill_target_request && pass_target_slack) begin
+    if (fill_target_request && pass_target_slack) begin
       fill_target_grant = 1'b1;
     end else if (pass_target_request) begin
       pass_target_grant = 1'b1;
@@ -778,15 +828,13 @@ module dme_lane
       grid_ce <= 1'b0;
       grid_we <= 1'b0;
     end else begin
-      grid_ce <= setup_grant || pass_target_grant || fill_target_grant || load_write_grant || beat_pop;
+      grid_ce <= pass_target_grant || fill_target_grant || load_write_grant || beat_pop;
       grid_we <= load_write_grant || beat_pop;
     end
   end
 
   always_ff @(posedge gated_clk) begin
-    if (setup_grant) begin
-      grid_address <= {head, setup_word};
-    end else if (pass_target_grant) begin
+    if (pass_target_grant) begin
       grid_address <= {head, pass_target_word};
     end else if (fill_target_grant) begin
       grid_address <= {head, fill_target_word};
@@ -802,19 +850,40 @@ module dme_lane
   dme_sram_grid u_grid (
     .clk(clk),
     .test_mode(test_mode),
-    .ce(drain_active ? drain_grid_read : grid_ce),
-    .we(!drain_active && grid_we),
-    .addr(drain_active ? {head, drain_grid_word} : grid_address),
+    .ce(drain_port ? drain_grid_read : grid_ce),
+    .we(!drain_port && grid_we),
+    .addr(drain_port ? {drain_ctx, drain_grid_word} : grid_address),
     .wdata(grid_wdata),
     .rdata(grid_data)
   );
 
-  // candidate stores: predictions, then reconstructions, then code words
+  // candidate stores: predictions, then reconstructions, then code words. While
+  // a triangle drains, the store of the format not sent holds the decoded words
+  // of its stored edges in its edge regions, which that triangle no longer needs.
+  logic [6:0] scratch_write_word;
+
+  assign scratch_write_word = 7'(scratch_edge * drain_edge_words) + {4'd0, scratch_index};
+
   for (genvar f = 0; f < 2; f++) begin : g_store
+    logic read_en;
+    logic [6:0] read_addr;
     logic write_en;
     logic [6:0] write_addr;
     logic [63:0] write_data;
     logic [63:0] write_mask;
+
+    always_comb begin
+      if (drain_port && (drain_format == 1'(f))) begin
+        read_en = drain_store_read;
+        read_addr = drain_store_word;
+      end else if (scratch_read && (drain_format != 1'(f))) begin
+        read_en = 1'b1;
+        read_addr = scratch_read_word;
+      end else begin
+        read_en = fill_store_read;
+        read_addr = fill_store_word;
+      end
+    end
 
     always_comb begin
       if (prediction_write) begin
@@ -827,6 +896,11 @@ module dme_lane
         write_addr = commit_word;
         write_data = {53'd0, commit_value[f]} << (11 * commit_lane);
         write_mask = 64'h7ff << (11 * commit_lane);
+      end else if (scratch_write && (drain_format != 1'(f))) begin
+        write_en = 1'b1;
+        write_addr = scratch_write_word;
+        write_data = {9'd0, scratch_values};
+        write_mask = '1;
       end else begin
         write_en = code_write[f];
         write_addr = code_word[f];
@@ -838,8 +912,8 @@ module dme_lane
     dme_sram_candidate u_store (
       .clk(clk),
       .test_mode(test_mode),
-      .read_en(drain_active ? (drain_store_read && (kept == 1'(f))) : fill_store_read),
-      .read_addr(drain_active ? drain_store_word : fill_store_word),
+      .read_en(read_en),
+      .read_addr(read_addr),
       .read_data(store_data[f]),
       .write_en(write_en),
       .write_addr(write_addr),
@@ -849,10 +923,20 @@ module dme_lane
   end
 
 `ifndef SYNTHESIS
-  // lane-level budget checks
+  // lane-level budget checks, armed by the first reset because a random start
+  // state means nothing before it
   int turnaround_count;
   logic turnaround_open;
   int drain_count;
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
 
   always_ff @(posedge gated_clk) begin
     if (rst || triangle_start) begin
@@ -870,24 +954,24 @@ module dme_lane
 
   // the first prediction comes one cycle after the first issue of a level
   property level_turnaround;
-    @(posedge gated_clk) disable iff (rst)
+    @(posedge gated_clk) disable iff (rst || !checks_armed)
       (turnaround_open && level_start) |-> (turnaround_count + 1 <= 8);
   endproperty
   assert property (level_turnaround)
     else $error("lane %0d: level turnaround of %0d cycles", INDEX, turnaround_count + 1);
 
   always_ff @(posedge gated_clk) begin
-    if (rst || (drain_start && !drain_active)) begin
+    if (rst || drain_start) begin
       drain_count <= 1;
-    end else if (drain_active && !(pk_valid && !pk_ready)) begin
+    end else if (drain_running && !(pk_valid && !pk_ready)) begin
       drain_count <= drain_count + 1;
     end
   end
 
   // counted from the grant; cycles that the packer holds back are not the lane's
   property drain_length;
-    @(posedge gated_clk) disable iff (rst)
-      (drain_done && (level == 3'd5)) |-> (drain_count <= 112);
+    @(posedge gated_clk) disable iff (rst || !checks_armed)
+      (drain_done && (drain_level == 3'd5)) |-> (drain_count <= 112);
   endproperty
   assert property (drain_length)
     else $error("lane %0d: level-5 drain of %0d cycles", INDEX, drain_count);

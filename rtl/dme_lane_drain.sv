@@ -1,9 +1,11 @@
 // Drain of one encoded triangle to the packer. It sends the anchors and winning
 // shifts, the packed code area of the kept format and then the last level's
 // words, whose codes it makes five at a time from the stored predictions and
-// targets. Decoded values of stored edges go to the edge staging. The whole
-// pipeline holds while the packer or the staging cannot take its output, and
+// targets. Decoded words of stored edges are written to scratch words, from
+// which the edge stores read them back, so the drain never waits for the edge
+// table. The whole pipeline holds while the packer cannot take its output, and
 // the macros' read enables hold with it so that their read data stays valid.
+// Its inputs are copies that stay put until it is done.
 module dme_lane_drain
   import dme_lane_pkg::*;
 (
@@ -34,13 +36,13 @@ module dme_lane_drain
   output logic pk_last,
   input  logic pk_ready,
 
-  // decoded edge words to the staging
-  output logic stage_write,
-  output logic [1:0] stage_edge,
-  output logic [2:0] stage_index,
-  output logic [4:0][10:0] stage_value,
-  input  logic stage_accept,
+  // decoded edge words to the scratch words
+  output logic scratch_write,
+  output logic [1:0] scratch_edge,
+  output logic [2:0] scratch_index,
+  output logic [54:0] scratch_values,
 
+  output logic reads_done,
   output logic done
 );
 
@@ -388,7 +390,8 @@ module dme_lane_drain
   // decoded edge values
   logic [10:0] corner_first;
   logic [10:0] corner_second;
-  logic stage_need;
+  logic [4:0][10:0] edge_value;
+  logic scratch_need;
 
   always_comb begin
     case (d4_edge)
@@ -409,22 +412,41 @@ module dme_lane_drain
       logic [6:0] m;
       m = base_m + 7'(j);
       if (m == 7'd0) begin
-        stage_value[j] = corner_first;
+        edge_value[j] = corner_first;
       end else if (m == {1'b0, corner}) begin
-        stage_value[j] = corner_second;
+        edge_value[j] = corner_second;
       end else if (m[0]) begin
-        stage_value[j] = reconstruction[j];
+        edge_value[j] = reconstruction[j];
       end else begin
-        stage_value[j] = d4_store[11 * j +: 11];
+        edge_value[j] = d4_store[11 * j +: 11];
       end
     end
   end
 
-  assign stage_need = d4_valid && (d4_kind == ITEM_WORD) && (d4_edge != 2'd3) && stored[d4_edge];
-  assign stage_write = stage_need && advance;
-  assign stage_edge = d4_edge;
-  assign stage_index = d4_index[2:0];
-  assign advance = (!pk_valid || pk_ready) && !(stage_need && !stage_accept);
+  assign scratch_need = d4_valid && (d4_kind == ITEM_WORD) && (d4_edge != 2'd3) && stored[d4_edge];
+  assign advance = !pk_valid || pk_ready;
+
+  // scratch writes, registered ahead of the macro
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      scratch_write <= 1'b0;
+    end else begin
+      scratch_write <= scratch_need && advance;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (scratch_need && advance) begin
+      scratch_edge <= d4_edge;
+      scratch_index <= d4_index[2:0];
+      for (int j = 0; j < 5; j++) begin
+        scratch_values[11 * j +: 11] <= edge_value[j];
+      end
+    end
+  end
+
+  // every read has its data registered once nothing is left before stage 3
+  assign reads_done = !walking && !d1_valid && !d2_valid;
 
   // output register
   logic finishing;

@@ -1,5 +1,6 @@
-// Edge-table traffic of a lane. Stored edges are assembled in slot order in a
-// staging array from the drain's decoded edge words and written as three words
+// Edge-table traffic of a lane. The drain leaves the decoded words of stored
+// edges in scratch words of a candidate store; they are read back one edge at a
+// time, assembled in slot order in a staging array and written as three words
 // after the grant. A loaded edge's three words are captured from the return bus,
 // checked against the triangle's level and rewritten into the edge region of
 // its grid slot, one value a cycle, with the reverse mapping applied.
@@ -12,16 +13,20 @@ module dme_lane_edges
   input  logic gated_clk,
   input  logic rst,
 
-  // stores from the drain
+  // stores of the draining triangle
+  input  logic store_start,
   input  logic [2:0] store_level,
   input  logic [2:0] store_edge_words,
+  input  logic [2:0] store_mask,
   input  logic [2:0][6:0] store_slot,
   input  logic [2:0] store_reverse,
-  input  logic stage_write,
-  input  logic [1:0] stage_edge,
-  input  logic [2:0] stage_index,
-  input  logic [4:0][10:0] stage_value,
-  output logic stage_accept,
+  input  logic scratch_write,
+  input  logic [1:0] scratch_edge,
+  input  logic [2:0] scratch_index,
+  output logic scratch_read,
+  output logic [6:0] scratch_word,
+  input  logic [54:0] scratch_data,
+  output logic scratch_busy,
   output logic stage_busy,
 
   // load requests
@@ -58,8 +63,83 @@ module dme_lane_edges
   localparam logic [1:0] STAGE_FULL = 2'd2;
   localparam logic [1:0] STAGE_SEND = 2'd3;
 
-  // staging in slot order
+  // read-back of the scratch words, one edge at a time into a free staging
+  logic [2:0] readback_pending;
+  logic [2:0] edge_written;
+  logic reading;
+  logic [1:0] read_edge;
+  logic [2:0] read_index;
+  logic read_valid;
+  logic [1:0] read_valid_edge;
+  logic [2:0] read_valid_index;
+  logic stage_write;
+  logic [1:0] stage_edge;
+  logic [2:0] stage_index;
+  logic [4:0][10:0] stage_value;
+  logic readback_found;
+  logic [1:0] readback_edge;
   logic [1:0] stage_state;
+
+  always_comb begin
+    readback_found = 1'b0;
+    readback_edge = 2'd0;
+    for (int e = 2; e >= 0; e--) begin
+      if (readback_pending[e] && edge_written[e]) begin
+        readback_found = 1'b1;
+        readback_edge = 2'(e);
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (rst) begin
+      readback_pending <= '0;
+      edge_written <= '0;
+      reading <= 1'b0;
+      read_valid <= 1'b0;
+      stage_write <= 1'b0;
+    end else begin
+      read_valid <= scratch_read;
+      stage_write <= read_valid;
+      if (store_start) begin
+        readback_pending <= store_mask;
+        edge_written <= '0;
+      end else if (scratch_write && (scratch_index == store_edge_words - 3'd1)) begin
+        edge_written[scratch_edge] <= 1'b1;
+      end
+      if (reading) begin
+        read_index <= read_index + 3'd1;
+        if (read_index == store_edge_words - 3'd1) begin
+          reading <= 1'b0;
+          readback_pending[read_edge] <= 1'b0;
+        end
+      end else if (readback_found && (stage_state == STAGE_FREE) && !read_valid && !stage_write) begin
+        reading <= 1'b1;
+        read_edge <= readback_edge;
+        read_index <= 3'd0;
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (scratch_read) begin
+      read_valid_edge <= read_edge;
+      read_valid_index <= read_index;
+    end
+    if (read_valid) begin
+      stage_edge <= read_valid_edge;
+      stage_index <= read_valid_index;
+      for (int j = 0; j < 5; j++) begin
+        stage_value[j] <= scratch_data[11 * j +: 11];
+      end
+    end
+  end
+
+  assign scratch_read = reading;
+  assign scratch_word = 7'(read_edge * store_edge_words) + {4'd0, read_index};
+  assign scratch_busy = |readback_pending;
+
+  // staging in slot order
   logic [32:0][10:0] stage;
   logic [6:0] stage_slot;
   logic [2:0] stage_level;
@@ -69,8 +149,7 @@ module dme_lane_edges
 
   assign corner = 6'd1 << store_level;
   assign last_word = (stage_index == store_edge_words - 3'd1);
-  assign stage_accept = (stage_state == STAGE_FREE) || (stage_state == STAGE_FILL);
-  assign stage_busy = (stage_state != STAGE_FREE);
+  assign stage_busy = (stage_state != STAGE_FREE) || scratch_busy || read_valid || stage_write;
 
   always_ff @(posedge gated_clk) begin
     for (int i = 0; i < 33; i++) begin
@@ -188,27 +267,49 @@ module dme_lane_edges
     end
   end
 
-  // rewrite of the edge region, one value a cycle
+  // rewrite of the edge region, one word a cycle
   logic [383:0] load_image;
   logic copying;
-  logic [5:0] copy_m;
-  logic [4:0][10:0] gather;
   logic [2:0] copy_word;
-  logic write_pending;
-  logic [5:0] load_corner;
-  logic [5:0] source_index;
-  logic [2:0] copy_lane;
+  logic [2:0] load_words;
+  logic [32:0][10:0] slot_value;
+  logic [32:0][10:0] edge_value;
 
   assign load_image = {loaded[2], loaded[1], loaded[0]};
-  assign load_corner = 6'd1 << load_level;
-  assign source_index = load_reverse ? (load_corner - copy_m) : copy_m;
-  assign copy_lane = mod5(copy_m);
+  assign load_words = edge_words_of(load_level);
   assign load_busy = request_open && !request_store;
+
+  // slot values in the triangle's edge order, zero past the end corner
+  always_comb begin
+    for (int m = 0; m < 33; m++) begin
+      slot_value[m] = load_image[11 * m +: 11];
+    end
+    for (int m = 0; m < 33; m++) begin
+      edge_value[m] = 11'd0;
+      for (int l = 0; l < 6; l++) begin
+        if ((load_level == 3'(l)) && (m <= (1 << l))) begin
+          edge_value[m] = load_reverse ? slot_value[(1 << l) - m] : slot_value[m];
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    write_data = '0;
+    for (int w = 0; w < 7; w++) begin
+      if (copy_word == 3'(w)) begin
+        for (int j = 0; j < 5; j++) begin
+          if (5 * w + j < 33) begin
+            write_data[11 * j +: 11] = edge_value[5 * w + j];
+          end
+        end
+      end
+    end
+  end
 
   always_ff @(posedge gated_clk) begin
     if (rst) begin
       copying <= 1'b0;
-      write_pending <= 1'b0;
       load_done <= 1'b0;
       load_matched <= 1'b0;
     end else begin
@@ -216,43 +317,24 @@ module dme_lane_edges
       if (load_waiting && (&loaded_valid)) begin
         if (load_image[365:363] == load_level) begin
           copying <= 1'b1;
-          copy_m <= 6'd0;
           copy_word <= 3'd0;
-          gather <= '0;
         end else begin
           load_done <= 1'b1;
           load_matched <= 1'b0;
         end
       end
-      if (copying && !write_pending) begin
-        gather[copy_lane] <= load_image[11 * source_index +: 11];
-        if ((copy_lane == 3'd4) || (copy_m == load_corner)) begin
-          write_pending <= 1'b1;
-        end else begin
-          copy_m <= copy_m + 6'd1;
-        end
-      end
-      if (write_pending && write_grant) begin
-        write_pending <= 1'b0;
-        gather <= '0;
+      if (copying && write_grant) begin
         copy_word <= copy_word + 3'd1;
-        if (copy_m == load_corner) begin
+        if (copy_word == load_words - 3'd1) begin
           copying <= 1'b0;
           load_done <= 1'b1;
           load_matched <= 1'b1;
-        end else begin
-          copy_m <= copy_m + 6'd1;
         end
       end
     end
   end
 
-  assign write_request = write_pending;
+  assign write_request = copying;
   assign write_address = load_base + {5'd0, copy_word};
-  always_comb begin
-    for (int j = 0; j < 5; j++) begin
-      write_data[11 * j +: 11] = gather[j];
-    end
-  end
 
 endmodule

@@ -621,8 +621,18 @@ module dme_lane_fill
   end
 
 `ifndef SYNTHESIS
-  // a store read never overtakes the write of a commit to the same value
+  // a store read never overtakes the write of a commit to the same value; the
+  // checks are armed by the first reset
   logic overtaken;
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
 
   always_comb begin
     overtaken = 1'b0;
@@ -642,14 +652,14 @@ module dme_lane_fill
   end
 
   property read_after_commit;
-    @(posedge clk) disable iff (rst)
+    @(posedge clk) disable iff (rst || !checks_armed)
       (issue && (w_source == SOURCE_STORE) && !w_commit) |-> !overtaken;
   endproperty
   assert property (read_after_commit)
     else $error("fill read of word %0d lane %0d before its commit is written", w_word, w_lane);
 
   property code_word_kept;
-    @(posedge clk) disable iff (rst)
+    @(posedge clk) disable iff (rst || !checks_armed)
       (c2_valid && c2_commit) |-> !(pending[0] && !code_write[0] && ({1'b0, pack_bits[0]} + {4'd0, width_of(1'b0, c2_level)} >= 8'd64))
         && !(pending[1] && !code_write[1] && ({1'b0, pack_bits[1]} + {4'd0, width_of(1'b1, c2_level)} >= 8'd64));
   endproperty
