@@ -725,7 +725,9 @@ def fill_case(lanes, tag_base):
     for index in range(lanes):
         case.triangle(1, pattern_targets(case.rng, 1, "spread"), label=f"b_one{index}")
         case.triangle(5, pattern_targets(case.rng, 5, "smooth"), label=f"b_five{index}")
-    for index in range(lanes):
+    # The output buffer takes 7 W blocks and each lane holds two triangles, so
+    # the stream must run well past that to make the south port refuse.
+    for index in range(lanes + 8):
         case.triangle(5, pattern_targets(case.rng, 5, "smooth"), label=f"b_more{index}")
     case.drain()
     return case
