@@ -12,7 +12,7 @@ include tools/tools.mk
 
 RTL_FILES ?= $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv rtl/parowan_dme.sv,$(sort $(wildcard rtl/*.sv))) rtl/parowan_dme.sv
 SDC_FILES := $(sort $(wildcard constraints/*.sdc))
-SETTINGS := flow/settings.tcl flow/libraries.tcl
+SETTINGS := flow/settings.tcl flow/libraries.tcl flow/corners.tcl
 
 export PLATFORM_DIR LANES
 export SYNTH_DIR NETLIST
@@ -20,9 +20,10 @@ export STAGE_DIR := $(FLOW_DIR)
 export SDC_FILE := constraints/parowan_dme.sdc
 export SYNTH_THREADS := $(TOOL_THREADS)
 
-STAGES := floorplan macros pins taps power scan global_place detail_place
+STAGES := floorplan macros pins taps power scan global_place scan_stitch detail_place \
+  cts global_route detail_route eco final
 
-.PHONY: all synth $(STAGES) place report early check-floorplan picture clean FORCE
+.PHONY: all synth $(STAGES) place route gds report early check-floorplan check-scan check-insertion-delay picture clean ci FORCE
 all: report
 
 # Content stamps
@@ -53,7 +54,13 @@ taps_input := $(FLOW_DIR)/pins.odb
 power_input := $(FLOW_DIR)/taps.odb
 scan_input := $(FLOW_DIR)/power.odb
 global_place_input := $(FLOW_DIR)/scan.odb
-detail_place_input := $(FLOW_DIR)/global_place.odb
+scan_stitch_input := $(FLOW_DIR)/global_place.odb
+detail_place_input := $(FLOW_DIR)/scan_stitch.odb
+cts_input := $(FLOW_DIR)/detail_place.odb
+global_route_input := $(FLOW_DIR)/cts.odb
+detail_route_input := $(FLOW_DIR)/global_route.odb
+eco_input := $(FLOW_DIR)/detail_route.odb
+final_input := $(FLOW_DIR)/eco.odb
 
 define layout_stage
 $(FLOW_DIR)/$(1).stamp: FORCE $$($(1)_input)
@@ -80,6 +87,30 @@ report: $(FLOW_DIR)/reports/summary.txt
 	grep -h "GRT-9038\|GRT-9011" $(FLOW_DIR)/report.log | tail -2
 	head -11 $(FLOW_DIR)/reports/worst_paths.txt
 
+route: final
+
+# GDS of the final layout
+MACRO_MASTERS := $(shell sed -n 's/^set macro_masters {\(.*\)}/\1/p' flow/settings.tcl)
+
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb flow/gds.py
+	klayout -zz -r flow/gds.py -rd platform_dir=$(PLATFORM_DIR) -rd def_file=$(FLOW_DIR)/final.def \
+	  -rd gds_file=$@ -rd macros="$(MACRO_MASTERS)" > $(FLOW_DIR)/gds.log 2>&1 || { tail -20 $(FLOW_DIR)/gds.log; exit 1; }
+	tail -1 $(FLOW_DIR)/gds.log
+
+gds: $(FLOW_DIR)/final.gds
+
+# Scan chains of the final netlist, traced and shifted
+check-scan: $(FLOW_DIR)/final.odb
+	python3 scripts/check_scan_chains.py --netlist $(FLOW_DIR)/final.v --chains 16 \
+	  --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(addprefix $(PLATFORM_DIR)/lef/,$(addsuffix .lef,$(MACRO_MASTERS)))
+
+# Insertion delay at the slow corner, from the final parasitics
+INSERTION_LIMIT_PS ?= 380
+check-insertion-delay: $(FLOW_DIR)/final.odb
+	DB_FILE=$(FLOW_DIR)/final.odb SPEF_FILE=$(FLOW_DIR)/final.spef LIMIT_PS=$(INSERTION_LIMIT_PS) \
+	  REPORT_FILE=$(FLOW_DIR)/reports/insertion_delay.txt $(LAYOUT) scripts/insertion_delay.tcl > $(FLOW_DIR)/insertion_delay.log 2>&1; \
+	  status=$$?; grep "^insertion\|^registers" $(FLOW_DIR)/insertion_delay.log; exit $$status
+
 # Constraints and taps on the placed design
 early: $(FLOW_DIR)/detail_place.odb
 	signoff run signoff/parowan_dme.toml --early $(FLOW_DIR)/detail_place.def
@@ -100,3 +131,7 @@ clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR)
 
 FORCE:
+
+# Continuous integration, the project's test command
+ci:
+	bash scripts/ci.sh

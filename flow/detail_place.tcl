@@ -2,7 +2,7 @@
 
 source flow/settings.tcl
 source flow/libraries.tcl
-read_db $::env(STAGE_DIR)/global_place.odb
+read_db $::env(STAGE_DIR)/scan_stitch.odb
 read_sdc constraints/parowan_dme.sdc
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer

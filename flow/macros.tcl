@@ -47,9 +47,38 @@ proc on_grid_up {value origin step} {
   expr {$origin + ceil(($value - $origin) / $step - 1e-6) * $step}
 }
 
+# Pin edge on a track
+# The macros' M4 pins are 24 nm squares at the very edge, with supply pins
+# 24 nm behind them. Unless a track of the layer above crosses the pins, the
+# router reaches them along M4 and leaves end-of-line faults. The macro moves
+# by whole sites, R0 to the west and MY to the east, until such a track
+# crosses the outer half of the pins.
+proc on_pin_track {name x orientation} {
+  upvar site_width site_width
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set master [[$block findInst $name] getMaster]
+  set width [expr {double([$master getWidth]) / $dbu}]
+  set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $::pin_track_layer]]
+  lassign [$grid getGridPatternX 0] origin count step
+  set origin [expr {double($origin) / $dbu}]
+  set step [expr {double($step) / $dbu}]
+  set direction [expr {$orientation eq "MY" ? 1 : -1}]
+  for {set shift 0} {$shift < 64} {incr shift} {
+    set moved [expr {$x + $direction * $shift * $site_width}]
+    set edge [expr {$orientation eq "MY" ? $moved + $width - $::macro_pin_size : $moved}]
+    set ahead [expr {fmod($step - fmod($edge - $origin, $step) + 1e-6, $step)}]
+    if {$ahead <= $::macro_pin_size / 2 + 2e-6} {
+      return $moved
+    }
+  }
+  error "macros.tcl: no site puts a $::pin_track_layer track on the pins of $name"
+}
+
 proc place {name x y orientation} {
   upvar core_lx core_lx core_ly core_ly site_width site_width macro_y_step macro_y_step
   set x [on_grid $x $core_lx $site_width]
+  set x [on_pin_track $name $x $orientation]
   set y [on_grid_up $y $core_ly $macro_y_step]
   place_macro -macro_name $name -location [list $x $y] -orientation $orientation
   set inst [[ord::get_db_block] findInst $name]

@@ -33,6 +33,8 @@ set macro_stack_gap 2.16
 # Macro rows step by 2.16 um, eight cell rows and 45 M4 tracks, so that the
 # M4 pins land on tracks and the macro stays on the placement grid.
 set macro_y_step 2.16
+set pin_track_layer M5
+set macro_pin_size 0.024
 set centre_gap 4.32
 set edge_logic_width 10.8
 set output_channel_width 8.64
@@ -72,6 +74,57 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFF* DHL* DLL* SDFL* ICGx*DC_*}
 # Global placement
 set place_density 0.62
 set place_seed 1
+
+# Scan chains
+# Chains are cut from one curve through the placed flops, so they come out
+# equally long; ports get a buffer each.
+set scan_flop_pattern SDFH*
+set scan_chain_count 16
+set scan_port_buffer BUFx4_ASAP7_75t_L
+set scan_enable_leaf_buffer BUFx4_ASAP7_75t_L
+set scan_enable_leaf_fanout 32
+set scan_enable_branch_buffer BUFx8_ASAP7_75t_L
+set scan_enable_branch_fanout 12
+set port_buffer BUFx4_ASAP7_75t_L
+
+# Clock tree
+# M5 wires, large buffers and leaves of 30 registers keep the insertion
+# delay well under the specification's 380 ps: leaves of 20 on BUFx12 and
+# BUFx8 came to 379 ps at one register. Each column of SRAMs gets a branch
+# of its own, tapped where the free tree runs at least the branch delay
+# ahead of the SRAM target, so that the macros are clocked just before the
+# registers' mean.
+set clock_wire_layer M5
+set clock_buffers {BUFx16f_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_cluster_size 30
+set clock_cluster_diameter 60
+set clock_max_skew 30
+set macro_clock_pins {clk wclk rclk}
+set macro_column_distance 30
+set macro_branch_delay 100
+set macro_column_buffer BUFx16f_ASAP7_75t_L
+set macro_clock_buffer BUFx12_ASAP7_75t_L
+set macro_clock_delay_buffer BUFx4_ASAP7_75t_L
+set macro_clock_step 20
+set macro_clock_lead 30
+
+# Repair after the tree
+set hold_margin 5
+
+# Global route
+# The router may go on past the point where its rounds gain little.
+set global_route_adjustment 0.25
+set global_route_iterations 100
+
+# Fill
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+
+# ECO on the routed database
+# Routing moves slack by a few picoseconds either way, so the repair keeps
+# a small reserve for the wires that it changes.
+set eco_setup_margin 3
+set eco_hold_margin 3
 
 # Timing report
 set report_path_count 20

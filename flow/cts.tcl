@@ -1,0 +1,231 @@
+# Clock tree, SRAM clock branches, and repair at both corners
+
+source flow/settings.tcl
+source flow/corners.tcl
+read_db $::env(STAGE_DIR)/detail_place.odb
+read_sdc constraints/parowan_dme.sdc
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set_dont_use $dont_use_cells
+
+set block [ord::get_db_block]
+
+# SRAM clock pins off the tree
+# The tree builder would give the SRAMs a macro tree of their own, which
+# clocks them well before their registers. They are taken off here and get
+# branches of their own from the same source net once the tree stands.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set found 0
+  foreach pin $macro_clock_pins {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    lappend macro_clocks [list $iterm [[$iterm getNet] getName]]
+    $iterm disconnect
+    incr found
+  }
+  if {!$found} {
+    error "cts.tcl: [$inst getName] has no clock on any of $macro_clock_pins"
+  }
+}
+puts "cts: [llength $macro_clocks] SRAM clock pins taken off the tree"
+
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
+  -max_skew $clock_max_skew
+
+# SRAM clock branches
+# The SRAMs run on the free clock, whose nets also feed the lane clock gates.
+# SRAM wires hung on those nets slowed every register behind the gates by up
+# to 50 ps, and one branch from the clock pin was far too slow across the die.
+# Each column of stacked macros therefore gets a tap buffer right beside the
+# nearest pin of a free trunk net, so that the tree sees one more pin and no
+# wire. The tap feeds a buffer in the middle of the column, that one a
+# buffer at each macro's clock pins, and delay buffers go ahead of the last
+# until the macro is clocked just before the registers' mean.
+proc tree_nets {net} {
+  set nets [list $net]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[regexp {^(BUF|CKBUF|HB)} [[$inst getMaster] getName]]} {
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lappend nets {*}[tree_nets [$out getNet]]
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+proc clocks_registers {net} {
+  global scan_flop_pattern
+  foreach iterm [$net getITerms] {
+    if {[string match $scan_flop_pattern [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Clock arrival at a pin at the slow corner, midway between early and late, in ps
+proc clock_arrival {pin} {
+  with_output_to_variable text [list report_arrival -scene slow -digits 3 $pin]
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "cts.tcl: no clock arrival at [get_full_name $pin]"
+  }
+  return [expr {($early + $late) / 2}]
+}
+
+proc pins_of {name iterms} {
+  lmap iterm $iterms {get_pins -of_objects [get_cells $name] -filter "name == [[$iterm getMTerm] getName]"}
+}
+
+# Registers' mean arrival
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set register_latencies {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  if {[get_property [get_cells -of_objects $pin] ref_name] ni $macro_masters} {
+    lappend register_latencies [clock_arrival $pin]
+  }
+}
+set register_mean [expr {[tcl::mathop::+ {*}$register_latencies] / [llength $register_latencies]}]
+set target [expr {$register_mean - $macro_clock_lead}]
+puts [format "cts: registers' mean clock arrival %.1f ps, SRAM target %.1f ps" $register_mean $target]
+
+# Macros by source net, then by column
+set dbu [$block getDefUnits]
+set macro_pins [dict create]
+foreach entry $macro_clocks {
+  lassign $entry iterm source
+  dict lappend macro_pins $source [[$iterm getInst] getName] $iterm
+}
+dict for {source entries} $macro_pins {
+  set net [$block findNet $source]
+  set by_macro [dict create]
+  foreach {name iterm} $entries {
+    dict lappend by_macro $name $iterm
+  }
+  set columns {}
+  dict for {name iterms} $by_macro {
+    lassign [[lindex $iterms 0] getAvgXY] found x y
+    set x [expr {double($x) / $dbu}]
+    set y [expr {double($y) / $dbu}]
+    set placed 0
+    for {set index 0} {$index < [llength $columns]} {incr index} {
+      if {abs([lindex $columns $index 0] - $x) < $macro_column_distance} {
+        lset columns $index 2 [concat [lindex $columns $index 2] [list $name]]
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} {
+      lappend columns [list $x $y [list $name]]
+    }
+  }
+
+  set trunks {}
+  foreach trunk [tree_nets $net] {
+    if {![clocks_registers $trunk]} {
+      lappend trunks $trunk
+    }
+  }
+  foreach column $columns {
+    lassign $column x y names
+    set column_pins {}
+    set ys {}
+    foreach name $names {
+      set iterms [dict get $by_macro $name]
+      lappend column_pins {*}[pins_of $name $iterms]
+      lassign [[lindex $iterms 0] getAvgXY] found pin_x pin_y
+      lappend ys [expr {double($pin_y) / $dbu}]
+    }
+    set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+
+    # Tap beside the nearest trunk pin that is early enough for the branch
+    set best ""
+    foreach trunk $trunks {
+      foreach other [$trunk getITerms] {
+        if {[[[$other getInst] getMaster] isBlock] || ![$other isInputSignal]} {
+          continue
+        }
+        lassign [$other getAvgXY] found other_x other_y
+        set distance [expr {abs($other_x / double($dbu) - $x) + abs($other_y / double($dbu) - $y)}]
+        if {$best ne "" && $distance >= $best_distance} {
+          continue
+        }
+        set other_name [[$other getInst] getName]
+        if {[clock_arrival [lindex [pins_of $other_name [list $other]] 0]] > $target - $macro_branch_delay} {
+          continue
+        }
+        set best $trunk
+        set best_distance $distance
+        set tap [list [expr {$other_x / double($dbu)}] [expr {$other_y / double($dbu)}]]
+      }
+    }
+    if {$best eq ""} {
+      error "cts.tcl: no trunk pin is early enough for the SRAM column at x $x um"
+    }
+    foreach name $names {
+      foreach iterm [dict get $by_macro $name] {
+        $iterm connect $best
+      }
+    }
+    insert_buffer -buffer_cell $macro_column_buffer -load_pins $column_pins -location $tap \
+      -buffer_name macro_clock_tap -net_name macro_clock_tap
+    puts [format "cts: SRAM column at x %.1f um tapped from %s, %.1f um away" $x [$best getName] $best_distance]
+
+    insert_buffer -buffer_cell $macro_column_buffer -load_pins $column_pins -location [list $x $y] \
+      -buffer_name macro_clock_column -net_name macro_clock_column
+
+    foreach name $names {
+      set iterms [dict get $by_macro $name]
+      lassign [[lindex $iterms 0] getAvgXY] found pin_x pin_y
+      set pin_location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]]
+      set head [insert_buffer -buffer_cell $macro_clock_buffer -load_pins [pins_of $name $iterms] \
+        -location $pin_location -buffer_name macro_clock_buffer -net_name macro_clock]
+      estimate_parasitics -placement
+      set arrival [clock_arrival [lindex [pins_of $name $iterms] 0]]
+
+      # Delay buffers ahead of the macro's own until it reaches the target
+      set added 0
+      while {$arrival < $target - $macro_clock_step / 2} {
+        set head [insert_buffer -buffer_cell $macro_clock_delay_buffer \
+          -load_pins [get_pins -of_objects $head -filter "direction == input"] \
+          -location $pin_location -buffer_name macro_clock_delay -net_name macro_clock_delay]
+        estimate_parasitics -placement
+        set arrival [clock_arrival [lindex [pins_of $name $iterms] 0]]
+        incr added
+      }
+      puts [format "cts: %s through %d delay buffers, clock at %.1f ps" $name $added $arrival]
+    }
+  }
+}
+
+# Port budgets follow the tree
+set ::clock_tree_built 1
+read_sdc constraints/parowan_dme.sdc
+estimate_parasitics -placement
+report_clock_latency
+puts "cts: before repair, setup [worst_slack -max] ps, hold [worst_slack -min] ps"
+
+# Repair, setup at the slow corner and hold at the fast one
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+estimate_parasitics -placement
+puts "cts: after repair, setup [worst_slack -max] ps, hold [worst_slack -min] ps"
+
+write_db $::env(STAGE_DIR)/cts.odb
+write_def $::env(STAGE_DIR)/cts.def

@@ -1,0 +1,32 @@
+# Global route and timing repair on its wires
+
+source flow/settings.tcl
+source flow/corners.tcl
+read_db $::env(STAGE_DIR)/cts.odb
+set ::clock_tree_built 1
+read_sdc constraints/parowan_dme.sdc
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set_dont_use $dont_use_cells
+file mkdir $::env(STAGE_DIR)/reports
+
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $global_route_adjustment
+global_route -congestion_iterations $global_route_iterations -congestion_report_file $::env(STAGE_DIR)/reports/congestion.rpt -verbose
+estimate_parasitics -global_routing
+puts "global_route: before repair, setup [worst_slack -max] ps, hold [worst_slack -min] ps"
+
+# Repair on routed wires
+global_route -start_incremental
+repair_design
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+global_route -end_incremental -congestion_report_file $::env(STAGE_DIR)/reports/congestion_repaired.rpt
+
+estimate_parasitics -global_routing
+puts "global_route: after repair, setup [worst_slack -max] ps, hold [worst_slack -min] ps"
+puts "global_route: antenna violations [check_antennas]"
+
+write_db $::env(STAGE_DIR)/global_route.odb
+write_def $::env(STAGE_DIR)/global_route.def

@@ -1,0 +1,297 @@
+# Scan chains stitched by location, the scan_en buffer tree and input port buffers
+
+source flow/settings.tcl
+source flow/libraries.tcl
+read_db $::env(STAGE_DIR)/global_place.odb
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+proc port_net {name} {
+  set block [ord::get_db_block]
+  set term [$block findBTerm $name]
+  if {$term eq "NULL"} {
+    error "scan_stitch.tcl: no port $name"
+  }
+  set net [$term getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $term connect $net
+  }
+  return $net
+}
+
+proc centre_of {object} {
+  set box [$object getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Distance along a Hilbert curve of 2^order cells a side
+proc hilbert_index {x y order} {
+  set side [expr {1 << $order}]
+  set index 0
+  for {set step [expr {$side >> 1}]} {$step > 0} {set step [expr {$step >> 1}]} {
+    set rx [expr {($x & $step) > 0}]
+    set ry [expr {($y & $step) > 0}]
+    incr index [expr {$step * $step * ((3 * $rx) ^ $ry)}]
+    if {!$ry} {
+      if {$rx} {
+        set x [expr {$side - 1 - $x}]
+        set y [expr {$side - 1 - $y}]
+      }
+      lassign [list $y $x] x y
+    }
+  }
+  return $index
+}
+
+proc new_buffer {master name location} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $inst setLocation {*}$location
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+proc buffer_pins {inst} {
+  set input ""
+  set output ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      set input $iterm
+    } elseif {[$iterm isOutputSignal]} {
+      set output $iterm
+    }
+  }
+  list $input $output
+}
+
+# Scan flops in curve order
+# The die is mapped onto the curve, and each clock domain (the net at the
+# flops' clock pins) stays together, ordered by its centre, so that a chain
+# crosses between gated branches of the tree as seldom as it can.
+set die [$block getDieArea]
+set curve_order 10
+set cell_size [expr {max([$die dx], [$die dy]) / double(1 << $curve_order) + 1}]
+proc curve_key {x y} {
+  upvar die die cell_size cell_size curve_order curve_order
+  hilbert_index [expr {int(($x - [$die xMin]) / $cell_size)}] [expr {int(($y - [$die yMin]) / $cell_size)}] $curve_order
+}
+
+set flops {}
+set domain_x [dict create]
+set domain_y [dict create]
+set domain_count [dict create]
+foreach inst [$block getInsts] {
+  if {![string match $scan_flop_pattern [[$inst getMaster] getName]]} {
+    continue
+  }
+  set domain [[[$inst findITerm CLK] getNet] getName]
+  lassign [centre_of $inst] x y
+  lappend flops [list $inst $domain [curve_key $x $y]]
+  dict incr domain_count $domain
+  dict set domain_x $domain [expr {[dict exists $domain_x $domain] ? [dict get $domain_x $domain] + $x : $x}]
+  dict set domain_y $domain [expr {[dict exists $domain_y $domain] ? [dict get $domain_y $domain] + $y : $y}]
+}
+set flop_count [llength $flops]
+if {$flop_count < $scan_chain_count} {
+  error "scan_stitch.tcl: $flop_count scan flops for $scan_chain_count chains"
+}
+set domain_key [dict create]
+dict for {domain count} $domain_count {
+  dict set domain_key $domain [curve_key [expr {[dict get $domain_x $domain] / $count}] [expr {[dict get $domain_y $domain] / $count}]]
+}
+set ordered {}
+foreach flop $flops {
+  lassign $flop inst domain key
+  lappend ordered [list [dict get $domain_key $domain] $domain $key $inst]
+}
+set ordered [lsort -integer -index 0 [lsort -index 1 [lsort -integer -index 2 $ordered]]]
+puts "scan_stitch: $flop_count flops in [dict size $domain_count] clock domains"
+
+# Chains
+# Chains differ in length by one flop at most. SDFH has only QN, so each hop
+# inverts; the shift check counts the inversions.
+set stitched 0
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+  set first [expr {$chain * $flop_count / $scan_chain_count}]
+  set last [expr {($chain + 1) * $flop_count / $scan_chain_count - 1}]
+
+  # Input buffer at the port
+  set scan_in [$block findBTerm "scan_in\[$chain\]"]
+  set in_net [port_net "scan_in\[$chain\]"]
+  lassign [buffer_pins [new_buffer $scan_port_buffer scan_in_buffer_$chain [centre_of $scan_in]]] input output
+  $input connect $in_net
+  set previous [odb::dbNet_create $block scan_in_$chain]
+  $output connect $previous
+
+  for {set index $first} {$index <= $last} {incr index} {
+    set inst [lindex $ordered $index 3]
+    set si [$inst findITerm SI]
+    $si disconnect
+    $si connect $previous
+    set previous [[$inst findITerm QN] getNet]
+    incr stitched
+  }
+
+  # Output buffer at the port, in place of the tie that the netlist gave it
+  set scan_out [$block findBTerm "scan_out\[$chain\]"]
+  set old_net [$scan_out getNet]
+  if {$old_net ne "NULL"} {
+    $scan_out disconnect
+    set loads [$old_net getITerms]
+    if {[llength $loads] == 1 && [string match TIE* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+      set tie [[lindex $loads 0] getInst]
+      odb::dbNet_destroy $old_net
+      odb::dbInst_destroy $tie
+    }
+  }
+  lassign [buffer_pins [new_buffer $scan_port_buffer scan_out_buffer_$chain [centre_of $scan_out]]] input output
+  $input connect $previous
+  set out_net [odb::dbNet_create $block scan_out_$chain]
+  $output connect $out_net
+  $scan_out connect $out_net
+  puts "scan_stitch: chain $chain, [expr {$last - $first + 1}] flops"
+}
+puts "scan_stitch: $stitched flops in $scan_chain_count chains"
+
+# scan_en tree
+# Sinks are split in halves across the longer side of their box until a
+# cluster fits one buffer, which stands at the cluster's centre. Each level
+# repeats this on the buffers below it, and a buffer at the port drives the top.
+proc split_clusters {sinks fanout} {
+  if {[llength $sinks] <= $fanout} {
+    return [list $sinks]
+  }
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  concat [split_clusters [lrange $sorted 0 $half-1] $fanout] [split_clusters [lrange $sorted $half end] $fanout]
+}
+
+# Buffers and inverter pairs that placement put on scan_en give way to the
+# tree; every scan flop must see scan_en upright.
+proc enable_sinks {net {inverted 0}} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[[$iterm getMTerm] getName] eq "SE"} {
+      if {$inverted} {
+        error "scan_stitch.tcl: [$inst getName] sees scan_en inverted"
+      }
+      lappend sinks $iterm
+    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      lassign [buffer_pins $inst] input output
+      set below [$output getNet]
+      lappend sinks {*}[enable_sinks $below [expr {$inverted ^ [regexp {^(INV|CKINV)} $master]}]]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $below
+    } else {
+      error "scan_stitch.tcl: scan_en reaches [$inst getName], which is no scan flop"
+    }
+  }
+  return $sinks
+}
+
+set enable_net [port_net scan_en]
+set sinks {}
+foreach iterm [enable_sinks $enable_net] {
+  lassign [centre_of [$iterm getInst]] x y
+  lappend sinks [list $iterm $x $y]
+}
+puts "scan_stitch: scan_en reaches [llength $sinks] scan flops"
+set level 0
+set buffers 0
+set tree {}
+while {$level == 0 || [llength $sinks] > $scan_enable_branch_fanout} {
+  if {$level == 0} {
+    set master $scan_enable_leaf_buffer
+    set fanout $scan_enable_leaf_fanout
+  } else {
+    set master $scan_enable_branch_buffer
+    set fanout $scan_enable_branch_fanout
+  }
+  set next {}
+  set cluster_index 0
+  foreach cluster [split_clusters $sinks $fanout] {
+    set x [expr {[tcl::mathop::+ {*}[lmap sink $cluster {lindex $sink 1}]] / [llength $cluster]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap sink $cluster {lindex $sink 2}]] / [llength $cluster]}]
+    set inst [new_buffer $master scan_enable_${level}_$cluster_index [list $x $y]]
+    lappend tree $inst
+    lassign [buffer_pins $inst] input output
+    set net [odb::dbNet_create $block scan_enable_${level}_$cluster_index]
+    $output connect $net
+    foreach sink $cluster {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $input connect $enable_net
+    lappend next [list $input $x $y]
+    incr cluster_index
+    incr buffers
+  }
+  puts "scan_stitch: scan_en level $level, $cluster_index buffers of $master"
+  set sinks $next
+  incr level
+}
+
+# Root at the port
+set root [new_buffer $scan_enable_branch_buffer scan_enable_root [centre_of [$block findBTerm scan_en]]]
+lappend tree $root
+lassign [buffer_pins $root] input output
+set top_net [odb::dbNet_create $block scan_enable_top]
+foreach sink $sinks {
+  set iterm [lindex $sink 0]
+  $iterm disconnect
+  $iterm connect $top_net
+}
+$output connect $top_net
+$input connect $enable_net
+# Repair leaves the tree as built.
+foreach inst $tree {
+  $inst setDoNotTouch 1
+}
+puts "scan_stitch: scan_en tree of [expr {$buffers + 1}] buffers, [llength $sinks] under the root"
+
+# Input port buffers
+# An input that meets logic gets a buffer at its pin; one that only feeds
+# registers or buffers needs none. Setup repair would take the buffers out
+# again, so they are kept as they are.
+set buffered {}
+foreach term [$block getBTerms] {
+  set net [$term getNet]
+  if {[$term getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] eq "CLOCK" || [$term getName] eq "clk"} {
+    continue
+  }
+  set logic 0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {![regexp {^(BUF|SDFH)} [$master getName]] && ![$master isBlock]} {
+      set logic 1
+    }
+  }
+  if {$logic} {
+    lassign [centre_of $term] x y
+    set dbu [$block getDefUnits]
+    set buffer [insert_buffer -buffer_cell $port_buffer -net [get_nets -of_objects [get_ports [$term getName]]] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name port_buffer -net_name [$term getName]_buffered]
+    set_dont_touch $buffer
+    lappend buffered [$term getName]
+  }
+}
+puts "scan_stitch: input ports buffered: $buffered"
+
+global_connect
+
+write_db $::env(STAGE_DIR)/scan_stitch.odb
+write_def $::env(STAGE_DIR)/scan_stitch.def
