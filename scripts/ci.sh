@@ -1,0 +1,50 @@
+#!/bin/bash
+# Continuous integration steps; each runs even if an earlier one failed, and
+# the last line counts them.
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  echo "=== $name"
+  local start=$SECONDS
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "=== $name: pass ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "=== $name: FAIL ($((SECONDS - start)) s)"
+  fi
+}
+
+# A verdict line of SIGNOFF PASS, OPEN or PARTIAL passes; FAIL and ERROR fail.
+signoff_step() {
+  local log=$1
+  shift
+  signoff "$@" > "$log" 2>&1
+  local status=$?
+  tail -25 "$log"
+  grep -q "^SIGNOFF \(PASS\|OPEN\|PARTIAL\)" "$log" && [ $status -eq 0 ]
+}
+
+mkdir -p build/ci
+
+step "model self-test" python3 model/test_model.py
+step "sign-off lock, design, bench, mutants" signoff_step build/ci/function.log \
+  run signoff/parowan_dme.toml --only lock,design,bench,mutants --out build/ci/function
+step "synthesis and placement" make place report
+step "placed timing" python3 scripts/check_placed_timing.py build/flow/reports/summary.txt
+step "floorplan and scan targets" make check-floorplan
+step "sign-off early, placed DEF" signoff_step build/ci/early.log \
+  run signoff/parowan_dme.toml --early build/flow/detail_place.def --out build/ci/early
+
+for name in "${failures[@]}"; do
+  echo "failed: $name"
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
