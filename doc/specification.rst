@@ -413,9 +413,12 @@ end of pass B and only the select and the commit arithmetic wait.
 Vertices of the triangle's last level are never endpoints. The drain reads the
 code area and then the last level's words (five vertices a word), makes those
 codes from the stored predictions and targets, computes the decoded values of
-stored edges and writes them to the edge table. The winning shifts are copied
-at the format decision. The lane's next triangle starts its passes once the
-drain has finished, so nothing that the drain reads can be overwritten.
+stored edges and writes them to the edge table. The winning shifts, the kept
+format and the corners are copied at the format decision. The lane's next
+triangle starts its passes only once the drain has read its last word, so
+nothing that the drain reads can be overwritten. The drain's decoded edges
+go through spare words of the format that is not sent, so that two stored
+edges never hold the drain back while the edge table is busy.
 
 Edge table
 ~~~~~~~~~~

@@ -1,0 +1,7 @@
+run,rtl,lanes,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,utilization_pct,note
+001-trial-synthesis,working copy before 09b982b,6,synthesis,-31,,,,,39046.5,171634,,synthesis estimate; 44752 registers; 21 macros
+002-placement-six-lanes,working copy before 09b982b,6,detailed placement,-70.6,-297,-7.7,1,,31404,190358,48.9,first placed run; no setup repair
+003-placement-six-lanes-repair,working copy before 09b982b,6,detailed placement,35.7,0,-7.7,,,31807,189485,49.2,setup repair keeping the synthesized logic; scan flops and clock gates may be resized
+004-placement-three-lanes,8041c5b,3,detailed placement,29.1,0,-7.7,16,,16953,100670,49.13,die 266.8 x 166.9 um; 90843 cells at synthesis
+005-mutants,5549696,3,bench,,,,,,,,,bench 15 of 15; mutants 2 of 2 items passed in 462 s with 9 survivors
+006-first-route,19492a7,3,GDS,21.8,0,9.2,330,0,18063,108564,50.8,routed clean; overflow is against the 25% track reserve; insertion delay 307 ps

@@ -1,0 +1,39 @@
+# Parowan-DME, revision A
+include = "signoff/parowan_dme.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/parowan_dme.v"
+def = "build/flow/final.def"
+gds = "build/flow/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/parowan_dme.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/parowan_dme.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sram/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sram/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sram/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sram/fakeram7_64x256.sv"]
+
+# Scan is stitched in the layout, so equivalence compares mode func only.
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added after synthesis"
