@@ -1,5 +1,6 @@
 # Parowan-DME build
 
+FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 # LANES follows the top's default, so the RTL holds the one value
 LANES ?= $(shell sed -n 's/.*parameter int LANES = \([0-9]*\).*/\1/p' rtl/parowan_dme.sv)
