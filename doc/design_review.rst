@@ -61,7 +61,7 @@ First review
      - high
      - The output buffer sits beside the banks, and every macro lies inside
        revision B's core from the start.
-     - the floorplan check in CI (``scripts/check_floorplan``)
+     - the floorplan check in CI (``scripts/check_floorplan.py``)
    * - 6
      - A pairwise eight-way select costs 1,344 comparators over six lanes and
        pushes the block past what one sign-off level fits.
