@@ -224,7 +224,7 @@ while {$level == 0 || [llength $sinks] > $scan_enable_branch_fanout} {
   foreach cluster [split_clusters $sinks $fanout] {
     set x [expr {[tcl::mathop::+ {*}[lmap sink $cluster {lindex $sink 1}]] / [llength $cluster]}]
     set y [expr {[tcl::mathop::+ {*}[lmap sink $cluster {lindex $sink 2}]] / [llength $cluster]}]
-    set inst [new_buffer $master scan_enable_${level}_$cluster_index [list $x $y]]
+    set inst [new_buffer $master scan_enable_buffer_${level}_$cluster_index [list $x $y]]
     lappend tree $inst
     lassign [buffer_pins $inst] input output
     set net [odb::dbNet_create $block scan_enable_${level}_$cluster_index]
@@ -245,7 +245,7 @@ while {$level == 0 || [llength $sinks] > $scan_enable_branch_fanout} {
 }
 
 # Root at the port
-set root [new_buffer $scan_enable_branch_buffer scan_enable_root [centre_of [$block findBTerm scan_en]]]
+set root [new_buffer $scan_enable_branch_buffer scan_enable_root_buffer [centre_of [$block findBTerm scan_en]]]
 lappend tree $root
 lassign [buffer_pins $root] input output
 set top_net [odb::dbNet_create $block scan_enable_top]
