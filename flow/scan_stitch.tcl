@@ -53,6 +53,29 @@ proc new_buffer {master name location} {
   return $inst
 }
 
+# Synthesis ties the scan outputs low, directly or through a buffer. A net
+# left with only its driver goes, with the buffer and the tie behind it.
+proc remove_tie_driver {net} {
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 1 || [llength [$net getBTerms]] != 0} {
+    return
+  }
+  set driver [[lindex $iterms 0] getInst]
+  set master [[$driver getMaster] getName]
+  if {[string match TIE* $master]} {
+    odb::dbNet_destroy $net
+    odb::dbInst_destroy $driver
+  } elseif {[string match BUF* $master]} {
+    set input [lindex [buffer_pins $driver] 0]
+    set below [$input getNet]
+    odb::dbNet_destroy $net
+    odb::dbInst_destroy $driver
+    if {$below ne "NULL"} {
+      remove_tie_driver $below
+    }
+  }
+}
+
 proc buffer_pins {inst} {
   set input ""
   set output ""
@@ -139,12 +162,7 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   set old_net [$scan_out getNet]
   if {$old_net ne "NULL"} {
     $scan_out disconnect
-    set loads [$old_net getITerms]
-    if {[llength $loads] == 1 && [string match TIE* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
-      set tie [[lindex $loads 0] getInst]
-      odb::dbNet_destroy $old_net
-      odb::dbInst_destroy $tie
-    }
+    remove_tie_driver $old_net
   }
   lassign [buffer_pins [new_buffer $scan_port_buffer scan_out_buffer_$chain [centre_of $scan_out]]] input output
   $input connect $previous
