@@ -392,8 +392,8 @@ meanwhile.
 
 Each level is encoded in two passes over its vertices in level order, one
 vertex a cycle. Fetch takes the target from the grid buffer through a small
-prefetch FIFO and the endpoints from a two-row line buffer per format that is
-filled from the candidate stores. Predict, quantize (2 formats x 4 shifts),
+prefetch FIFO and the endpoints from a line buffer per format, which is
+filled from the candidate stores one lattice row at a time. Predict, quantize (2 formats x 4 shifts),
 error and accumulate follow. Pass A tries shifts 0 to 3 and pass B shifts 4 to
 7, and pass B also writes each prediction into its format's store. Pass A's
 sums are final during pass B, so its best shift of each group is found then,
