@@ -131,6 +131,41 @@ def pattern_targets(rng, level, kind):
                                   phase, scale) for vertex in vertices}
 
 
+def clamp_steps(level, targets):
+    """(format, shift) pairs at which a vertex's code is held by the range clamp
+    exactly one step below the width clamp, at its group's winning shift, and the
+    clamp costs more than half a step, so that one more step would lower the error.
+    """
+    model_state = model.Model()
+    model_state.feed_packet(*model.split_packets(model.make_triangle(1, level, targets))[0])
+    record = model_state.triangles[-1]
+    found = set()
+    for result in record.formats:
+        values = result.reconstructions
+        for current in range(1, level + 1):
+            code_max = (1 << (model.CODE_WIDTH[result.format][current] - 1)) - 1
+            for vertex, group, first, second in model.LEVEL_PLAN[current]:
+                prediction = (values[first] + values[second] + 1) >> 1
+                shift = result.shifts[current][group]
+                room = (model.MAX_VALUE - prediction) >> shift
+                excess = record.targets[vertex] - prediction - (room << shift)
+                if room == code_max - 1 and 2 * excess > (1 << shift):
+                    found.add((result.format, shift))
+    return found
+
+
+def clamp_targets(rng, level, wanted, tries=4000):
+    """High, rough targets with a range-clamp step at each (format, shift) in wanted."""
+    for _ in range(tries):
+        base = rng.randrange(1700, 2048)
+        spread = rng.choice((100, 300, 600))
+        targets = {vertex: max(0, min(model.MAX_VALUE, base + rng.randint(-spread, spread)))
+                   for vertex in model.triangle_vertices(level)}
+        if wanted <= clamp_steps(level, targets):
+            return targets
+    raise SystemExit(f"gen_cases: no level-{level} targets with range-clamp steps at {sorted(wanted)}")
+
+
 # meshes
 
 def grid_mesh(columns, rows, rng=None, origin=(0, 0)):
@@ -408,7 +443,7 @@ def workload_case(name, lanes, distance_rule, columns, rows, figure, tag_base):
     return case
 
 
-def mixed_case(tag_base):
+def mixed_case(lanes, tag_base):
     """Levels 0 to 5, with bounds and enables that keep D, W, D only and W only."""
     case = Case("mixed", tag_base, seed=11)
     case.reset(8)
@@ -442,6 +477,15 @@ def mixed_case(tag_base):
     case.require(lambda: formats(W_ONLY) == {1}, "W only must send W")
     case.require(lambda: met(0) and met(1), "the bound must be met and missed")
     case.require(lambda: {f["level"] for f in case.all_fields() if f["kind"] == 1} == set(levels), "a level is missing")
+
+    # Range clamp one step below the width clamp at the winning shift, where one
+    # more step would pass 2047. Every triangle of the burst has such a vertex in
+    # W at shift 5, and the burst starts with the lanes empty, so each lane gets
+    # some of them whatever the dispatch order.
+    case.drain()
+    case.config(MAX_BOUND, BOTH)
+    for index in range(2 * lanes):
+        case.triangle(4, clamp_targets(case.rng, 4, {(model.FORMAT_W, 5)}), label=f"clamp{index}")
     return case
 
 
@@ -517,7 +561,7 @@ def edges_case(lanes, tag_base):
     """Edge-slot order: reuse, reversal, misses, unequal levels, disagreeing corners."""
     case = Case("edges", tag_base, seed=23)
     case.reset(8)
-    case.limit(80000)
+    case.limit(120000)
     none = (0, 0, 0)
 
     def ops(**edges):
@@ -672,6 +716,58 @@ def edges_case(lanes, tag_base):
     mesh = grid_mesh(3, 2, case.rng, origin=(50, 12))
     levels = [4] * len(mesh)
     case.mesh(mesh, levels, plan_edges(mesh, lambda distance: distance >= 1, range(112, 128), case.rng, levels))
+    case.drain()
+
+    # Every slot is stored, loaded, stored again while the triangle ahead may
+    # still be loading it, and loaded once more. Level-1 triangles keep it short.
+    slots = model.SLOTS
+    reverse = [case.rng.randrange(2) for _ in range(slots)]
+    for slot in range(slots):
+        case.triangle(1, pattern_targets(case.rng, 1, "spread"), ops(e0=(STORE, slot, case.rng.randrange(2))),
+                      label=f"sweep_store{slot}")
+    for slot in range(slots):
+        plan = {"e1": (LOAD, slot, case.rng.randrange(2))}
+        if slot > 0:
+            plan["e2"] = (STORE, slot - 1, reverse[slot - 1])
+        case.triangle(1, pattern_targets(case.rng, 1, "spread"), ops(**plan), label=f"sweep_reuse{slot}")
+        case.expect(f"sweep_reuse{slot}", edge_status=[0, 2, 1 if slot > 0 else 0])
+    for slot in range(slots - 1):
+        flipped = case.rng.randrange(2)
+        case.triangle(1, pattern_targets(case.rng, 1, "spread"), ops(e0=(LOAD, slot, reverse[slot] ^ flipped)),
+                      label=f"sweep_load{slot}")
+        case.expect(f"sweep_load{slot}", edge_status=[2, 0, 0], exact=1)
+        takes(f"sweep_load{slot}", 0, f"sweep_reuse{slot + 1}", 2, bool(flipped))
+    case.drain()
+
+    # A load held back in a busy lane while the next store to its slot is ready.
+    # Lane 0 drains a triangle that stores three slots while its next triangle
+    # loads them. The loaded words wait for the grid port until the drain ends,
+    # so the last load comes late, and the next store to its slot must wait for
+    # it. Two long triangles in each lower lane put that store in the lane
+    # tried, and the idle cycles let a lane free its second grid slot before
+    # the next header. Each lane gets a store on every edge in both slots.
+    round_index = 0
+    for lane in range(1, lanes):
+        for store_edge in (0, 1, 2, 0, 1, 2):
+            first, second, shared = (3 * round_index + offset for offset in (20, 21, 22))
+            prefix = f"held{round_index}_"
+            case.triangle(5, pattern_targets(case.rng, 5, "smooth"),
+                          ops(e0=(STORE, first, 0), e1=(STORE, shared, 0), e2=(STORE, second, 0)),
+                          label=prefix + "stores")
+            case.idle(30)
+            case.triangle(5, pattern_targets(case.rng, 5, "smooth"),
+                          ops(e0=(LOAD, first, 0), e1=(LOAD, second, 0), e2=(LOAD, shared, 0)),
+                          label=prefix + "loads")
+            case.idle(30)
+            for index in range(2 * (lane - 1)):
+                case.triangle(5, pattern_targets(case.rng, 5, "smooth"), label=f"{prefix}long{index}")
+                case.idle(30)
+            plan = [none] * 3
+            plan[store_edge] = (STORE, shared, 0)
+            case.triangle(0, pattern_targets(case.rng, 0, "spread"), tuple(plan), label=prefix + "next_store")
+            case.expect(prefix + "loads", edge_status=[2, 2, 2])
+            case.drain()
+            round_index = (round_index + 1) % 30
     return case
 
 
@@ -865,7 +961,7 @@ def main():
                       FIGURE_TRIANGLE, 0x100000),
         workload_case("workload_shared", lanes, lambda distance: distance == lanes, lanes, 4,
                       FIGURE_SHARED, 0x200000),
-        mixed_case(0x300000),
+        mixed_case(lanes, 0x300000),
         config_case(lanes, 0x400000),
         edges_case(lanes, 0x500000),
         stalls_case(lanes, 0x600000),
