@@ -37,3 +37,10 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added after synthesis"
+
+# Bits 127:110 of a south beat are reserved in every packet: headers end at
+# bit 68 and payload beats at bit 109.
+[[allow]]
+what = "unread_input"
+names = ["s_data[110]", "s_data[111]", "s_data[112]", "s_data[113]", "s_data[114]", "s_data[115]", "s_data[116]", "s_data[117]", "s_data[118]", "s_data[119]", "s_data[120]", "s_data[121]", "s_data[122]", "s_data[123]", "s_data[124]", "s_data[125]", "s_data[126]", "s_data[127]"]
+reason = "reserved bits of the south stream, ignored by the specification"
