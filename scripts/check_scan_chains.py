@@ -48,6 +48,11 @@ def read_netlist(path):
     text = Path(path).read_text()
     text = re.sub(r"//[^\n]*", "", text)
     text = re.sub(r"/\*.*?\*/", "", text, flags=re.S)
+    # A file cut short has no endmodule, and the module pattern would then
+    # search to its end from every statement.
+    ends = len(re.findall(r"\bendmodule\b", text))
+    if ends != 1:
+        raise Failure(f"{path} holds {ends} endmodule lines, not one flat module")
     modules = re.findall(r"\bmodule\s+(\S+)\s*\((.*?)\)\s*;(.*?)\bendmodule", text, re.S)
     if len(modules) != 1:
         raise Failure(f"{path} holds {len(modules)} modules, not one flat module")

@@ -1,0 +1,245 @@
+#!/usr/bin/env python3
+"""Makes one bad layout input from a good one, for the checks' self-test."""
+
+import argparse
+import re
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "scripts"))
+
+from check_floorplan import CELL_LEF, connectivity, grid_of, read_def, read_lef, read_settings, trace_chains, unescape  # noqa: E402
+
+MACRO = re.compile(r"^fake(ram|regfile)")
+
+
+class Sections:
+    """A DEF split so that single entries of a section can be rewritten."""
+
+    def __init__(self, text, name):
+        match = re.search(rf"^(\s*{name} \d+ ;)(.*?)(^\s*END {name})", text, re.M | re.S)
+        if not match:
+            sys.exit(f"bad_inputs: no {name} section")
+        self.before = text[:match.end(1)]
+        self.after = text[match.start(3):]
+        self.entries = match.group(2).split(";")
+        self.index = {}
+        for number, entry in enumerate(self.entries):
+            found = re.search(r"-\s+(\S+)", entry)
+            if found:
+                self.index[unescape(found.group(1))] = number
+
+    def text(self):
+        return self.before + ";".join(self.entries) + self.after
+
+
+def layout_of(path, platform, settings):
+    masters = read_lef([platform / "lef" / CELL_LEF] + [platform / "lef" / f"{name}.lef" for name in settings["macro_masters"].split()])
+    return masters, read_def(path)
+
+
+def chains_of(design, masters, settings):
+    pin_of, _, loads = connectivity(design, masters)
+    chains = trace_chains(design, masters, int(settings["scan_chain_count"]), pin_of, loads)
+    return [chain["flops"] for chain in chains], pin_of
+
+
+def move_pin(nets, inst, pin, source, target):
+    """Moves the connection (inst pin) from net source to net target."""
+    pattern = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
+    entry = nets.entries[nets.index[source]]
+    head_end = entry.find("+")
+    head = entry if head_end < 0 else entry[:head_end]
+    for match in pattern.finditer(head):
+        if unescape(match.group(1)) == inst and match.group(2) == pin:
+            nets.entries[nets.index[source]] = entry[:match.start()] + entry[match.end():]
+            token = match.group(0)
+            break
+    else:
+        sys.exit(f"bad_inputs: ({inst} {pin}) is not on net {source}")
+    entry = nets.entries[nets.index[target]]
+    name_end = re.search(r"-\s+\S+", entry).end()
+    nets.entries[nets.index[target]] = entry[:name_end] + " " + token + entry[name_end:]
+
+
+def def_rotate_macro(text, args):
+    found = re.search(r"^(\s*-\s+\S+\s+fake\S+\s+\+\s+(?:FIXED|PLACED|FIRM)\s+\(\s*-?\d+\s+-?\d+\s*\)\s+)(\S+)", text, re.M)
+    return text[:found.start(2)] + "S" + text[found.end(2):]
+
+
+def def_macro_north(text, args):
+    masters, design = layout_of(args.input, args.platform, args.settings_values)
+    core, _, row_height = grid_of(design)
+    components = Sections(text, "COMPONENTS")
+    name = max((n for n, c in design["components"].items() if MACRO.match(c["master"])), key=lambda n: design["components"][n]["y"])
+    component = design["components"][name]
+    height = round(masters[component["master"]]["size"][1] * design["units"])
+    y = core[1] + (core[3] - height - core[1]) // row_height * row_height
+    number = components.index[name]
+    components.entries[number] = re.sub(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", f"( {component['x']} {y} )", components.entries[number], count=1)
+    return components.text()
+
+
+def def_cut_scan(text, args):
+    nets = Sections(text, "NETS")
+    for number, entry in enumerate(nets.entries):
+        head = entry.split("+")[0]
+        found = re.search(r"\(\s*\S+\s+SI\s*\)", head)
+        if found and re.search(r"\(\s*\S+\s+QN\s*\)", head):
+            nets.entries[number] = entry[:found.start()] + entry[found.end():]
+            return nets.text()
+    sys.exit("bad_inputs: no scan net to cut")
+
+
+def def_splice_chains(text, args):
+    # Two swaps of scan inputs between chains 0 and 1 keep every flop on a
+    # chain and every chain on its own ports, but give chain 0 most of both.
+    masters, design = layout_of(args.input, args.platform, args.settings_values)
+    chains, pin_of = chains_of(design, masters, args.settings_values)
+    first, second = chains[0], chains[1]
+    nets = Sections(text, "NETS")
+    for a, b in ((len(first) // 10, len(second) // 10), (len(first) // 5, 9 * len(second) // 10)):
+        net_a = pin_of[(first[a], "SI")]
+        net_b = pin_of[(second[b], "SI")]
+        move_pin(nets, first[a], "SI", net_a, net_b)
+        move_pin(nets, second[b], "SI", net_b, net_a)
+    return nets.text()
+
+
+def def_shuffle_flops(text, args):
+    # One flop in twenty trades places with a flop half the list away.
+    _, design = layout_of(args.input, args.platform, args.settings_values)
+    flops = sorted(name for name, c in design["components"].items() if c["master"].startswith("SDFH"))
+    components = Sections(text, "COMPONENTS")
+    half = len(flops) // 2
+    for index in range(0, half, 20):
+        a, b = flops[index], flops[index + half]
+        place_a = (design["components"][a]["x"], design["components"][a]["y"])
+        place_b = (design["components"][b]["x"], design["components"][b]["y"])
+        for name, (x, y) in ((a, place_b), (b, place_a)):
+            number = components.index[name]
+            components.entries[number] = re.sub(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", f"( {x} {y} )", components.entries[number], count=1)
+    return components.text()
+
+
+def def_signal_wire_m8(text, args):
+    nets = Sections(text, "NETS")
+    for number, entry in enumerate(nets.entries):
+        found = re.search(r"^(\s*NEW\s+)M7(\s+\(\s*-?\d+\s+-?\d+\s*\)\s+\(\s*[-\d*]+\s+[-\d*]+\s*\)\s*)$", entry, re.M)
+        if found:
+            nets.entries[number] = entry[:found.start()] + found.group(1) + "M8" + found.group(2) + entry[found.end():]
+            return nets.text()
+    sys.exit("bad_inputs: no M7 wire")
+
+
+def def_signal_via_m8(text, args):
+    nets = Sections(text, "NETS")
+    for number, entry in enumerate(nets.entries):
+        found = re.search(r"^(\s*NEW\s+M7\s+\(\s*-?\d+\s+-?\d+\s*\)\s+)VIA67(\s*)$", entry, re.M)
+        found = found or re.search(r"^(\s*NEW\s+M6\s+\(\s*-?\d+\s+-?\d+\s*\)\s+)VIA67(\s*)$", entry, re.M)
+        if found:
+            nets.entries[number] = entry[:found.start()] + found.group(1).replace("M6", "M7") + "VIA78" + found.group(2) + entry[found.end():]
+            return nets.text()
+    sys.exit("bad_inputs: no via to M7")
+
+
+def def_unroute(text, args):
+    nets = Sections(text, "NETS")
+    for number, entry in enumerate(nets.entries):
+        routed = re.search(r"\+\s*ROUTED", entry)
+        if routed and len(re.findall(r"\(\s*\S+\s+\S+\s*\)", entry[:routed.start()])) > 1:
+            nets.entries[number] = entry[:routed.start()].rstrip() + " "
+            return nets.text()
+    sys.exit("bad_inputs: no routed net")
+
+
+def def_power_wire_m4(text, args):
+    die = [int(value) for value in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
+    y = (die[1] + die[3]) // 2
+    stripe = f"\n      NEW M4 288 + SHAPE STRIPE ( {die[0] + 10000} {y} ) ( {die[2] - 10000} {y} )"
+    found = re.search(r"^\s*SPECIALNETS \d+ ;.*?\+\s*ROUTED[^\n]*", text, re.M | re.S)
+    return text[:found.end()] + stripe + text[found.end():]
+
+
+def def_widen(text, args):
+    rows = re.findall(r"^\s*ROW \S+ \S+ -?\d+ -?\d+ \S+ DO (\d+) BY \d+ STEP (\d+) \d+", text, re.M)
+    sites = int(round(int(rows[0][0]) * args.percent / 100))
+    step = int(rows[0][1])
+    text = re.sub(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)",
+                  lambda m: f"DIEAREA ( {m.group(1)} {m.group(2)} ) ( {int(m.group(3)) + sites * step} {m.group(4)} )", text, count=1)
+    return re.sub(r"^(\s*ROW \S+ \S+ -?\d+ -?\d+ \S+ DO )(\d+)", lambda m: m.group(1) + str(int(m.group(2)) + sites), text, flags=re.M)
+
+
+def verilog_slvt(text, args):
+    # Every second logic cell that has an SLVT twin becomes SLVT.
+    slvt = set(re.findall(r"^MACRO\s+(\S+)", (args.platform / "lef" / "asap7sc7p5t_28_SL_1x_220121a.lef").read_text(), re.M))
+    count = 0
+
+    def swap(match):
+        nonlocal count
+        base = match.group(2)
+        if f"{base}_ASAP7_75t_SL" not in slvt or base.startswith(("TAPCELL", "FILLER", "DECAP")):
+            return match.group(0)
+        count += 1
+        return f"{match.group(1)}{base}_ASAP7_75t_SL{match.group(3)}" if count % 2 else match.group(0)
+    return re.sub(r"^(\s*)(\w+)_ASAP7_75t_L(\s)", swap, text, flags=re.M)
+
+
+def verilog_cut_scan(text, args):
+    found = re.search(r"^\s*SDFH\w+\s+\S+\s*\(.*?\.SI\(([^()]*)\)", text, re.M | re.S)
+    return text[:found.start(1)] + "scan_cut_open" + text[found.end(1):]
+
+
+def spef_slow_clock(text, args):
+    # The clock port's wire resistance is scaled up, which delays every register.
+    index = re.search(r"^\*(\d+)\s+" + re.escape(args.net) + r"\s*$", text, re.M).group(1)
+    net = re.search(rf"^\*D_NET \*{index} .*?^\*END", text, re.M | re.S)
+    body = net.group(0)
+    res = body.index("*RES")
+    scaled = re.sub(r"^(\d+\s+\S+\s+\S+\s+)(\S+)$", lambda m: f"{m.group(1)}{float(m.group(2)) * args.factor:g}", body[res:], flags=re.M)
+    return text[:net.start()] + body[:res] + scaled + text[net.end():]
+
+
+def truncate(text, args):
+    return text[:len(text) // 3]
+
+
+RECIPES = {
+    "def-rotate-macro": def_rotate_macro,
+    "def-macro-north": def_macro_north,
+    "def-cut-scan": def_cut_scan,
+    "def-splice-chains": def_splice_chains,
+    "def-shuffle-flops": def_shuffle_flops,
+    "def-signal-wire-m8": def_signal_wire_m8,
+    "def-signal-via-m8": def_signal_via_m8,
+    "def-unroute": def_unroute,
+    "def-power-wire-m4": def_power_wire_m4,
+    "def-widen": def_widen,
+    "verilog-slvt": verilog_slvt,
+    "verilog-cut-scan": verilog_cut_scan,
+    "spef-slow-clock": spef_slow_clock,
+    "truncate": truncate,
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("recipe", choices=sorted(RECIPES))
+    parser.add_argument("input", type=Path)
+    parser.add_argument("output", type=Path)
+    parser.add_argument("--platform", type=Path)
+    parser.add_argument("--settings", type=Path, default=Path(__file__).resolve().parent.parent / "flow" / "settings.tcl")
+    parser.add_argument("--percent", type=float, default=12.0)
+    parser.add_argument("--net", default="clk")
+    parser.add_argument("--factor", type=float, default=1000.0)
+    args = parser.parse_args()
+    args.settings_values = read_settings(args.settings)
+    text = args.input.read_text()
+    bad = RECIPES[args.recipe](text, args)
+    if bad == text:
+        sys.exit(f"bad_inputs: {args.recipe} changed nothing in {args.input}")
+    args.output.write_text(bad)
+
+
+if __name__ == "__main__":
+    main()
