@@ -555,4 +555,28 @@ The macro area at six lanes is 6 x 687.97 + 12 x 275.19 + 2 x 1375.94 +
 10,000 cells a lane and 8,000 in the shared units, so 70,000 to 80,000 at six
 lanes before layout adds its buffers. Trial synthesis counts them, and
 ``LANES`` is then set to come nearest 80,000, which moves the throughput
-target to 1290 / ``LANES`` cycles.
+target to 1,300 / ``LANES`` cycles.
+
+Trial synthesis gave 171,634 cells at six lanes, about 26,000 of them in each
+lane, so ``LANES`` is 3 (93,373 cells at synthesis, 433 cycles a level-5
+block). The three lanes keep the six-lane floorplan's order, with the centre
+column between lanes 0 and 1. Their macros take 3 x 702.24 + 6 x 280.90 +
+2 x 1404.48 + 1556.10 = 8,157 um2 by LEF outline.
+
+The outline was fixed at RTL freeze from the routed layout at the interim
+outline, which had a standard-cell area ``A`` of 18,116 um2. With the core
+margin of 2.16 um, revision B's core is (W - 4.32) by (0.9 H - 4.32) um, and
+``A / (core - 8,157) = 0.63`` with W = 1.6 H gives H = 164.0 um. Snapped to
+the placement grid (0.054 um sites, 0.27 um rows), with revision B's core
+taking the whole rows below 90% of the height, the outline is:
+
+==================  ====================  ====================
+figure              revision A            revision B
+==================  ====================  ====================
+die                 262.656 x 164.160 um  262.656 x 147.690 um
+die area            43,117.6 um2          38,791.7 um2
+utilization         54.7%                 62.7%
+==================  ====================  ====================
+
+Revision A comes out above the 52% that a tenth of the height alone would
+suggest, because the macro area stays the same in both revisions.

@@ -27,8 +27,6 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + $area}]
 }
 
-# Outline
-set core_area [expr {$macro_area + $cell_area * $cell_area_growth / $target_utilization}]
 foreach lib [$db getLibs] {
   if {[$lib findSite $site_name] ne "NULL"} {
     set site [$lib findSite $site_name]
@@ -37,20 +35,21 @@ foreach lib [$db getLibs] {
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
 
-# The die, margins included, is held to the aspect ratio.
-set stretch [expr {2 * $core_margin * ($aspect_ratio - 1)}]
-set core_height [expr {(-$stretch + sqrt($stretch * $stretch + 4 * $aspect_ratio * $core_area)) / (2 * $aspect_ratio)}]
-set core_width [expr {$aspect_ratio * $core_height + $stretch}]
-set sites [expr {int(round($core_width / $site_width))}]
-set rows [expr {int(round($core_height / $row_height))}]
-puts [format "floorplan: cells %.0f um2 (scan), macros %.0f um2, core %d sites x %d rows (%.2f x %.2f um)" \
-  $cell_area $macro_area $sites $rows [expr {$sites * $site_width}] [expr {$rows * $row_height}]]
-
-# The core is a whole number of sites and rows, so nothing is lost to snapping.
+# Outline
+# The core is a whole number of sites and rows inside the margins.
+set sites [expr {int(round(($die_width - 2 * $core_margin) / $site_width))}]
+set rows [expr {int(round(($die_height - 2 * $core_margin) / $row_height))}]
 set core_ux [expr {$core_margin + $sites * $site_width}]
 set core_uy [expr {$core_margin + $rows * $row_height}]
+if {abs($core_ux + $core_margin - $die_width) > 1e-6 || abs($core_uy + $core_margin - $die_height) > 1e-6} {
+  error "floorplan.tcl: the outline $die_width x $die_height um is off the placement grid"
+}
+set free_area [expr {$sites * $site_width * $rows * $row_height - $macro_area}]
+puts [format "floorplan: cells %.0f um2 (scan), macros %.0f um2, core %d sites x %d rows, %.1f%% before layout" \
+  $cell_area $macro_area $sites $rows [expr {100 * $cell_area / $free_area}]]
+
 initialize_floorplan -site $site_name \
-  -die_area [list 0 0 [expr {$core_ux + $core_margin}] [expr {$core_uy + $core_margin}]] \
+  -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin $core_margin $core_ux $core_uy]
 source $platform_dir/openRoad/make_tracks.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer

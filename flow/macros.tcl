@@ -102,7 +102,10 @@ lassign [size_of fakeram_256x128] bank_width bank_height
 lassign [size_of fakeram7_64x256] output_width output_height
 
 # Lane columns sit midway between the south edge and revision B's north edge.
-set revision_b_top [expr {$core_ly + $revision_b_height_share * ($core_uy - $core_ly)}]
+# Revision B's core takes the whole rows below its share of the outline.
+set die_uy [expr {double([[$block getDieArea] yMax]) / $dbu}]
+set revision_b_rows [expr {int(floor(($revision_b_height_share * $die_uy - $core_margin - $core_ly) / $row_height + 1e-6))}]
+set revision_b_top [expr {$core_ly + $revision_b_rows * $row_height}]
 set column_height [expr {$grid_height + 2 * $store_height + 2 * $macro_stack_gap}]
 set band [expr {($revision_b_top - $core_ly - $column_height) / 2}]
 set column_bottom [expr {$core_ly + $band}]

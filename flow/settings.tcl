@@ -7,12 +7,12 @@ set tap_master TAPCELL_ASAP7_75t_L
 set macro_masters {fakeram_256x64 fakeregfile_128x64 fakeram_256x128 fakeram7_64x256}
 
 # Floorplan
-# The outline is 1.6 wide to 1 tall. Its area follows from the netlist: the
-# cell area grows by the scan swap, taps, repair buffers and the clock tree
-# before it is held to the target utilization over the core less the macros.
-set target_utilization 0.52
+# The outline is fixed at RTL freeze so that revision B, which cedes the north
+# 10% of the height, comes to 63%. The specification, section Floorplan,
+# derives it from the routed cell area.
+set die_width 262.656
+set die_height 164.16
 set aspect_ratio 1.6
-set cell_area_growth 1.10
 set core_margin 2.16
 set revision_b_height_share 0.90
 set utilization_limits {0.47 0.57}
