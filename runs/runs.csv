@@ -7,3 +7,4 @@ run,rtl,lanes,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,utili
 006-first-route,19492a7,3,GDS,21.8,0,9.2,330,0,18063,108564,50.8,routed clean; overflow is against the 25% track reserve; insertion delay 307 ps
 007-mutant-survivors,d6979a2,3,bench,,,,,,,,,mutants 28 of 30 and 18 of 20 in 454 s; 4 survivors; coverage 98.6% lines 98.8% branches
 008-first-signoff,3e354ec,3,whole sign-off,20.5,0,9.1,,12461,17978,102743,51.07,SIGNOFF FAIL only on stale pending rows; open drc M5.W.3 and goals; interim outline 270.054 x 168.750
+009-throughput-window,d65a0ac,3,bench,,,,,,,,,triangle_cycles 422.1 over 6 whole lane rounds (was 437.8 over 20 intervals); RTL unchanged

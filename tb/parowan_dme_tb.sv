@@ -366,16 +366,27 @@ module parowan_dme_tb;
   end
 
   // Mean spacing of level-5 blocks in steady state, leaving out the first
-  // LANES blocks, which come from lanes that started together.
+  // LANES blocks, which come from lanes that started together. The lanes
+  // settle into a pattern that repeats every LANES blocks, with the blocks
+  // bunched within it, so the mean is taken over the newest whole rounds of
+  // LANES intervals. A partial round would bias it by where the window ends.
   task automatic report_figure(input int code);
     string name;
+    int rounds;
+    int intervals;
+    int first;
     real mean;
     name = code == 1 ? "triangle_cycles_shared" : "triangle_cycles";
-    if (measured < lanes + 2) begin
-      report_error($sformatf("only %0d level-5 blocks for %s", measured, name));
+    rounds = lanes > 0 ? (measured - 1 - lanes) / lanes : 0;
+    if (rounds < 2) begin
+      report_error($sformatf("only %0d level-5 blocks for %s, fewer than two whole rounds of %0d after the first %0d",
+                             measured, name, lanes, lanes));
     end else begin
-      mean = real'(level5_cycles[measured - 1] - level5_cycles[lanes]) / real'(measured - 1 - lanes);
-      $display("level-5 blocks %0d, steady-state spacing over %0d of them", measured, measured - lanes);
+      intervals = rounds * lanes;
+      first = measured - 1 - intervals;
+      mean = real'(level5_cycles[measured - 1] - level5_cycles[first]) / real'(intervals);
+      $display("level-5 blocks %0d, steady-state spacing from block %0d to block %0d, %0d rounds of %0d",
+               measured, first, measured - 1, rounds, lanes);
       $display("FIGURE %s %0.1f", name, mean);
     end
   endtask
