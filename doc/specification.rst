@@ -547,6 +547,43 @@ pins. Signals route on M1 to M7, and M8 and M9 carry the power grid, with vias
 down to the M1 rails and to the macros' M4 pins. Static IR drop is at most 2%
 per rail, with 2 mW for each SRAM.
 
+Power grid
+----------
+
+The M1 and M2 rails of the cell rows are fed from a mesh of M8 and M9 straps.
+M9 carries 1.0 um straps, VDD and VSS in turn every 2 um, and M8 carries
+0.36 um straps every 1.62 um for each net. Each crossing of an M9 strap with
+a rail of its net has a via stack of two cut columns down to M2, and each
+crossing with an SRAM's M4 supply pin has one of six columns. All cuts are at
+a pitch of 0.114 um, which V8 needs.
+
+The SRAMs set the M9 pitch. At sign-off each fakeregfile draws its Liberty
+power of about 5.8 mW plus the 2 mW that the requirements assume, some 11 mA
+at 0.7 V in a column 8.36 um wide and 34 um tall. A single 1.0 um strap (0.4
+ohm a square) that carried half of that current from the middle of the SRAM to
+its end would lose about 0.4 x 17 x 5.5 / 2 = 19 mV, more than the 14 mV that
+2% allows. So every fakeregfile column gets two straps of each net. At 1.0 um
+wide the straps need 1.0 um of space, which puts them 2 um apart, and the
+offset of 0.84 um from the core edge gives all three fakeregfile columns two
+of each. The rail stacks are 0.13 to 0.15 um wide, one in every 2 um of each
+row, so they take about 7% of the tracks on M3, M5 and M7.
+
+M8 runs along the rails, so its straps cannot reach them with vias of their
+own. Each M8 strap lies over every third rail of its net, narrow enough to
+clear the other net's stacks on the neighbouring rails by 0.07 um. It joins
+M9 at every crossing through the stack of the rail under it, and carries
+current sideways between the M9 straps. Over the SRAMs there are no rails, so
+a strap stops 0.1 um short of each pin stack that it would not cover whole,
+and its pieces there get M8 to M9 vias of their own.
+
+The block is fed from C4 bumps on M9. The bumps stand in columns 50 um apart
+from x = 10 um, and VDD and VSS alternate every 25 um along each column from
+y = 9.375 um. Each net thus has a bump every 50 um in both directions, and a
+column stands over each column of SRAMs. A bump is a 16 um pad, which
+sign-off sees as three points along each M9 strap of its net that lies under
+the pad. A bump whose centre lies on the block feeds it even where its pad
+reaches past the edge, as it would in the chip's bump array. The flow's last step makes the same estimate at the slow corner.
+
 Sizes
 -----
 

@@ -47,6 +47,61 @@ foreach corner {slow fast} {
 puts $summary [format "cell_count %d" $cells]
 puts $summary [format "cell_area_um2 %.1f" $cell_area]
 puts $summary [format "utilization_pct %.2f" [expr {100.0 * $cell_area / ($core_area - $macro_area)}]]
+
+# Static IR drop estimate
+# The kit gives M8 and M9 no resistance, so they take M7's 0.4 ohm a square,
+# as sign-off does. Power is the slow corner's at the flow's default activity,
+# and each SRAM draws the specification's 2 mW on top of its Liberty figure.
+set_layer_rc -layer M8 -resistance 1.0e-2
+set_layer_rc -layer M9 -resistance 1.0e-2
+foreach cell [get_cells -filter "is_macro"] {
+  set watts [lindex [sta::instance_power $cell [sta::find_corner slow]] 3]
+  set_pdnsim_inst_power -inst [get_full_name $cell] -power [expr {$watts + $sram_power_mw / 1000.0}] -corner slow
+}
+
+# Bumps
+# Each bump is a square pad, and every M9 strap of its net under the pad is
+# fed at the pad's middle and near both of its ends, or at the strap's end
+# where the pad reaches past it.
+set die [$block getDieArea]
+set pad_half [expr {$bump_size / 2.0}]
+foreach {net volts first_row} [list VDD $supply_volts 0 VSS 0 1] {
+  set straps {}
+  foreach port [[$block findNet $net] getBTerms] {
+    foreach pin [$port getBPins] {
+      foreach box [$pin getBoxes] {
+        lappend straps [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {double([$box xMax] - [$box xMin]) / $dbu}] \
+          [expr {double([$box yMin]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+      }
+    }
+  }
+  set sources [open $report_dir/$net.vsrc w]
+  for {set x $bump_first_x} {$x <= [$die xMax] / $dbu} {set x [expr {$x + $bump_pitch}]} {
+    for {set y [expr {$bump_first_y + $first_row * $bump_pitch / 2.0}]} {$y <= [$die yMax] / $dbu} {set y [expr {$y + $bump_pitch}]} {
+      foreach strap $straps {
+        lassign $strap centre width bottom top
+        set reach [expr {$pad_half - $width / 2}]
+        if {abs($centre - $x) > $reach} continue
+        foreach dy [list [expr {-$reach}] 0 $reach] {
+          set point [expr {min(max($y + $dy, $bottom + $width / 2), $top - $width / 2)}]
+          puts $sources "$centre,$point,$width,$volts"
+        }
+      }
+    }
+  }
+  close $sources
+  set_pdnsim_net_voltage -net $net -voltage $volts
+  analyze_power_grid -net $net -corner slow -vsrc $report_dir/$net.vsrc -voltage_file $report_dir/$net.voltage.csv
+
+  set worst 0.0
+  set voltages [open $report_dir/$net.voltage.csv]
+  gets $voltages
+  while {[gets $voltages line] >= 0} {
+    set worst [expr {max($worst, abs([lindex [split $line ,] end] - $volts))}]
+  }
+  close $voltages
+  puts $summary [format "ir_drop_%s_pct %.2f" $net [expr {100.0 * $worst / $supply_volts}]]
+}
 close $summary
 
 report_checks -path_delay max -group_path_count 10 -fields {fanout capacitance slew} > $report_dir/final_setup_paths.txt

@@ -37,8 +37,8 @@ layout = db.Layout()
 layout.read(def_file, options)
 top = layout.top_cell()
 
-# Cells without a layout of their own are the SRAMs, which stay as their LEF
-# views; any other empty cell is an error.
+# The kit has no layout for the SRAMs, so they stay empty cells, black boxes
+# that sign-off reads as their LEF pins; any other empty cell is an error.
 empty = [cell.name for cell in layout.each_cell() if cell.is_empty() and cell.name not in macros.split()]
 if empty:
     print(f"gds: {len(empty)} cells have no layout, first {empty[0]}")

@@ -51,18 +51,35 @@ set pin_corner_avoidance 5.0
 set tap_distance 25
 
 # Power grid
-# M9 straps are narrow and close, so that every channel between macros holds
-# both nets and every rail reaches M9. The M8 straps are cut wherever a rail
-# stack of the other net passes, so they join the M9 straps only locally.
+# M9 straps cross every rail, VDD and VSS in turn every 2 um. The offset puts
+# two straps of each net over every fakeregfile column (8.36 um wide), whose
+# SRAMs draw the most current. M8 straps lie over every third rail of their
+# net and are narrow enough to pass between the other net's rail stacks. Cuts
+# between M8 and M9 need a pitch of 0.114 um, and the stacks to the rails and
+# the SRAMs use the same one. With two columns of cuts a rail stack's M5 pad
+# is 0.138 um wide, clear of the widths that the deck's M5.W.3 forbids, and
+# with six an SRAM stack's M7 pad stays under the 0.64 um of M7.W.2.
 set rail_width 0.018
-set m9_width 0.4
-set m9_pitch 5.4
-set m9_offset 1.35
-set m8_width 1.6
-set m8_pitch 10.8
-set m8_offset 2.7
-set rail_cut_pitch 0.078
+set m9_width 1.0
+set m9_pitch 4.0
+set m9_offset 0.84
+set m8_width 0.36
+set m8_pitch 1.62
+set m8_space 0.05
+set m8_end_gap 0.1
 set mesh_cut_pitch 0.114
+set rail_via_columns 2
+set macro_via_columns 6
+
+# IR drop estimate
+# Columns of C4 bumps every 50 um, with VDD and VSS alternating every 25 um
+# along each column, so that each net has a bump every 50 um both ways.
+set bump_pitch 50
+set bump_first_x 10
+set bump_first_y 9.375
+set bump_size 16
+set supply_volts 0.63
+set sram_power_mw 2.0
 
 # Scan
 set scan_flop_map {DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L}
