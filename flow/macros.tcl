@@ -52,9 +52,11 @@ proc on_grid_up {value origin step} {
 # 24 nm behind them. Unless a track of the layer above crosses the pins, the
 # router reaches them along M4 and leaves end-of-line faults. The macro moves
 # by whole sites, R0 to the west and MY to the east, until such a track
-# crosses the outer half of the pins.
+# crosses the outer half of the pins. The grid also drops a via stack from
+# every M9 strap over a macro, and a stack close inside the pin edge blocks
+# the way to the pins, so the first strap inside must stand clear of them.
 proc on_pin_track {name x orientation} {
-  upvar site_width site_width
+  upvar site_width site_width core_lx core_lx
   set block [ord::get_db_block]
   set dbu [$block getDefUnits]
   set master [[$block findInst $name] getMaster]
@@ -64,15 +66,21 @@ proc on_pin_track {name x orientation} {
   set origin [expr {double($origin) / $dbu}]
   set step [expr {double($step) / $dbu}]
   set direction [expr {$orientation eq "MY" ? 1 : -1}]
+  set strap_origin [expr {$core_lx + $::m9_offset}]
+  set strap_step [expr {$::m9_pitch / 2.0}]
   for {set shift 0} {$shift < 64} {incr shift} {
     set moved [expr {$x + $direction * $shift * $site_width}]
     set edge [expr {$orientation eq "MY" ? $moved + $width - $::macro_pin_size : $moved}]
     set ahead [expr {fmod($step - fmod($edge - $origin, $step) + 1e-6, $step)}]
-    if {$ahead <= $::macro_pin_size / 2 + 2e-6} {
+    if {$ahead > $::macro_pin_size / 2 + 2e-6} continue
+    set pin_edge [expr {$orientation eq "MY" ? $moved + $width : $moved}]
+    set behind [expr {fmod(fmod($pin_edge - $strap_origin, $strap_step) + $strap_step, $strap_step)}]
+    set inside [expr {$orientation eq "MY" ? $behind : fmod($strap_step - $behind, $strap_step)}]
+    if {$inside >= $::macro_strap_clearance} {
       return $moved
     }
   }
-  error "macros.tcl: no site puts a $::pin_track_layer track on the pins of $name"
+  error "macros.tcl: no site puts a $::pin_track_layer track on the pins of $name clear of the M9 straps"
 }
 
 proc place {name x y orientation} {

@@ -35,9 +35,10 @@ set macro_stack_gap 2.16
 set macro_y_step 2.16
 set pin_track_layer M5
 set macro_pin_size 0.024
+set macro_strap_clearance 1.0
 set centre_gap 4.32
 set edge_logic_width 10.8
-set output_channel_width 8.64
+set output_channel_width 10.8
 set channel_mouth_depth 3.24
 
 # Pins
@@ -130,8 +131,10 @@ set macro_clock_lead 30
 set hold_margin 5
 
 # Global route
-# The router may go on past the point where its rounds gain little.
-set global_route_adjustment 0.25
+# A fifth of each layer's tracks is held back for the detailed router, which
+# closed every run without a violation at this demand. The router may go on
+# past the point where its rounds gain little.
+set global_route_adjustment 0.20
 set global_route_iterations 100
 
 # Fill
