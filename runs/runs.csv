@@ -8,3 +8,6 @@ run,rtl,lanes,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,utili
 007-mutant-survivors,d6979a2,3,bench,,,,,,,,,mutants 28 of 30 and 18 of 20 in 454 s; 4 survivors; coverage 98.6% lines 98.8% branches
 008-first-signoff,3e354ec,3,whole sign-off,20.5,0,9.1,,12461,17978,102743,51.07,SIGNOFF FAIL only on stale pending rows; open drc M5.W.3 and goals; interim outline 270.054 x 168.750
 009-throughput-window,d65a0ac,3,bench,,,,,,,,,triangle_cycles 422.1 over 6 whole lane rounds (was 437.8 over 20 intervals); RTL unchanged
+010-frozen-outline-r009,d65a0ac,3,GDS,22.1,0,9.3,110,30,18161.5,108880,54.81,old grid at the frozen outline; 30 router violations at lane 2's store pins
+010-frozen-outline-r010,db270f1,3,whole sign-off,33.0,0,6.7,130,0,17976,103269,54.74,M8/M9 mesh; 26 checks passed; IR 1.20%; goals open
+010-frozen-outline-r018,e42389b,3,GDS,22.2,0,9.0,15,0,18116.7,108497,54.67,track reserve 20%; output channel 10.8 um; strap clearance 1 um
