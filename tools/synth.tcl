@@ -1,18 +1,13 @@
 # Synthesis of parowan_dme at the slow corner
-# Inputs come from the environment: RTL_FILES, SYNTH_DIR, SDC_FILE, LANES.
+# Inputs come from the environment: RTL_FILES, LIBERTY_FILES, SYNTH_DIR, SDC_FILE, LANES.
 
-set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
 set out_dir $::env(SYNTH_DIR)
 file mkdir $out_dir
 set_thread_count $::env(SYNTH_THREADS)
 
 # Libraries, LVT cells first and macros last
-foreach kind {AO_LVT_SS_nldm_211120.lib.gz INVBUF_LVT_SS_nldm_220122.lib.gz OA_LVT_SS_nldm_211120.lib.gz
-              SIMPLE_LVT_SS_nldm_211120.lib.gz SEQ_LVT_SS_nldm_220123.lib} {
-  read_liberty $lib_dir/asap7sc7p5t_$kind
-}
-foreach macro {fakeram_256x64 fakeregfile_128x64 fakeram_256x128 fakeram7_64x256} {
-  read_liberty $lib_dir/$macro.lib
+foreach file $::env(LIBERTY_FILES) {
+  read_liberty $file
 }
 read_lef -tech $::env(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 read_lef -library $::env(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef
@@ -39,7 +34,9 @@ read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 set_dont_touch [get_cells -hierarchical *u_icg]
 set_clock_gating -cells ICGx2_ASAP7_75t_L -min_bits 8
 
+# Stages and hints for the equivalence check
 synthesize -effort medium -stages $out_dir/stages
+write_hints $out_dir/stages
 
 write_netlist $out_dir/parowan_dme.v
 write_register_record $out_dir/registers.tsv
@@ -56,3 +53,12 @@ puts $counts "registers [llength [get_cells -filter {ref_name =~ DFF*}]]"
 puts $counts "clock_gates [llength [get_cells -filter {ref_name =~ ICG*}]]"
 puts $counts "macros [llength [get_cells -filter {is_macro == true}]]"
 close $counts
+
+# Equivalence job
+set template [open tools/equiv.yaml]
+set text [read $template]
+close $template
+set libraries [join [lmap file $::env(LIBERTY_FILES) {format '%s' $file}] ", "]
+set job [open $out_dir/equiv.yaml w]
+puts -nonewline $job [string map [list @LIBERTY_FILES@ $libraries @THREADS@ $::env(SYNTH_THREADS)] $text]
+close $job
