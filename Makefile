@@ -24,7 +24,9 @@ export SYNTH_THREADS := $(TOOL_THREADS)
 STAGES := floorplan macros pins taps power scan global_place scan_stitch detail_place \
   cts global_route detail_route eco final
 
-.PHONY: all synth $(STAGES) place route gds report early check-floorplan check-scan check-insertion-delay picture clean ci FORCE
+.PHONY: all synth $(STAGES) place route gds report early equiv signoff signoff-run check-floorplan check-scan \
+  check-layers check-insertion-delay check-slvt check-utilization check-reset-x check-reset-x-selftest \
+  check-selftest bump-sources picture clean ci FORCE
 all: report
 
 # Content stamps
@@ -38,10 +40,12 @@ endef
 
 # Synthesis
 $(SYNTH_DIR)/synth.stamp: FORCE
-	$(call stamp,$(RTL_FILES) $(SDC_FILES) $(TOOL_FILES),LANES=$(LANES) $(RTL_FILES))
+	$(call stamp,$(RTL_FILES) $(SDC_FILES) $(SYNTH_TOOL_FILES),LANES=$(LANES) $(RTL_FILES))
 
+# The netlist comes last, so that a failed reference leaves it out of date.
 $(NETLIST): $(SYNTH_DIR)/synth.stamp
 	rm -f $(SYNTH_DIR)/run.json
+	$(REFERENCE) > $(SYNTH_DIR)/reference.log 2>&1 || { tail -20 $(SYNTH_DIR)/reference.log; exit 1; }
 	RTL_FILES="$(RTL_FILES)" $(SYNTH) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -h . $(SYNTH_DIR)/wns.rpt
 
@@ -100,6 +104,10 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb flow/gds.py
 
 gds: $(FLOW_DIR)/final.gds
 
+# Final netlist against the RTL, in mode func
+equiv: $(FLOW_DIR)/final.odb
+	$(EQUIV) $(SYNTH_DIR) $(FLOW_DIR)/final.v $(BUILD)/equiv
+
 # Scan chains of the final netlist, traced and shifted
 check-scan: $(FLOW_DIR)/final.odb
 	python3 scripts/check_scan_chains.py --netlist $(FLOW_DIR)/final.v --chains 16 \
@@ -121,6 +129,58 @@ check-floorplan: $(FLOW_DIR)/detail_place.odb
 	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/detail_place.def --settings flow/settings.tcl \
 	  --limits signoff/parowan_dme.limits.toml --platform $(PLATFORM_DIR)
 
+# Signal and power layers of the routed design
+check-layers: $(FLOW_DIR)/final.odb
+	python3 scripts/check_floorplan.py --routed --def $(FLOW_DIR)/final.def --settings flow/settings.tcl \
+	  --limits signoff/parowan_dme.limits.toml --platform $(PLATFORM_DIR)
+
+# SLVT share of the final cells
+SLVT_LIMIT_PCT ?= 25
+check-slvt: $(FLOW_DIR)/final.odb
+	python3 scripts/check_vt_mix.py --def $(FLOW_DIR)/final.def --settings flow/settings.tcl \
+	  --platform $(PLATFORM_DIR) --slvt-max-pct $(SLVT_LIMIT_PCT)
+
+# Revision B's utilization, from the final layout
+REVB_UTILIZATION_PCT ?= 63
+check-utilization: $(FLOW_DIR)/final.odb
+	python3 scripts/check_utilization.py --def $(FLOW_DIR)/final.def --settings flow/settings.tcl \
+	  --platform $(PLATFORM_DIR) --revb-target $(REVB_UTILIZATION_PCT)
+
+# Control outputs after a minimum reset, in four states
+check-reset-x:
+	python3 scripts/check_reset_x.py --work $(BUILD)/reset_x
+
+# The reset check on a copy whose north valid flop has no reset, which it must fail
+check-reset-x-selftest:
+	python3 scripts/check_reset_x.py --work $(BUILD)/reset_x_selftest \
+	  --patch tests/cases/reset_x_unreset_valid.patch --expect-unknown
+
+# Every own layout check on bad inputs made from the final layout
+check-selftest: $(FLOW_DIR)/final.odb
+	FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) bash tests/check_selftest.sh
+
+# Whole sign-off
+# Every check runs, and the target fails when any of them fails.
+SIGNOFF_CORES ?= 4
+SIGNOFF_CHECKS := signoff-run check-floorplan check-layers check-scan check-insertion-delay check-slvt \
+  check-utilization check-reset-x check-reset-x-selftest check-selftest
+
+ifneq ($(filter signoff signoff-run,$(MAKECMDGOALS)),)
+ifneq ($(BUILD),build)
+$(error the sign-off configuration reads its files from build/, so BUILD must be build)
+endif
+endif
+
+signoff-run: $(FLOW_DIR)/final.gds
+	signoff run signoff/parowan_dme.toml -j $(SIGNOFF_CORES)
+
+signoff: gds
+	$(MAKE) -k $(SIGNOFF_CHECKS)
+
+# Bump feed points of the final layout, written into the sign-off configuration
+bump-sources: $(FLOW_DIR)/final.odb
+	python3 scripts/bump_sources.py --reports $(FLOW_DIR)/reports --config signoff/parowan_dme.toml
+
 # Picture of the placed design
 doc/layout_placed.png: $(FLOW_DIR)/detail_place.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(FLOW_DIR)/detail_place.def IMAGE_FILE=$@ \
@@ -129,7 +189,7 @@ doc/layout_placed.png: $(FLOW_DIR)/detail_place.odb flow/picture.tcl
 picture: doc/layout_placed.png
 
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOW_DIR)
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(BUILD)/equiv
 
 FORCE:
 

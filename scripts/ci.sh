@@ -33,18 +33,33 @@ signoff_step() {
 }
 
 mkdir -p build/ci
+cores=${SIGNOFF_CORES:-4}
 
 step "model self-test" python3 model/test_model.py
-step "sign-off lock, design, bench, mutants" signoff_step build/ci/function.log \
-  run signoff/parowan_dme.toml --only lock,design,bench,mutants --out build/ci/function
+step "sign-off lock, design, bench, coverage, mutants" signoff_step build/ci/function.log \
+  run signoff/parowan_dme.toml --only lock,design,bench,coverage,mutants -j "$cores" --out build/ci/function
 step "synthesis and placement" make place report
 step "placed timing" python3 scripts/check_placed_timing.py build/flow/reports/summary.txt
 step "floorplan and scan targets" make check-floorplan
 step "sign-off early, placed DEF" signoff_step build/ci/early.log \
-  run signoff/parowan_dme.toml --early build/flow/detail_place.def --out build/ci/early
+  run signoff/parowan_dme.toml --early build/flow/detail_place.def -j "$cores" --out build/ci/early
+step "clock tree, routing and GDS" make gds
+step "equivalence of the final netlist" make equiv
+step "scan chains shifted" make check-scan
+step "insertion delay" make check-insertion-delay
+step "routed layers and chains" make check-layers
+step "SLVT share" make check-slvt
+step "revision B utilization" make check-utilization
+step "control outputs after reset" make check-reset-x
+step "own checks on bad inputs" make check-reset-x-selftest check-selftest
+
+# Rows of signoff/pending pass as open; any other failure fails the step.
+step "sign-off of the routed layout" signoff_step build/ci/layout.log \
+  run signoff/parowan_dme.toml --only sdc,constrained,exceptions,macros,grid,routing,slack,electrical,clocks \
+  -j "$cores" --out build/ci/layout
 
 for name in "${failures[@]}"; do
   echo "failed: $name"
 done
-echo "$passed passed, $failed failed"
+echo "$passed passed, $failed failed in $SECONDS s"
 [ "$failed" -eq 0 ]
