@@ -1,0 +1,33 @@
+#!/bin/bash
+# Equivalence of a layout netlist with the RTL: equiv.sh SYNTH_DIR NETLIST RUN_DIR
+set -euo pipefail
+
+synth_dir=$1
+netlist=$2
+run_dir=$3
+
+# Inputs one folder below the run
+# eqcheck refuses paths through symbolic links and inputs in its own folder.
+rm -rf "$run_dir"
+mkdir -p "$run_dir/in"
+run_dir=$(realpath "$run_dir")
+cp "$synth_dir/reference.v" "$synth_dir/reference.v.boxes" "$synth_dir/reference.found" "$run_dir/in/"
+cp -r "$synth_dir/stages" "$run_dir/in/stages"
+cp "$synth_dir/equiv.yaml" "$run_dir/equiv.yaml"
+
+# Netlist without scan_out
+# The reference lacks the port, so this copy turns it into a plain wire.
+perl -0pe '
+  s{^(module\s+parowan_dme\s*\()([^;]*?)(\);)}{$1 . join(",", grep { !/^\s*scan_out\s*$/ } split(/,/, $2)) . $3}me;
+  s{^(\s*)output(\s*\[\d+:\d+\])?\s+scan_out;}{$1wire$2 scan_out;}m;
+' "$netlist" > "$run_dir/in/netlist.v"
+if ! grep -q "^ *wire *\[15:0\] scan_out;" "$run_dir/in/netlist.v"; then
+  echo "equiv.sh: scan_out was not found as an output of $netlist"
+  exit 5
+fi
+
+cd "$run_dir"
+status=0
+eqcheck --config equiv.yaml > eqcheck.out 2>&1 || status=$?
+grep "Verdict" eqcheck.out || tail -20 eqcheck.out
+exit $status
