@@ -114,7 +114,16 @@ load_ff = 4.0
 name = "clk"
 driver = "BUFx8_ASAP7_75t_L"
 
-# Throughput: one level-5 triangle every 217 cycles with six lanes
+# Throughput: a lane takes at most 1,300 cycles for a level-5 triangle, so
+# LANES lanes give one every 1,300 / LANES cycles. The trial synthesis set
+# LANES to 3: one level-5 triangle every 433 cycles.
 [[goal]]
 figure = "bench_triangle_cycles"
-max = 217
+max = 433
+
+# Outline fixed at RTL freeze: 262.656 x 164.160 um (1.6:1), sized so that
+# revision B, with the north 10% of the height ceded, is at 63% utilization.
+# Revision B's smaller die also lies under this bound.
+[[goal]]
+figure = "die_area_um2"
+max = 43118
