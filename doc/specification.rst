@@ -461,11 +461,19 @@ total, against 1,300                            1290
 
 The drain reads the D and W code areas (7 and 12 words) and the 21 edge words
 and 72 level-5 interior words, and the packer takes at most one 64-bit chunk a
-cycle. The lane period is then 1,290 cycles plus the dispatch hand-over, so six
-lanes give a level-5 block every 1290 / 6 = 215 cycles, within the 217 of the
-target. The south port needs 59 beats a triangle, and each lane takes a beat
-every two cycles (two grid words), so the bus is busy about 118 of every 215
-cycles.
+cycle. The lane period is then at most 1,290 cycles plus the dispatch
+hand-over, against the 1,300 that the requirements allow a lane.
+
+The block has three lanes (``LANES = 3``, set by the trial synthesis), so the
+throughput target is one level-5 block every 1,300 / 3 = 433 cycles. The
+sustained workload of the testbench measures 422.1 cycles a level-5 block,
+averaged over whole rounds of the three lanes, which makes the lane period
+about 3 x 422 = 1,266 cycles, within the 1,290 of the table.
+
+The south port needs 59 beats a triangle, and a lane takes a beat every two
+cycles (two grid words), so a triangle holds the bus for about 118 cycles. At
+three lanes that is 118 of every 422 cycles, or 28%, which leaves the
+neighbor's stalls and the configuration packets plenty of room.
 
 The grid buffer port serves pass target reads (up to 113 a pass at level 5),
 commit target reads, drain reads and ingest writes (115 a triangle). Pass reads
@@ -484,7 +492,7 @@ edge table         fakeram_256x128     2         128 slots of 3 words           
 output buffer      fakeram7_64x256     1         FIFO of 256-bit words                   7 W blocks
 =================  ==================  ========  ======================================  ===================
 
-At six lanes that is 21 SRAMs. The W store is full to within one word, so the
+At six lanes that is 21 SRAMs, and at the three lanes built 12. The W store is full to within one word, so the
 9 spare bits of each value word are the reserve if the layout ever grows. All
 four macros have typical-only Liberty, so every SRAM timing figure is an
 estimate and carries a 10% derate. The project has its own simulation model
