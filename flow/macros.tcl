@@ -141,7 +141,10 @@ place [lindex $output_buffer 0] $output_x [expr {$column_top - $output_height}] 
 # Lane strips
 # West lanes are mirrored so that their pins face east into the lane's logic,
 # east lanes face west. Each column stands with its back on the outer edge of
-# its strip, which leaves no dead-end strip beside the narrower stores.
+# its strip, which leaves no dead-end strip beside the narrower stores. The
+# outer lane's buses cross the inner lane's column between its grid buffer
+# and its first store, so that gap is a channel, and the column grows north
+# from where the centring rule puts the grid buffer.
 foreach grid $grids {
   set lane [lane_of $grid]
   set lane_stores {}
@@ -162,8 +165,13 @@ foreach grid $grids {
     set orientation R0
   }
   set top [place $grid $grid_x $column_bottom $orientation]
+  set gap $lane_channel_width
   foreach store $lane_stores {
-    set top [place $store $store_x [expr {$top + $macro_stack_gap}] $orientation]
+    set top [place $store $store_x [expr {$top + $gap}] $orientation]
+    set gap $macro_stack_gap
+  }
+  if {$top + $macro_halo > $revision_b_top} {
+    error "macros.tcl: lane $lane's column ends above revision B's north edge"
   }
 }
 

@@ -106,7 +106,6 @@ set metal [dict create VDD [m8_shapes $vdd] VSS [m8_shapes $vss]]
 set first_vdd [lindex [rail_centres $vdd] 0]
 set straps 0
 set pieces 0
-set loose {}
 foreach {net other start} [list $vdd VSS $first_vdd $vss VDD [expr {$first_vdd + $step / 2}]] {
   set wire [lindex [$net getSWires] 0]
   set rails [rail_centres $net]
@@ -116,14 +115,11 @@ foreach {net other start} [list $vdd VSS $first_vdd $vss VDD [expr {$first_vdd +
     set low [expr {$y - $half}]
     set high [expr {$y + $half}]
     set blocked {}
-    set own {}
     foreach shape [shapes_between [dict get $metal $other] [expr {$low - $space}] [expr {$high + $space}]] {
       lappend blocked [list [expr {[lindex $shape 0] - $end_gap}] [expr {[lindex $shape 2] + $end_gap}]]
     }
     foreach shape [shapes_between [dict get $metal [$net getName]] [expr {$low - $space}] [expr {$high + $space}]] {
-      if {[lindex $shape 1] >= $low && [lindex $shape 3] <= $high} {
-        lappend own $shape
-      } else {
+      if {[lindex $shape 1] < $low || [lindex $shape 3] > $high} {
         lappend blocked [list [expr {[lindex $shape 0] - $end_gap}] [expr {[lindex $shape 2] + $end_gap}]]
       }
     }
@@ -131,11 +127,8 @@ foreach {net other start} [list $vdd VSS $first_vdd $vss VDD [expr {$first_vdd +
     foreach span [concat [lsort -integer -index 0 $blocked] [list [list [$core xMax] [$core xMax]]]] {
       lassign $span span_low span_high
       if {$span_low > $x} {
-        set box [odb::dbSBox_create $wire $m8 $x $low $span_low $high STRIPE]
+        odb::dbSBox_create $wire $m8 $x $low $span_low $high STRIPE
         incr pieces
-        if {![touches $own $x $span_low]} {
-          lappend loose $box
-        }
       }
       set x [expr {max($x, $span_high)}]
     }
@@ -144,7 +137,7 @@ foreach {net other start} [list $vdd VSS $first_vdd $vss VDD [expr {$first_vdd +
 
 # M8 to M9 over the SRAMs
 # Pieces of M8 between the SRAM stacks meet no rail stack, so they get vias of
-# their own where they cross M9. A piece that still has none is removed.
+# their own where they cross M9.
 pdngen -reset
 set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -existing
@@ -152,11 +145,77 @@ define_pdn_grid -name sram -voltage_domains CORE -macro -default -halo $macro_ha
 add_pdn_connect -grid sram -layers {M8 M9} -cut_pitch $mesh_cut_pitch
 pdngen
 
+# Fewer stacks into the SRAMs
+# pdngen drops a stack from every M9 strap onto every M4 supply pin of an
+# SRAM, one every 0.768 um of each net. Their M6 pads close a third of the
+# M6 tracks over the macro, and M6 is the only layer on which wires cross it
+# east to west. A stack on every third pin of each net is still far more than
+# an SRAM's few milliamperes need.
+set m4 [[ord::get_db_tech] findLayer M4]
+set row_reach [expr {round(0.06 * $dbu)}]
+set thinned 0
+foreach net [list $vdd $vss] {
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set shapes {}
+    set stack_rows {}
+    foreach wire [$net getSWires] {
+      foreach shape [$wire getWires] {
+        if {[$shape isVia]} {
+          lassign [$shape getViaXY] x y
+        } elseif {[$shape getWireShapeType] in {STRIPE FOLLOWPIN}} {
+          continue
+        } else {
+          set x [expr {([$shape xMin] + [$shape xMax]) / 2}]
+          set y [expr {([$shape yMin] + [$shape yMax]) / 2}]
+        }
+        if {$x <= [$box xMin] || $x >= [$box xMax] || $y <= [$box yMin] || $y >= [$box yMax]} continue
+        lappend shapes [list $y $shape]
+        if {[$shape isVia]} {
+          set master [$shape getBlockVia]
+          if {$master eq "NULL"} {
+            set master [$shape getTechVia]
+          }
+          if {[$master getBottomLayer] eq $m4} {
+            lappend stack_rows $y
+          }
+        }
+      }
+    }
+    set index 0
+    foreach row [lsort -integer -unique $stack_rows] {
+      if {$index % $macro_stack_stride != 0} {
+        foreach entry $shapes {
+          lassign $entry y shape
+          if {abs($y - $row) <= $row_reach} {
+            odb::dbSBox_destroy $shape
+            incr thinned
+          }
+        }
+      }
+      incr index
+    }
+  }
+}
+puts "power: $thinned shapes of the SRAM stacks removed, one pin row in $macro_stack_stride kept"
+
+# Unjoined M8
+# A piece of M8 that meets no via of its own net, after the pass above and
+# the removed stacks, is removed.
 set metal [dict create VDD [m8_shapes $vdd] VSS [m8_shapes $vss]]
 set removed 0
-foreach box $loose {
-  set net [[$box getSWire] getNet]
-  if {![touches [shapes_between [dict get $metal [$net getName]] [$box yMin] [$box yMax]] [$box xMin] [$box xMax]]} {
+foreach net [list $vdd $vss] {
+  set unjoined {}
+  foreach wire [$net getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box isVia] || [$box getTechLayer] ne $m8 || [$box getWireShapeType] ne "STRIPE"} continue
+      if {![touches [shapes_between [dict get $metal [$net getName]] [$box yMin] [$box yMax]] [$box xMin] [$box xMax]]} {
+        lappend unjoined $box
+      }
+    }
+  }
+  foreach box $unjoined {
     odb::dbSBox_destroy $box
     incr removed
   }

@@ -29,6 +29,7 @@ set min_clock_layer M4
 # SRAM's own interface cells.
 set macro_halo 1.08
 set macro_stack_gap 2.16
+set lane_channel_width 8.64
 
 # Macro rows step by 2.16 um, eight cell rows and 45 M4 tracks, so that the
 # M4 pins land on tracks and the macro stays on the placement grid.
@@ -38,7 +39,7 @@ set macro_pin_size 0.024
 set macro_strap_clearance 1.0
 set centre_gap 4.32
 set edge_logic_width 10.8
-set output_channel_width 10.8
+set output_channel_width 12.96
 set channel_mouth_depth 3.24
 
 # Pins
@@ -71,6 +72,7 @@ set m8_end_gap 0.1
 set mesh_cut_pitch 0.114
 set rail_via_columns 2
 set macro_via_columns 6
+set macro_stack_stride 3
 
 # IR drop estimate
 # Columns of C4 bumps every 50 um, with VDD and VSS alternating every 25 um
