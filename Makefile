@@ -26,7 +26,8 @@ STAGES := floorplan macros pins taps power scan global_place scan_stitch detail_
 
 .PHONY: all synth $(STAGES) place route gds report early equiv signoff signoff-run check-floorplan check-scan \
   check-layers check-insertion-delay check-slvt check-utilization check-reset-x check-reset-x-selftest \
-  check-selftest bump-sources picture clean ci FORCE
+  check-selftest bump-sources picture picture-routed picture-congestion worst-paths worst-paths-selftest \
+  clean ci FORCE
 all: report
 
 # Content stamps
@@ -188,8 +189,73 @@ doc/layout_placed.png: $(FLOW_DIR)/detail_place.odb flow/picture.tcl
 
 picture: doc/layout_placed.png
 
+# The routed layout that the pictures below and the path report read
+# A finished flow folder of another build can be named, and is read as it stands.
+ROUTED_DIR ?= $(FLOW_DIR)
+PICTURE_DIR := $(BUILD)/pictures
+
+# Pictures of the routed design and of its global-route congestion
+# The congestion picture needs a GUI session, which exits 0 whatever happens,
+# so only its last line tells that the picture was written.
+doc/layout_routed.png: $(ROUTED_DIR)/final.odb flow/picture.tcl
+	@mkdir -p $(PICTURE_DIR)
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(ROUTED_DIR)/final.def IMAGE_FILE=$@ \
+	  $(PINNED) openroad -no_init -exit flow/picture.tcl > $(PICTURE_DIR)/routed.log 2>&1 || { tail -20 $(PICTURE_DIR)/routed.log; exit 1; }
+
+doc/congestion.png: $(ROUTED_DIR)/global_route.odb flow/picture_congestion.tcl $(SETTINGS) $(SDC_FILES)
+	@mkdir -p $(PICTURE_DIR)
+	rm -f $@
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(ROUTED_DIR)/global_route.def IMAGE_FILE=$(abspath $@) \
+	  HEATMAP_FILE=$(abspath $(PICTURE_DIR))/congestion.csv timeout 900 \
+	  $(PINNED) openroad -threads $(TOOL_THREADS) -no_init -gui flow/picture_congestion.tcl > $(PICTURE_DIR)/congestion.log 2>&1; \
+	  grep -q "^picture_congestion: wrote" $(PICTURE_DIR)/congestion.log || { tail -20 $(PICTURE_DIR)/congestion.log; exit 1; }
+	grep -A11 "Final congestion report" $(PICTURE_DIR)/congestion.log | tail -10
+
+picture-routed: doc/layout_routed.png
+
+picture-congestion: doc/congestion.png
+
+# Worst paths of the routed layout
+# Setup at SS and hold at FF in both modes, one session a mode and corner, each
+# path's registers traced to the RTL. SIGNOFF_REPORT may name the report.json
+# of a sign-off run on the same layout, whose slack figures are then set beside.
+PATHS_DIR := $(BUILD)/paths
+PATHS_SPEF ?= $(ROUTED_DIR)/final.spef
+PATH_COUNT ?= 10
+PATH_SESSIONS := func_SS func_FF shift_SS shift_FF
+SIGNOFF_REPORT ?=
+
+worst-paths: $(ROUTED_DIR)/final.odb
+	@mkdir -p $(PATHS_DIR)
+	@for session in $(PATH_SESSIONS); do \
+	  echo "worst_paths.tcl $$session"; \
+	  DB_FILE=$(ROUTED_DIR)/final.odb SPEF_FILE=$(PATHS_SPEF) SIGNOFF_MODE=$${session%_*} CORNER=$${session#*_} \
+	    PATH_COUNT=$(PATH_COUNT) REPORT_PREFIX=$(PATHS_DIR)/$$session $(LAYOUT) scripts/worst_paths.tcl \
+	    > $(PATHS_DIR)/$$session.log 2>&1 || { tail -20 $(PATHS_DIR)/$$session.log; exit 1; }; \
+	  grep "^worst_paths:" $(PATHS_DIR)/$$session.log; \
+	done
+	python3 scripts/worst_paths.py --reports $(PATHS_DIR) --output $(PATHS_DIR)/worst_paths.rst \
+	  $(if $(SIGNOFF_REPORT),--signoff-report $(SIGNOFF_REPORT))
+
+# The mapping on a copy of the path tables whose worst setup path ends at a
+# register that the RTL lacks, which it must refuse
+worst-paths-selftest: worst-paths
+	rm -rf $(PATHS_DIR)/selftest
+	mkdir -p $(PATHS_DIR)/selftest
+	cp $(addprefix $(PATHS_DIR)/,$(addsuffix .tsv,$(PATH_SESSIONS))) $(PATHS_DIR)/selftest/
+	cp tests/cases/worst_paths_unknown_register.tsv $(PATHS_DIR)/selftest/func_SS.tsv
+	python3 scripts/worst_paths.py --reports $(PATHS_DIR)/selftest --output $(PATHS_DIR)/selftest/worst_paths.rst \
+	  > $(PATHS_DIR)/selftest/map.log 2>&1; status=$$?; cat $(PATHS_DIR)/selftest/map.log; \
+	  if [ $$status -eq 1 ] && grep -q "cannot map.*fifo_depth" $(PATHS_DIR)/selftest/map.log; then \
+	    echo "worst-paths-selftest: refused as expected (exit $$status)"; \
+	  else \
+	    echo "worst-paths-selftest: MISSED, exit $$status"; exit 1; \
+	  fi
+
+include flow/revb.mk
+
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(BUILD)/equiv
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(BUILD)/equiv $(PATHS_DIR) $(PICTURE_DIR)
 
 FORCE:
 

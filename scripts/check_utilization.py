@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Utilization of a DEF in revisions A and B, and the outline at which revision B meets its target."""
+"""Utilization of a DEF in revisions A and B, and the outline at which revision B meets its target;
+with --revision-b, of revision B's own DEF."""
 
 import argparse
 import math
@@ -44,6 +45,8 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--platform", required=True)
     parser.add_argument("--revb-target", type=float, help="revision B utilization in percent that the DEF must meet")
+    parser.add_argument("--revision-b", action="store_true",
+                        help="the DEF is revision B's own layout, whose core gives its utilization")
     parser.add_argument("--tolerance", type=float, default=1.0, help="allowed distance from the target, in percentage points")
     args = parser.parse_args()
 
@@ -82,14 +85,20 @@ def main():
     print("utilization: standard cells with taps, buffers and clock cells, without fill and decap, "
           "over the core less the macros")
     print(f"cells {cell_area:.1f} um2, macros {macro_area:.1f} um2 ({len(macros)})")
-    print(f"revision A: die {width:.3f} x {height:.3f} um, core {core_area_a:.1f} um2, utilization {100 * utilization_a:.2f}%")
-    print(f"revision B: die {width:.3f} x {height_b:.3f} um, core {core_area_b:.1f} um2, utilization {100 * utilization_b:.2f}%")
 
-    target = args.revb_target / 100 if args.revb_target is not None else float(settings["revision_b_utilization_max"])
-    outline = outline_for(cell_area, macro_area, target, aspect, share, margin, site_width / units, row_height / units)
-    w, h, outline_a, outline_b, outline_height_b = outline
-    print(f"outline for revision B at {100 * target:g}% at most: W {w:.3f} um, H {h:.3f} um, die_area_um2 {w * h:.1f}, "
-          f"revision A {100 * outline_a:.2f}%, revision B {100 * outline_b:.2f}% (die {w:.3f} x {outline_height_b:.3f} um)")
+    # Revision B's own layout: its rows are its core.
+    if args.revision_b:
+        utilization_b = utilization_a
+        print(f"revision B: die {width:.3f} x {height:.3f} um, core {core_area_a:.1f} um2, utilization {100 * utilization_b:.2f}%")
+    else:
+        print(f"revision A: die {width:.3f} x {height:.3f} um, core {core_area_a:.1f} um2, utilization {100 * utilization_a:.2f}%")
+        print(f"revision B: die {width:.3f} x {height_b:.3f} um, core {core_area_b:.1f} um2, utilization {100 * utilization_b:.2f}%")
+
+        target = args.revb_target / 100 if args.revb_target is not None else float(settings["revision_b_utilization_max"])
+        outline = outline_for(cell_area, macro_area, target, aspect, share, margin, site_width / units, row_height / units)
+        w, h, outline_a, outline_b, outline_height_b = outline
+        print(f"outline for revision B at {100 * target:g}% at most: W {w:.3f} um, H {h:.3f} um, die_area_um2 {w * h:.1f}, "
+              f"revision A {100 * outline_a:.2f}%, revision B {100 * outline_b:.2f}% (die {w:.3f} x {outline_height_b:.3f} um)")
 
     if args.revb_target is None:
         return 0

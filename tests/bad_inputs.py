@@ -80,6 +80,27 @@ def def_macro_north(text, args):
     return components.text()
 
 
+def def_move_pin(text, args):
+    pins = Sections(text, "PINS")
+    number = pins.index[args.pin]
+    entry = pins.entries[number]
+    found = re.search(r"\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
+    x, y = int(found.group(1)) + args.dx, int(found.group(2)) + args.dy
+    pins.entries[number] = entry[:found.start(1)] + f"{x} {y}" + entry[found.end(2):]
+    return pins.text()
+
+
+def def_swap_pins(text, args):
+    pins = Sections(text, "PINS")
+    place = re.compile(r"\+\s+(?:PLACED|FIXED)\s+\(\s*-?\d+\s+-?\d+\s*\)")
+    first, second = pins.index[args.pin], pins.index[args.other]
+    first_place = place.search(pins.entries[first]).group(0)
+    second_place = place.search(pins.entries[second]).group(0)
+    pins.entries[first] = place.sub(second_place, pins.entries[first], count=1)
+    pins.entries[second] = place.sub(first_place, pins.entries[second], count=1)
+    return pins.text()
+
+
 def def_cut_scan(text, args):
     nets = Sections(text, "NETS")
     for number, entry in enumerate(nets.entries):
@@ -207,6 +228,8 @@ def truncate(text, args):
 RECIPES = {
     "def-rotate-macro": def_rotate_macro,
     "def-macro-north": def_macro_north,
+    "def-move-pin": def_move_pin,
+    "def-swap-pins": def_swap_pins,
     "def-cut-scan": def_cut_scan,
     "def-splice-chains": def_splice_chains,
     "def-shuffle-flops": def_shuffle_flops,
@@ -232,6 +255,10 @@ def main():
     parser.add_argument("--percent", type=float, default=12.0)
     parser.add_argument("--net", default="clk")
     parser.add_argument("--factor", type=float, default=1000.0)
+    parser.add_argument("--pin", default="n_data[0]")
+    parser.add_argument("--other", default="n_data[1]")
+    parser.add_argument("--dx", type=int, default=0, help="database units")
+    parser.add_argument("--dy", type=int, default=0, help="database units")
     args = parser.parse_args()
     args.settings_values = read_settings(args.settings)
     text = args.input.read_text()

@@ -1,0 +1,130 @@
+# Revision B floorplan: revision A's routed database cut to the southern rows, with taps
+
+source flow/settings_revb.tcl
+source flow/libraries.tcl
+read_db $::env(REVISION_A_DB)
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set site [[lindex [$block getRows] 0] getSite]
+set row_height [$site getHeight]
+set margin [expr {round($core_margin * $dbu)}]
+
+# Revision B's outline
+# The core keeps the south edge, the width and the margins, and takes the
+# whole rows below the given share of revision A's height.
+set share_top [expr {[$die yMin] + round($revision_b_height_share * [$die dy])}]
+set rows [expr {($share_top - $margin - [$core yMin]) / $row_height}]
+set core_top [expr {[$core yMin] + $rows * $row_height}]
+set die_top [expr {$core_top + $margin}]
+set revision_a_top [$die yMax]
+set shift [expr {$revision_a_top - $die_top}]
+puts [format "revb_floorplan: die %.3f x %.3f um, core %.3f to %.3f um in y, %d rows, %.3f um ceded" \
+  [expr {double([$die dx]) / $dbu}] [expr {double($die_top - [$die yMin]) / $dbu}] \
+  [expr {double([$core yMin]) / $dbu}] [expr {double($core_top) / $dbu}] $rows [expr {double($shift) / $dbu}]]
+
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [[$inst getBBox] yMax] + round($macro_halo * $dbu) > $core_top} {
+    error "revb_floorplan.tcl: [$inst getName] reaches into the ceded rows"
+  }
+}
+
+# Fill, signal wires and the supply grid
+remove_fillers
+set stripped 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    foreach wire [$net getSWires] {
+      odb::dbSWire_destroy $wire
+    }
+    foreach term [$net getBTerms] {
+      foreach pin [$term getBPins] {
+        odb::dbBPin_destroy $pin
+      }
+    }
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr stripped
+  }
+  $net clearGuides
+}
+puts "revb_floorplan: signal wires of $stripped nets removed"
+
+# Taps, and the cells in the ceded rows
+# Taps are inserted again on the new rows. Cells above the new core top are
+# left unplaced, so that placement puts them among their neighbours.
+set taps 0
+set unplaced 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} {
+    odb::dbInst_destroy $inst
+    incr taps
+  } elseif {![$master isBlock] && [[$inst getBBox] yMax] > $core_top} {
+    $inst setPlacementStatus UNPLACED
+    incr unplaced
+  }
+}
+puts "revb_floorplan: $taps taps removed, $unplaced cells in the ceded rows unplaced"
+
+# Blockages
+# The floorplan command would cut the rows under the channel mouths' soft
+# blockages, which revision A's rows run through. They are taken off here and
+# put back, clipped to the new core, once the rows stand.
+set blockages {}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  lappend blockages [list [$box xMin] [$box yMin] [$box xMax] [expr {min([$box yMax], $core_top)}] [$blockage isSoft]]
+  odb::dbBlockage_destroy $blockage
+}
+
+# Outline, rows and tracks
+set micron [expr {1.0 / $dbu}]
+initialize_floorplan -site [$site getName] \
+  -die_area [list [expr {[$die xMin] * $micron}] [expr {[$die yMin] * $micron}] \
+                  [expr {[$die xMax] * $micron}] [expr {$die_top * $micron}]] \
+  -core_area [list [expr {[$core xMin] * $micron}] [expr {[$core yMin] * $micron}] \
+                   [expr {[$core xMax] * $micron}] [expr {$core_top * $micron}]]
+foreach entry $blockages {
+  lassign $entry lx ly ux uy soft
+  if {$uy <= $ly} continue
+  set blockage [odb::dbBlockage_create $block $lx $ly $ux $uy]
+  if {$soft} {
+    $blockage setSoft
+  }
+}
+foreach grid [$block getTrackGrids] {
+  odb::dbTrackGrid_destroy $grid
+}
+source $platform_dir/openRoad/make_tracks.tcl
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+
+# North pins
+# Each pin on revision A's north edge moves down with the edge and keeps its
+# x, layer and shape, so the order and spacing stay as they were.
+set moved 0
+foreach term [$block getBTerms] {
+  if {[[$term getNet] getSigType] in {POWER GROUND}} continue
+  foreach pin [$term getBPins] {
+    set box [$pin getBBox]
+    if {[$box yMax] != $revision_a_top} continue
+    set shape [lindex [$pin getBoxes] 0]
+    place_pin -pin_name [$term getName] -layer [[$shape getTechLayer] getName] \
+      -location [list [expr {0.5 * ([$box xMin] + [$box xMax]) * $micron}] [expr {(0.5 * ([$box yMin] + [$box yMax]) - $shift) * $micron}]] \
+      -pin_size [list [expr {[$box dx] * $micron}] [expr {[$box dy] * $micron}]]
+    incr moved
+  }
+}
+puts "revb_floorplan: $moved north pins moved down by [expr {$shift * $micron}] um"
+
+# Taps on the new rows, cut around the macros as in revision A
+tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+write_db $::env(STAGE_DIR)/taps.odb
+write_def $::env(STAGE_DIR)/taps.def
