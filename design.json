@@ -38,6 +38,7 @@
   "bench": {
     "top": "parowan_dme_tb",
     "files": [
+      "tb/dme_bench_pkg.sv",
       "tb/parowan_dme_tb.sv"
     ],
     "inc": [],

@@ -420,6 +420,54 @@ nothing that the drain reads can be overwritten. The drain's decoded edges
 go through spare words of the format that is not sent, so that two stored
 edges never hold the drain back while the edge table is busy.
 
+Array reads at the index bounds
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Fifteen reads in the lane take an index whose type reaches past the end of
+the array, and synthesis warns of each. Simulation gives x past the end and
+the netlist any value, so the index must lie in range in every cycle in which
+the read's value is used. In other cycles it may not, and the value is then
+dropped. For example, at a corner of an edge the first endpoint's line-buffer
+position is 31, but the pass takes the anchor there instead.
+
+===  ========================  =================================  ==============================  ==================================================
+no.  read                      array and index                    value used when                 index in range because
+===  ========================  =================================  ==============================  ==================================================
+1    dme_lane_pass.sv:410      ``fifo_head``, 11 ``c_lane``       ``issue``                       ``c_lane`` is an edge position mod 5 or the
+                                                                                                  interior lane count, which wraps after 4
+2    dme_lane_pass.sv:725      ``zero_error``, ``select_group``   ``select_valid`` and            the statement leaves out group 3, the interior
+                                                                  ``select_group != 3``
+3    dme_lane_fill.sv:155      ``pointer_word``, levels 2 to 4,   ``running`` and an interior     the fill walks lattice levels 1 to 4, and an
+                               ``w_point_level``                  point (``w_interior``)          interior point lies on level 2 at least and on
+                                                                                                  the lattice's level at most
+4    dme_lane_fill.sv:156      ``pointer_lane``, as read 3        as read 3                       as read 3
+5    dme_lane_fill.sv:420      ``c1_grid``, 11 ``c1_lane``        ``c1_valid`` and ``c1_commit``  ``c1_lane`` is a position mod 5 or a pointer lane,
+                                                                                                  which wraps after 4
+6    dme_lane_fill.sv:427      ``c1_store``, 11 ``c1_lane``       ``c1_valid``, read from the     as read 5
+                                                                  store (``c1_source`` 0)
+7    dme_lane_fill.sv:431      ``winners``, levels 1 to 5,        ``c1_valid`` and ``c1_commit``  ``c1_level`` is the lattice level, 1 to 4
+                               ``c1_level``
+8    dme_lane_fill.sv:516      ``line``, ``read_slot_first``      ``issue`` at level 2 or more,   the slot is a count mod 3, and a row holds at most
+                               and ``read_position_first``        first endpoint not a corner     16 values
+9    dme_lane_drain.sv:253     ``shifts``, levels 1 to 5,         ``advance`` with a word item    the drained level is 0 to 5, and level 0 takes
+                               ``level``                          in stage 3, level not 0         shift 0 in the same statement
+10   dme_lane_drain.sv:426     ``stored``, ``d4_edge``            ``d4_valid``, a word item and   the statement leaves out the interior
+                                                                  ``d4_edge != 3``
+11   dme_lane_edges.sv:250     ``stage_image``, 128               ``stage_state`` SEND            ``send_word`` counts 0 to 2, and the state leaves
+                               ``send_word``                                                      SEND after word 2
+12   dme_lane_edges.sv:164     ``store_reverse``,                 ``stage_write``                 the read-back takes its edge from stored edges 0
+                               ``stage_edge``                                                     to 2
+13   dme_lane_edges.sv:196     ``store_slot``, ``stage_edge``     ``stage_write`` in state FREE   as read 12
+14   dme_pkg.sv:137, called    ``words`` of ``slot_words``,       a payload beat taken with       a context holds only a triangle that the ingest
+     at dme_lane.sv:172        the context's level                ``bus_last``, or a payload      passed, and the ingest refuses levels 6 and 7
+                                                                  word written
+15   dme_lane.sv:749           ``ctx_desc`` edges, ``load_edge``  ``load_active``                 the load search runs over edges 0 to 2
+===  ========================  =================================  ==============================  ==================================================
+
+Checkers bound in the lanes assert each row in every run of the bench and
+count the cycles in which each value is used. Every count must be above zero
+in the workload cases.
+
 Edge table
 ~~~~~~~~~~
 
@@ -480,6 +528,33 @@ commit target reads, drain reads and ingest writes (115 a triangle). Pass reads
 come first, because no pass may stall on the port, and ingest writes fill the
 rest.
 
+The lane comes in under this budget, and the testbench holds it to the
+measured figures. It counts a triangle from the cycle in which the lane
+starts it (``triangle_start``) to the cycle in which its drain ends
+(``drain_done``), as the difference of the two cycle numbers. It leaves out
+the cycles in which the lane waits for another unit: a format decision held
+for the previous triangle's drain, a packer request held for the edge-slot
+order, each cycle after the first in which the request waits for the packer's
+grant, and each drain cycle in which the packer does not take a chunk. Every
+level-5 triangle in every run of the bench then takes exactly these figures,
+which the workload run measured (run record 015), and a level-5 triangle that
+takes more fails the run:
+
+========================================  ======  ======
+part                                      D kept  W kept
+========================================  ======  ======
+start to the end of the passes            1,155   1,155
+end of the passes to the packer's grant   2       2
+drain, from the grant                     107     112
+total                                     1,264   1,269
+========================================  ======  ======
+
+Of the 1,155 cycles of the passes, 4 come before the first vertex, 1,116 issue
+a vertex, 5 are level turnarounds in all, 24 hold a vertex whose endpoints are
+not yet in the line buffer, and 6 follow the last vertex. Pass B follows
+pass A with no gap. The drain reads only the kept format's code area, so a D
+block drains 5 cycles sooner than a W block.
+
 Memories
 --------
 
@@ -529,6 +604,14 @@ delay at SS is at most 380 ps to match the neighbors that share the south
 budget. Each lane and the packer have a clock gate (``dme_clock_gate``, an
 ICG cell whose test enable is ``test_mode``), and synthesis adds gates for
 enabled register groups.
+
+A lane's gate enable is high in reset, in a cycle in which the bus carries a
+beat for the lane, and while the lane holds a triangle in either grid slot,
+has a payload word waiting in its beat FIFO, reads back or stages a stored
+edge, or runs a drain, and in the cycle after any of these. In every other
+cycle the lane is idle. In mode func a gated clock has no rising edge at the
+end of a cycle in which its enable is low, and the testbench checks this at
+every clock gate cell, the packer's included.
 
 Floorplan
 ---------

@@ -88,3 +88,8 @@ rest on lane timing: with either edge-slot mutant the store is written about
 of the lane's drain or load timing can move the rounds off the race, and the
 mutant check would then show numbers 98 and 110 again. Only three lanes were
 simulated.
+
+Run 015 adds checks for numbers 17 and 25 in a bench with checkers bound
+into the design: a clock gate that runs while its lane is idle, and a lane
+that takes more than the measured cycles for a level-5 triangle. Each was
+seen to fail on a hand-made copy of its mutant.

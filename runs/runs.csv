@@ -13,4 +13,7 @@ run,rtl,lanes,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,utili
 010-frozen-outline-r018,e42389b,3,GDS,22.2,0,9.0,15,0,18116.7,108497,54.67,track reserve 20%; output channel 10.8 um; strap clearance 1 um
 011-signoff-frozen,e42389b,3,whole sign-off,30.5,0,8.8,15,0,17955,102953,54.67,SIGNOFF OPEN: 27 passed; goals open (locked 217 is the six-lane figure)
 012-clean-checkout,096a3fc,3,whole sign-off,30.5,0,8.8,15,0,17955,102953,54.67,make signoff from a clean clone: SIGNOFF OPEN (goals); final.def equal to r018; CI 16 of 16 in 1614 s
+013-signoff-three-lane-limits,075ef18,3,whole sign-off,30.5,0,8.8,15,0,17955,102953,54.67,SIGNOFF PASS: 29 passed on layout r018 with the goal 1300 / LANES and the die-area goal
+014-index-assertions,3041ad6,3,bench,,,,,,,,,fifteen lane index reads asserted and counted in an extra bench; design 14 of 14; bench 15 of 15; coverage 3 of 3
+015-mutant-tests,3041ad6,3,bench,,,,,,,,,gate idle check and lane level-5 counts (1264 D; 1269 W); hand-made mutants 17 and 25 fail the extra bench
 017-revb-first-layout,working copy on 3041ad6,3,global route (revision B),20.8,0,7.7,26,,18142.0,108386,62.82,ECO on r018 at 262.656 x 147.690 um; placement density 0.66; 15 tracks over the reserve after repair; frozen logic and pin_order pass

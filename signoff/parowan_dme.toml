@@ -31,6 +31,26 @@ model = ["sram/fakeram_256x128.sv"]
 name = "fakeram7_64x256"
 model = ["sram/fakeram7_64x256.sv"]
 
+# The same bench with checkers bound inside the lanes and on the clock gate
+# cells, which the bench itself may not do. Coverage and mutants run it.
+[[extra_bench]]
+top = "parowan_dme_tb"
+files = ["tb/dme_bench_pkg.sv", "tb/parowan_dme_tb.sv", "tb/dme_index_checks.sv", "tb/dme_lane_checks.sv"]
+plusargs = [
+  "+test=workload",
+  "+test=workload_shared",
+  "+test=mixed",
+  "+test=config",
+  "+test=edges",
+  "+test=stalls +seed=1",
+  "+test=stalls +seed=2",
+  "+test=fill",
+  "+test=errors",
+  "+test=reset",
+  "+test=reset_random +verilator+rand+reset+2 +verilator+seed+7",
+  "+test=reset_random +seed=2 +verilator+rand+reset+2 +verilator+seed+3",
+]
+
 # Scan is stitched in the layout, so equivalence compares mode func only.
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

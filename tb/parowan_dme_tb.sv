@@ -1,6 +1,7 @@
 // Parowan-DME top-level testbench
 `timescale 1ns/1ps
 module parowan_dme_tb;
+  import dme_bench_pkg::*;
 
   // stimulus operations, bits 131:128 of a stimulus entry
   localparam logic [3:0] OP_BEAT = 4'd0;
@@ -224,6 +225,41 @@ module parowan_dme_tb;
     s_data = {4{south_random}};
   endtask
 
+  // Counts of the bound checkers. A netlist has no lane modules to bind, so
+  // only the clock gate check runs there. In the workload cases every lane's
+  // gate must have been idle, every counted read used and every lane given a
+  // level-5 triangle.
+  task automatic report_checkers();
+    bit workload_case;
+    workload_case = test_name.len() >= 8 && test_name.substr(0, 7) == "workload";
+    $display("clock gates checked: %0d, rising edges held back while idle: %0d", gate_checkers, gate_idle_total);
+    for (int gate = 0; gate < gate_checkers && gate < NAMED_GATES; gate++) begin
+      $display("clock gate %s: %0d edges held back", gate_name[gate], gate_idle_edges[gate]);
+    end
+    if (index_checkers == 0) begin
+      $display("index reads and lane counts: no lane modules bound");
+      return;
+    end
+    for (int gate = 0; gate < gate_checkers && gate < NAMED_GATES; gate++) begin
+      if (workload_case && gate_idle_edges[gate] == 0) begin
+        report_error($sformatf("clock gate %s was never idle", gate_name[gate]));
+      end
+    end
+    for (int read = 1; read <= INDEX_READS; read++) begin
+      $display("index read %0d, %s: used in %0d cycles", read, index_read_name(read), index_used[read]);
+      if (workload_case && index_used[read] == 0) begin
+        report_error($sformatf("index read %0d was never used", read));
+      end
+    end
+    for (int lane = 0; lane < lane_checkers && lane < MAX_LANES; lane++) begin
+      $display("lane %0d: %0d level-5 triangles, most cycles %0d with D kept, %0d with W kept",
+               lane, lane_triangles[lane], lane_most[lane][0], lane_most[lane][1]);
+      if (workload_case && lane_triangles[lane] == 0) begin
+        report_error($sformatf("lane %0d encoded no level-5 triangle", lane));
+      end
+    end
+  endtask
+
   task automatic finish_run();
     while (segment_seen[segment] < segment_blocks[segment]) begin
       @(negedge clk);
@@ -244,6 +280,7 @@ module parowan_dme_tb;
     $display("checked %0d blocks, %0d lost at resets, %0d south beats, %0d north beats, %0d cycles",
              checked_blocks, lost_blocks, south_beats, north_beats, cycle);
     $display("cycles with a beat refused: %0d south, %0d north", south_refused, north_refused);
+    report_checkers();
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -471,6 +508,7 @@ module parowan_dme_tb;
     bit taken;
     bit south_taken;
     cycle++;
+    func_mode = test_mode === 1'b0 && scan_en === 1'b0;
 
     // reset window and unknown outputs
     if (reset_seen && since_low < 4 && (s_ready !== 1'b0 || n_valid !== 1'b0)) begin
@@ -505,6 +543,7 @@ module parowan_dme_tb;
       end
       in_reset = 1'b1;
       reset_seen = 1'b1;
+      reset_applied = 1'b1;
       since_low = 0;
     end else begin
       in_reset = 1'b0;
