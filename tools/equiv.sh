@@ -15,6 +15,23 @@ cp "$synth_dir/reference.v" "$synth_dir/reference.v.boxes" "$synth_dir/reference
 cp -r "$synth_dir/stages" "$run_dir/in/stages"
 cp "$synth_dir/equiv.yaml" "$run_dir/equiv.yaml"
 
+# Optional overrides of the job: EQUIV_GOLDEN_X, EQUIV_RESET (held for
+# EQUIV_RESET_CYCLES, by default the minimum reset of four edges),
+# EQUIV_THREADS, EQUIV_BUDGET_S
+if [ -n "${EQUIV_GOLDEN_X:-}" ]; then
+  sed -i "s/^golden_x: .*/golden_x: $EQUIV_GOLDEN_X/" "$run_dir/equiv.yaml"
+fi
+if [ -n "${EQUIV_THREADS:-}" ]; then
+  sed -i "s/^threads: .*/threads: $EQUIV_THREADS/" "$run_dir/equiv.yaml"
+fi
+if [ -n "${EQUIV_RESET:-}" ]; then
+  echo "reset: {$EQUIV_RESET}" >> "$run_dir/equiv.yaml"
+  echo "reset_cycles: ${EQUIV_RESET_CYCLES:-4}" >> "$run_dir/equiv.yaml"
+fi
+if [ -n "${EQUIV_BUDGET_S:-}" ]; then
+  sed -i "s/^budget_wall_s: .*/budget_wall_s: $EQUIV_BUDGET_S/" "$run_dir/equiv.yaml"
+fi
+
 # Netlist without scan_out
 # The reference lacks the port, so this copy turns it into a plain wire.
 perl -0pe '

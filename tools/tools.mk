@@ -26,5 +26,10 @@ LAYOUT = $(PINNED) $(LAYOUT_TOOL) -threads $(TOOL_THREADS) -exit
 
 EQUIV = $(PINNED) bash tools/equiv.sh
 
+# The same proof with every unknown of the reference kept as x, on more
+# threads and a longer budget. Without a named reset it finds no relation
+# between the registers (exit 2), so both designs start from rst_n = 0.
+EQUIV_FREE_X = EQUIV_GOLDEN_X=free EQUIV_RESET="rst_n: 0" EQUIV_THREADS=$(TOOL_THREADS) EQUIV_BUDGET_S=5400 $(EQUIV)
+
 TOOL_FILES := tools/tools.mk tools/synth.tcl
 SYNTH_TOOL_FILES := $(TOOL_FILES) tools/equiv.yaml
