@@ -24,7 +24,7 @@ export SYNTH_THREADS := $(TOOL_THREADS)
 STAGES := floorplan macros pins taps power scan global_place scan_stitch detail_place \
   cts global_route detail_route eco final
 
-.PHONY: all synth $(STAGES) place route gds report early equiv signoff signoff-run check-floorplan check-scan \
+.PHONY: all synth $(STAGES) place route gds report early equiv equiv-free-x signoff signoff-run check-floorplan check-scan \
   check-layers check-insertion-delay check-slvt check-utilization check-reset-x check-reset-x-selftest \
   check-selftest bump-sources picture picture-routed picture-congestion worst-paths worst-paths-selftest \
   clean ci FORCE
@@ -108,6 +108,10 @@ gds: $(FLOW_DIR)/final.gds
 # Final netlist against the RTL, in mode func
 equiv: $(FLOW_DIR)/final.odb
 	$(EQUIV) $(SYNTH_DIR) $(FLOW_DIR)/final.v $(BUILD)/equiv
+
+# The same, with the reference's unknowns free
+equiv-free-x: $(FLOW_DIR)/final.odb
+	$(EQUIV_FREE_X) $(SYNTH_DIR) $(FLOW_DIR)/final.v $(BUILD)/equiv_free_x
 
 # Scan chains of the final netlist, traced and shifted
 check-scan: $(FLOW_DIR)/final.odb
