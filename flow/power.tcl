@@ -147,13 +147,19 @@ pdngen
 
 # Fewer stacks into the SRAMs
 # pdngen drops a stack from every M9 strap onto every M4 supply pin of an
-# SRAM, one every 0.768 um of each net. Their M6 pads close a third of the
-# M6 tracks over the macro, and M6 is the only layer on which wires cross it
-# east to west. A stack on every third pin of each net is still far more than
-# an SRAM's few milliamperes need.
+# SRAM, one every 0.768 um of each net. A strap that covers only part of the
+# pins at a macro's edge gets a narrow stack, which blocks the way to the
+# signal pins at the pin edge and whose M5 fill breaks the deck's M5.W.3 at
+# the back edge, so those stacks go. Their M6 pads also close a third of the
+# M6 tracks over a macro, and M6 is the only layer on which wires cross it
+# east to west. The edge-table banks, the output buffer and the grid buffers
+# keep a stack on every third pin of each net. The candidate stores keep
+# them all, because they are narrow and then dropped 2.6% at sign-off.
 set m4 [[ord::get_db_tech] findLayer M4]
 set row_reach [expr {round(0.06 * $dbu)}]
+set edge_reach [expr {round(($m9_width / 2 + $macro_pin_inset) * $dbu)}]
 set thinned 0
+set edge_shapes 0
 foreach net [list $vdd $vss] {
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -171,6 +177,11 @@ foreach net [list $vdd $vss] {
           set y [expr {([$shape yMin] + [$shape yMax]) / 2}]
         }
         if {$x <= [$box xMin] || $x >= [$box xMax] || $y <= [$box yMin] || $y >= [$box yMax]} continue
+        if {$x < [$box xMin] + $edge_reach || $x > [$box xMax] - $edge_reach} {
+          odb::dbSBox_destroy $shape
+          incr edge_shapes
+          continue
+        }
         lappend shapes [list $y $shape]
         if {[$shape isVia]} {
           set master [$shape getBlockVia]
@@ -183,6 +194,7 @@ foreach net [list $vdd $vss] {
         }
       }
     }
+    if {[[$inst getMaster] getName] ni $thinned_macro_masters} continue
     set index 0
     foreach row [lsort -integer -unique $stack_rows] {
       if {$index % $macro_stack_stride != 0} {
@@ -198,6 +210,7 @@ foreach net [list $vdd $vss] {
     }
   }
 }
+puts "power: $edge_shapes shapes of partial SRAM stacks at macro edges removed"
 puts "power: $thinned shapes of the SRAM stacks removed, one pin row in $macro_stack_stride kept"
 
 # Unjoined M8

@@ -36,6 +36,7 @@ set lane_channel_width 8.64
 set macro_y_step 2.16
 set pin_track_layer M5
 set macro_pin_size 0.024
+set macro_pin_inset 0.048
 set macro_strap_clearance 1.0
 set centre_gap 4.32
 set edge_logic_width 10.8
@@ -73,6 +74,7 @@ set mesh_cut_pitch 0.114
 set rail_via_columns 2
 set macro_via_columns 6
 set macro_stack_stride 3
+set thinned_macro_masters {fakeram_256x128 fakeram7_64x256 fakeram_256x64}
 
 # IR drop estimate
 # Columns of C4 bumps every 50 um, with VDD and VSS alternating every 25 um
