@@ -168,7 +168,7 @@ check-selftest: $(FLOW_DIR)/final.odb
 # Every check runs, and the target fails when any of them fails.
 SIGNOFF_CORES ?= 4
 SIGNOFF_CHECKS := signoff-run check-floorplan check-layers check-scan check-insertion-delay check-slvt \
-  check-utilization check-reset-x check-reset-x-selftest check-selftest
+  check-utilization check-reset-x check-reset-x-selftest check-selftest check-handoff-selftest
 
 ifneq ($(filter signoff signoff-run,$(MAKECMDGOALS)),)
 ifneq ($(BUILD),build)
@@ -266,3 +266,6 @@ FORCE:
 # Continuous integration, the project's test command
 ci:
 	bash scripts/ci.sh
+
+# Hand-off views for chip integration
+include flow/handoff.mk

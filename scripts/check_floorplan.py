@@ -530,6 +530,8 @@ def main():
     parser.add_argument("--limits", required=True)
     parser.add_argument("--platform", required=True)
     parser.add_argument("--routed", action="store_true", help="the DEF is routed: check the layers of every wire and via")
+    parser.add_argument("--revision-b", action="store_true",
+                        help="the DEF is revision B's own layout, whose core is the one that the macros must keep to")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -558,17 +560,26 @@ def main():
         failures.append(f"rows span ({um(core_lx)}, {um(core_ly)}) to ({um(core_ux)}, {um(core_uy)}), not the core inside the {settings['core_margin']} um margin")
     core_area = um(core_ux - core_lx) * um(core_uy - core_ly)
     share = float(settings["revision_b_height_share"])
-    top_b = revision_b_top(design, core, row_step, margin, share)
+    halo = round(float(settings["macro_halo"]) * units)
+
+    # Revision B's own core
+    # Its outline and utilization are held to revision A by their own checks.
+    # Here a macro must keep its halo below the core top, as the cut floorplan
+    # requires, and west pins may use the whole west edge, which is the
+    # southern share of revision A's.
+    if args.revision_b:
+        top_b = core_uy - halo
+    else:
+        top_b = revision_b_top(design, core, row_step, margin, share)
     core_area_b = um(core_ux - core_lx) * um(top_b - core_ly)
 
     width = um(die_ux - die_lx)
     height = um(die_uy - die_ly)
     aspect = width / height
-    if abs(aspect - float(settings["aspect_ratio"])) > 0.02:
+    if not args.revision_b and abs(aspect - float(settings["aspect_ratio"])) > 0.02:
         failures.append(f"outline {width:.2f} x {height:.2f} um is {aspect:.3f}:1, not {settings['aspect_ratio']}:1")
 
     # Placement and areas
-    halo = round(float(settings["macro_halo"]) * units)
     cell_area, macro_area, macros, boxes, unplaced = areas_of(design, masters, macro_masters)
     for name in unplaced[:10]:
         failures.append(f"{name} is not placed")
@@ -576,14 +587,17 @@ def main():
         failures.append(f"{len(unplaced) - 10} more components not placed")
 
     utilization = cell_area / (core_area - macro_area)
-    revision_b = cell_area / (core_area_b - macro_area)
-    low, high = (float(value) for value in settings["utilization_limits"].split())
     print(f"utilization {100 * utilization:.2f}% (cells {cell_area:.0f} um2, core {core_area:.0f} um2, macros {macro_area:.0f} um2)")
-    print(f"revision B utilization {100 * revision_b:.2f}% (core {core_area_b:.0f} um2, top at {um(top_b):.3f} um)")
-    if not low <= utilization <= high:
-        failures.append(f"utilization {100 * utilization:.2f}% lies outside {100 * low:.0f}% to {100 * high:.0f}%")
-    if revision_b > float(settings["revision_b_utilization_max"]):
-        failures.append(f"revision B would be {100 * revision_b:.2f}% full, over {100 * float(settings['revision_b_utilization_max']):.0f}%")
+    if args.revision_b:
+        print(f"revision B's own core, macros below {um(top_b):.3f} um (check_utilization.py holds its utilization)")
+    else:
+        revision_b = cell_area / (core_area_b - macro_area)
+        low, high = (float(value) for value in settings["utilization_limits"].split())
+        print(f"revision B utilization {100 * revision_b:.2f}% (core {core_area_b:.0f} um2, top at {um(top_b):.3f} um)")
+        if not low <= utilization <= high:
+            failures.append(f"utilization {100 * utilization:.2f}% lies outside {100 * low:.0f}% to {100 * high:.0f}%")
+        if revision_b > float(settings["revision_b_utilization_max"]):
+            failures.append(f"revision B would be {100 * revision_b:.2f}% full, over {100 * float(settings['revision_b_utilization_max']):.0f}%")
 
     # Macros
     expected = len([1 for c in design["components"].values() if c["master"] in macro_masters])
@@ -605,7 +619,10 @@ def main():
         if lx < core_lx or ly < core_ly or ux > core_ux:
             failures.append(f"{name} leaves the core")
         if uy > top_b:
-            failures.append(f"{name} reaches {um(uy):.3f} um, above revision B's core top at {um(top_b):.3f} um")
+            if args.revision_b:
+                failures.append(f"{name} reaches {um(uy):.3f} um, within its halo of revision B's core top at {um(core_uy):.3f} um")
+            else:
+                failures.append(f"{name} reaches {um(uy):.3f} um, above revision B's core top at {um(top_b):.3f} um")
         if (lx - core_lx) % site_width or (ly - core_ly) % row_step:
             failures.append(f"{name} at ({um(lx)}, {um(ly)}) is off the placement grid")
     names = sorted(macros)
@@ -629,7 +646,7 @@ def main():
 
     # Pins
     # A pin stands on an edge when its origin lies within half a micron of it.
-    west_top = die_ly + float(settings["west_pin_share"]) * (die_uy - die_ly)
+    west_top = die_uy if args.revision_b else die_ly + float(settings["west_pin_share"]) * (die_uy - die_ly)
     near = units // 2
     misplaced = []
     for name, pin in sorted(design["pins"].items()):

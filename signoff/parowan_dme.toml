@@ -65,6 +65,20 @@ what = "unread_input"
 names = ["s_data[110]", "s_data[111]", "s_data[112]", "s_data[113]", "s_data[114]", "s_data[115]", "s_data[116]", "s_data[117]", "s_data[118]", "s_data[119]", "s_data[120]", "s_data[121]", "s_data[122]", "s_data[123]", "s_data[124]", "s_data[125]", "s_data[126]", "s_data[127]"]
 reason = "reserved bits of the south stream, ignored by the specification"
 
+# Hand-off views: the committed ones must equal those that make handoff
+# builds from the routed layout.
+[[rebuilt]]
+committed = "views/revision_a/*.lef"
+built = "build/handoff/*.lef"
+
+[[rebuilt]]
+committed = "views/revision_a/*.lib"
+built = "build/handoff/*.lib"
+
+[[rebuilt]]
+committed = "views/revision_a/*.sdc"
+built = "build/handoff/*.sdc"
+
 # Bumps
 # Written by scripts/bump_sources.py from the final layout's bump points
 # (make bump-sources). C4 bumps stand in columns 50 um apart from x = 10 um,

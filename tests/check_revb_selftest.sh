@@ -1,5 +1,5 @@
 #!/bin/bash
-# Revision B's own checks must each fail on a bad input made from its placed layout.
+# Revision B's own checks must each fail on a bad input made from its placed or final layout.
 cd "$(dirname "$0")/.."
 
 revb_dir=${REVB_DIR:-build/revb}
@@ -8,13 +8,14 @@ export PLATFORM_DIR=${PLATFORM_DIR:-/opt/orfs/flow/platforms/asap7}
 work=$(mktemp -d "${TMPDIR:-/tmp}/check_revb_selftest.XXXXXX")
 trap 'rm -rf "$work"' EXIT
 
-for file in "$revb_dir/detail_place.def" "$flow_dir/final.def"; do
+for file in "$revb_dir/detail_place.def" "$revb_dir/final.def" "$flow_dir/final.def"; do
   if [ ! -f "$file" ]; then
     echo "check_revb_selftest: cannot run, $file is missing"
     exit 2
   fi
 done
 placed=$revb_dir/detail_place.def
+source_def=$placed
 
 revision_b() {
   python3 scripts/check_revision_b.py --reference "$flow_dir/final.def" --settings flow/settings.tcl \
@@ -23,9 +24,13 @@ revision_b() {
 utilization() {
   python3 scripts/check_utilization.py --revision-b --settings flow/settings.tcl --platform "$PLATFORM_DIR" "$@"
 }
+layers() {
+  python3 scripts/check_floorplan.py --routed --revision-b --settings flow/settings.tcl \
+    --limits signoff/parowan_dme.limits.toml --platform "$PLATFORM_DIR" "$@"
+}
 
 # bad_case NAME STATUS PATTERN RECIPE [OPTION...] -- CHECK [OPTION...]
-# The bad input is made from the placed DEF, and the check must exit with
+# The bad input is made from source_def, and the check must exit with
 # STATUS and print PATTERN.
 cases=0
 missed=0
@@ -41,7 +46,7 @@ bad_case() {
   local check=$1
   shift
   cases=$((cases + 1))
-  if ! python3 tests/bad_inputs.py --platform "$PLATFORM_DIR" "${recipe[@]}" "$placed" "$work/$name.def" > "$work/$name.make.log" 2>&1; then
+  if ! python3 tests/bad_inputs.py --platform "$PLATFORM_DIR" "${recipe[@]}" "$source_def" "$work/$name.def" > "$work/$name.make.log" 2>&1; then
     echo "selftest $name: MISSED, the bad input could not be made: $(tail -1 "$work/$name.make.log")"
     missed=$((missed + 1))
     return
@@ -81,6 +86,12 @@ else
   missed=$((missed + 1))
 fi
 bad_case utilization_truncated 2 "check_utilization: cannot check" truncate -- utilization
+
+# Layers, macros and chains of the final layout, held to revision B's own core
+source_def=$revb_dir/final.def
+bad_case layers_signal_wire_m8 1 "signal nets with wires above M7" def-signal-wire-m8 -- layers
+bad_case layers_macro_north 1 "within its halo of revision B's core top" def-macro-north -- layers
+bad_case layers_truncated 2 "check_floorplan: cannot check" truncate -- layers
 
 echo "check_revb_selftest: $((cases - missed)) of $cases cases fail as expected"
 [ "$missed" -eq 0 ]

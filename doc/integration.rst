@@ -1,0 +1,259 @@
+Parowan-DME integration notes
+=============================
+
+Parowan-DME is a hard block of 262.656 x 164.160 um on ASAP7, and the GPU
+places two of them, one in each BVH builder. Each instance has one clock
+(``clk``), one synchronous reset and two streams: displacements come in on the
+south edge from the builder, and encoded blocks leave on the north edge
+toward the cluster cache. Reset and test pins sit on the west edge, and the
+east edge has no pins. Signals stay on M1 to M7 inside the block, and the
+supply is taken from the block's own M9 straps.
+
+These notes describe revision A. Every figure below was read from revision
+A's routed layout (layout scripts of commit 4d5df47) or from its hand-off
+views, unless a section says otherwise.
+
+Hand-off views
+--------------
+
+``make handoff`` builds the views into ``build/handoff`` from the routed
+layout. The small text views are committed in ``views/revision_a``, and the
+sign-off configuration checks that they equal the ones just built. The large
+views are not committed. Their checksums are in
+``views/revision_a/MANIFEST.sha256``.
+
+=========================  ======================================================
+file                       content
+=========================  ======================================================
+``parowan_dme.gds``        the final GDS, with the cells' layouts merged
+``parowan_dme.def``        the routed DEF
+``parowan_dme.v``          the final netlist with the 16 scan chains, without
+                           fill cells and without supply pins
+``parowan_dme.spef``       parasitics of the routed layout, for every corner
+``parowan_dme.lef``        abstract: signal pins, supply pins, obstructions
+``parowan_dme_SS.lib``     timing model at SS (0.63 V, 100 C), and likewise
+``parowan_dme_TT.lib``     at TT (0.70 V, 25 C) and FF (0.77 V, 0 C)
+``parowan_dme_FF.lib``
+``parowan_dme_func.sdc``   constraints of mode func with every value resolved
+``parowan_dme_shift.sdc``  constraints of mode shift, likewise
+``MANIFEST.sha256``        checksums of the GDS, DEF, netlist and SPEF
+=========================  ======================================================
+
+The kit has no layout for the four SRAM macros, so they stand in the GDS as
+empty cells of their LEF names. The GDS also carries the date on which it was
+written, so its checksum changes whenever it is written again, even from the
+same layout.
+
+One SPEF serves all three corners because the ASAP7 platform ships a single
+set of extraction rules, which sign-off also uses at every corner.
+
+Each timing model was written in a session that had only its own corner's
+Liberty loaded, because with several corners loaded the fast model takes the
+slow delays. The models carry the arcs of both modes: ``scan_en`` and
+``test_mode`` are left free when the models are written, which adds their
+own arcs and changes no other pin's. The writer sets port delays, loads and
+derates aside, so the models hold no on-chip variation and the top applies
+its own. The clock port's driving cell is also left out, so that it is not
+counted into the arcs. With this layout tool the models came out the same
+with it and without it.
+
+The SDC files are what the flow's constraints resolve to on the routed
+layout. They need no helper script and contain no Tcl variables, only
+literal values in ps and fF. The port budgets keep their reference pin, a
+register near the mean clock arrival at both the slow and the fast corner
+(``u_ingest.skid_data[170]$_DFFE_PP_/CLK`` in func,
+``g_lane[2].u_lane.payload_word[4]$_DFFE_PP_/CLK`` in shift). Timed flat in
+a top, that name takes the instance's prefix. ``make handoff`` reads each
+file in a fresh OpenSTA session with the hand-off netlist and SPEF, and
+holds its worst slack to that of the flow's own constraints within 1 ps:
+
+=====  ======  =============  ================  =============  ================
+mode   corner  setup, flow    setup, hand-off   hold, flow     hold, hand-off
+=====  ======  =============  ================  =============  ================
+func   SS      26.04 ps       26.84 ps          30.30 ps       30.30 ps
+func   FF      151.80 ps      152.52 ps         9.82 ps        9.82 ps
+shift  SS      3199.24 ps     3199.11 ps        30.30 ps       30.30 ps
+shift  FF      3321.15 ps     3321.71 ps        10.18 ps       10.18 ps
+=====  ======  =============  ================  =============  ================
+
+The setup differences come from the reference pin, which each one-corner
+session of the flow's constraints picks afresh. The netlist contains the tap
+cells (``TAPCELL_ASAP7_75t_L``), which have no Liberty, so a timer reads
+them as black boxes with a warning.
+
+Pins
+----
+
+The table is generated from the final DEF. Every signal pin is 0.024 um
+wide and reaches 0.084 um into the block. West pins are on M4 and south and
+north pins on M5, all at a pitch of 0.528 um.
+
+.. include:: pins_revision_a.rst
+
+The west pins span 89.0 to 107.5 um, inside the southern 90% of the edge
+that revision B keeps. The south and north buses run from bit 0 in the west
+to bit 127 in the east, and the valid and ready pins lie just west of their
+bus.
+
+Port budgets
+------------
+
+Each budget counts from the mean clock arrival at the block's registers, and
+the SDC files express that with their reference pin. The specification,
+section Interface timing, derives what each budget leaves inside the block.
+
+==============================  ==============  ===========  =================================
+ports                           func            shift        the neighbor must
+==============================  ==============  ===========  =================================
+``s_data``, ``s_valid`` in      620 ps max,     65%          have the data at the pin within
+                                0 ps min                     620 ps of the block's mean clock
+                                                             arrival, and hold it until that
+                                                             arrival
+``s_ready`` out                 620 ps max,     65%          capture ``s_ready`` with 620 ps
+                                0 ps min                     from the pin to its register
+``n_data``, ``n_valid`` out     430 ps max,     45%          capture with 430 ps from the pin
+                                0 ps min                     to its register
+``n_ready`` in                  430 ps max,     45%          drive ``n_ready`` to the pin
+                                0 ps min                     within 430 ps
+``rst_n``, ``test_mode``,       475 ps max,     50%          drive within 475 ps
+``scan_en``, ``scan_in`` in     0 ps min
+``scan_out`` out                475 ps max,     50%          capture with 475 ps from the pin
+                                0 ps min
+==============================  ==============  ===========  =================================
+
+The shift percentages are of the 10 ns shift period. Every input is assumed
+to be driven by a BUFx4 (``clk`` by a BUFx8), and every output sees 4 fF.
+The minimum delays of 0 ps mean that the block's outputs may change right at
+its mean clock arrival, so the neighbor's capture registers must not need
+hold time beyond that edge. The south neighbor drives ``s_data`` across the
+builder with no register on the way, which is why the south budget is the
+largest one. The block's insertion delay is held to 380 ps at SS to match
+the neighbors that share that budget.
+
+Clock
+-----
+
+``clk`` enters at 89.004 um on the west edge. The latencies below were read
+from the routed layout with its parasitics, one corner per session, from the
+``clk`` pin without a driving cell. A register's latency is taken midway
+between its early and late arrival under the 5% derates, as sign-off counts
+it. The last two columns are the models' clock tree path delays, with no
+derate, at an input slew of 0 ps.
+
+======  ======================  =================  =============  ===============
+corner  registers (25,001),     SRAM clock pins    model, min     model, max
+        min / mean / max        (12), mean         tree path      tree path
+======  ======================  =================  =============  ===============
+SS      271.3 / 287.6 / 300.8   248.2 ps           222.9 ps       310.5 ps
+TT      209.6 / 222.4 / 233.1   192.5 ps           174.0 ps       240.3 ps
+FF      173.6 / 185.4 / 194.9   159.7 ps           145.6 ps       200.7 ps
+======  ======================  =================  =============  ===============
+
+The top should balance its clock to the mean register arrival, about 288 ps
+after the pin at SS, and 222 and 185 ps at TT and FF. With the BUFx8 driver
+of the constraints, the flow's own insertion check reads a mean of 303.4 ps
+and a largest latency of 316.5 ps at SS, against the limit of 380 ps. The
+final report of the layout gives 143.9 to 342.8 ps under the derates, SRAM
+clock pins included.
+
+The hold margin left in the block is 9.8 ps in mode func and 10.2 ps in mode
+shift at FF, and 30.3 ps at SS. Flat timing of a block in its top can read
+hold a few picoseconds worse than the block alone, so the top should keep
+the skew between its port registers and the block's mean arrival small on
+the north and south ports, where that margin is spent.
+
+Supply
+------
+
+The block has one supply pair, VDD and VSS, as pins on M9 only. M9 carries
+1.0 um straps that run north to south over the whole core, VDD and VSS in
+turn every 2 um: 65 VDD straps centred at x = 3 + 4k um (k = 0 to 64) and
+64 VSS straps at x = 5 + 4k um (k = 0 to 63). M8 straps inside the block join them and are covered by the
+abstract's obstruction.
+
+The block is meant to be fed from C4 bumps that land on these straps. The
+sign-off configuration (``signoff/parowan_dme.toml``, table ``[power]``,
+written by ``scripts/bump_sources.py``) models 16 um bumps in columns at
+x = 10, 60, 110, 160, 210 and 260 um:
+
+=====  ===================================  ===================
+net    bump rows (y, um)                    bumps
+=====  ===================================  ===================
+VDD    9.375, 59.375, 109.375, 159.375      24
+VSS    34.375, 84.375, 134.375              18
+=====  ===================================  ===================
+
+Each bump is given to sign-off as three points along every strap of its net
+under the pad. A bump array that does not reach each strap at this density
+must feed the straps through the top's own grid, and its drop then comes on
+top of the block's. The limit of 2% per rail covers the block alone, so the
+top's share must be budgeted apart.
+
+The block's own drop is an estimate (see Estimates). The last whole
+sign-off run read 1.21% on an earlier layout (run 011). On this layout only
+the flow's own estimate was read, 2.70% on VDD and 2.60% on VSS. That
+estimate read 2.08% and 2.10% on the layout of run 011, so it runs higher
+than sign-off's, but this layout's sign-off figure is not known yet.
+
+Keep-outs and layers
+--------------------
+
+The abstract blocks M1 to M9 over the whole outline, pins included, and
+also lists the LVTN and LVTP implant layers. The top must therefore route
+nothing across the block and reach every pin from outside its edge. Inside
+the block, signals route on M2 to M7 (M1 holds the cell pins), the clock on
+M4 to M7, the cell rails on M1 and M2 with via stacks up to M9, and the
+power mesh on M8 and M9. The rows end 2.16 um inside the outline. No halo
+around the block was derived for these notes, so the top's own rules for
+hard blocks apply.
+
+Scan and test
+-------------
+
+The block has full scan in 16 chains, from ``scan_in[k]`` to
+``scan_out[k]``, stitched by location after the first global placement.
+Chains 0, 2, 4, 6, 9, 11 and 13 hold 1,562 flops and the other nine 1,563,
+25,001 in all. Every scan flop (SDFH) has only an inverting output, so a
+chain with an odd number of flops gives ``scan_in`` inverted at
+``scan_out`` after its length in cycles, and a chain with an even number
+gives it upright. ``make check-scan`` traces and shifts every chain in the
+final netlist.
+
+Mode shift runs ``clk`` at 10 ns with ``scan_en`` and ``test_mode`` both at
+1. ``test_mode`` opens every clock gate and holds every SRAM's chip enable
+off. In mode func both pins must be held at 0. OpenSTA passes no rising
+edge through a clock gate whose test enable is held at 1, so in a top timed
+in mode shift the registers behind the block's clock gates are untimed,
+while sign-off times them.
+
+Estimates
+---------
+
+The four SRAM macros have typical-only Liberty, which the flow, sign-off
+and the hand-off models use at SS, TT and FF alike with a 10% derate. Every
+timing figure that passes through an SRAM, including those arcs in the
+models, is therefore an estimate. The IR drop rests on the SRAMs' Liberty
+power plus the 2 mW for each SRAM that the requirements assume, and is an
+estimate too. Sign-off's DRC checks a fifth of the die's windows in each
+run (92 of 459 in run 011), so windows not yet checked may hold violations.
+
+What was run
+------------
+
+For these notes ``make handoff`` and ``make check-handoff-selftest`` were run
+on revision A's routed layout, with the views, their checks and the slack
+table above as results. ``make check-insertion-delay`` and ``make
+check-scan`` were run on the same layout. The clock latencies come from the
+sessions that write the models. The IR and DRC figures of run 011 are from
+an earlier layout. The whole sign-off was not run on this layout, and no
+top was built from these views, so the abstract, the models and the supply
+connection have not yet been tried in a top.
+
+Revision B
+----------
+
+.. This section is to be completed for revision B.
+
+Revision B cedes the north 10% of the height, keeps the north pins' order
+and spacing on the new north edge, and leaves the south and west pins in
+place.

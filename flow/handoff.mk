@@ -1,0 +1,95 @@
+# Hand-off views of the routed layout
+# HANDOFF_FROM holds the final database, DEF, netlist, SPEF and GDS. Revision
+# B builds its views by the same rules into its own build folder, with
+# BUILD, REVISION=revision_b and HANDOFF_FROM set to its final layout.
+
+REVISION ?= revision_a
+HANDOFF_FROM ?= $(FLOW_DIR)
+HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_WORK := $(HANDOFF_DIR)/work
+VIEWS_DIR := views/$(REVISION)
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_MODES := func shift
+HANDOFF_COMMON := flow/settings.tcl flow/handoff_common.tcl
+STA = $(PINNED) sta -threads $(TOOL_THREADS) -no_init -no_splash -exit
+
+HANDOFF_LARGE := $(addprefix $(HANDOFF_DIR)/parowan_dme.,gds def v spef)
+HANDOFF_SDC := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/parowan_dme_$(mode).sdc)
+HANDOFF_SMALL := $(HANDOFF_DIR)/parowan_dme.lef $(HANDOFF_SDC) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/parowan_dme_$(corner).lib)
+
+.PHONY: handoff handoff-views check-handoff-selftest pin-table
+
+$(HANDOFF_WORK):
+	mkdir -p $@
+
+# Copies of the final layout
+$(HANDOFF_DIR)/parowan_dme.gds: $(HANDOFF_FROM)/final.gds | $(HANDOFF_WORK)
+	cp $< $@
+
+$(addprefix $(HANDOFF_DIR)/parowan_dme.,def v spef): $(HANDOFF_DIR)/parowan_dme.%: $(HANDOFF_FROM)/final.odb | $(HANDOFF_WORK)
+	cp $(HANDOFF_FROM)/final.$* $@
+
+# Abstract
+$(HANDOFF_DIR)/parowan_dme.lef: $(HANDOFF_FROM)/final.odb flow/handoff_lef.tcl $(HANDOFF_COMMON) | $(HANDOFF_WORK)
+	STAGE_DIR=$(HANDOFF_FROM) HANDOFF_DIR=$(HANDOFF_DIR) $(LAYOUT) flow/handoff_lef.tcl > $(HANDOFF_WORK)/lef.log 2>&1 || { tail -20 $(HANDOFF_WORK)/lef.log; exit 1; }
+
+$(HANDOFF_WORK)/lef.check: $(HANDOFF_DIR)/parowan_dme.lef $(HANDOFF_DIR)/parowan_dme.def scripts/check_handoff_lef.py
+	python3 scripts/check_handoff_lef.py --lef $< --def $(HANDOFF_DIR)/parowan_dme.def > $@.txt; \
+	  status=$$?; cat $@.txt; [ $$status -eq 0 ] && cp $@.txt $@
+
+# Constraints of each mode, resolved on the routed layout
+$(HANDOFF_DIR)/parowan_dme_%.sdc: $(HANDOFF_DIR)/parowan_dme.v $(HANDOFF_DIR)/parowan_dme.spef flow/handoff_sdc.tcl \
+  $(SDC_FILES) $(HANDOFF_COMMON)
+	HANDOFF_MODE=$* HANDOFF_SDC=$@ HANDOFF_NETLIST=$(HANDOFF_DIR)/parowan_dme.v HANDOFF_SPEF=$(HANDOFF_DIR)/parowan_dme.spef \
+	  $(STA) flow/handoff_sdc.tcl > $(HANDOFF_WORK)/sdc_$*.log 2>&1 || { tail -20 $(HANDOFF_WORK)/sdc_$*.log; exit 1; }
+	grep -h "^handoff_sdc:" $(HANDOFF_WORK)/sdc_$*.log
+
+# Each mode's SDC against the flow's, in sessions of OpenSTA that read the
+# hand-off netlist and parasitics
+$(HANDOFF_WORK)/sdc.check: $(HANDOFF_SDC) $(HANDOFF_DIR)/parowan_dme.v $(HANDOFF_DIR)/parowan_dme.spef \
+  scripts/check_handoff_sdc.py scripts/handoff_slack.tcl $(SDC_FILES)
+	python3 scripts/check_handoff_sdc.py $(foreach mode,$(HANDOFF_MODES),--sdc $(mode)=$(HANDOFF_DIR)/parowan_dme_$(mode).sdc) \
+	  --netlist $(HANDOFF_DIR)/parowan_dme.v --spef $(HANDOFF_DIR)/parowan_dme.spef --sta "$(STA)" \
+	  --work $(HANDOFF_WORK)/sdc_check --report $@.txt && cp $@.txt $@
+
+# Timing models
+# The models are written without the clock port's driving cell, which the
+# writer can count into every arc, and without case analysis, so that scan_en
+# and test_mode keep their arcs for the shift mode. Port delays, loads and
+# derates are set aside by the writer itself.
+$(HANDOFF_WORK)/model.sdc: $(HANDOFF_DIR)/parowan_dme_func.sdc
+	grep -v -e '^set_driving_cell .*\[get_ports {clk}\]$$' -e '^set_case_analysis ' $< > $@
+	grep -q '^create_clock .*\[get_ports {clk}\]$$' $@
+	! grep -q -e '^set_driving_cell .*{clk}' -e '^set_case_analysis' $@
+
+$(HANDOFF_DIR)/parowan_dme_%.lib: $(HANDOFF_WORK)/model.sdc $(HANDOFF_FROM)/final.odb flow/handoff_model.tcl $(HANDOFF_COMMON)
+	STAGE_DIR=$(HANDOFF_FROM) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_CORNER=$* HANDOFF_MODEL_SDC=$< \
+	  $(LAYOUT) flow/handoff_model.tcl > $(HANDOFF_WORK)/model_$*.log 2>&1 || { tail -20 $(HANDOFF_WORK)/model_$*.log; exit 1; }
+
+# Checksums of the large views
+$(HANDOFF_DIR)/MANIFEST.sha256: $(HANDOFF_LARGE) scripts/handoff_manifest.py
+	python3 scripts/handoff_manifest.py --revision $(REVISION) --output $@ $(HANDOFF_LARGE)
+
+handoff: $(HANDOFF_LARGE) $(HANDOFF_SMALL) $(HANDOFF_DIR)/MANIFEST.sha256 $(HANDOFF_WORK)/lef.check $(HANDOFF_WORK)/sdc.check
+	cat $(HANDOFF_WORK)/lef.check
+	tail -1 $(HANDOFF_WORK)/sdc.check
+	grep -h "^registers_\(min\|mean\|max\)" $(addprefix $(HANDOFF_WORK)/clock_latency_,$(addsuffix .txt,$(HANDOFF_CORNERS)))
+
+# The small views and the manifest into the folder that is committed
+handoff-views: handoff
+	mkdir -p $(VIEWS_DIR)
+	cp $(HANDOFF_SMALL) $(HANDOFF_DIR)/MANIFEST.sha256 $(VIEWS_DIR)/
+
+# Pin table of the integration notes
+doc/pins_$(REVISION).rst: $(HANDOFF_DIR)/parowan_dme.def scripts/pin_table.py
+	python3 scripts/pin_table.py --def $< --source "the final DEF of $(REVISION) (make pin-table)" --output $@
+
+pin-table: doc/pins_$(REVISION).rst
+
+# The hand-off checks on bad views made from the good ones
+check-handoff-selftest: $(HANDOFF_WORK)/lef.check $(HANDOFF_WORK)/sdc.check
+	HANDOFF_DIR=$(HANDOFF_DIR) STA="$(STA)" bash tests/check_handoff_selftest.sh
+
+# Sign-off compares the committed small views with the built ones.
+signoff-run: handoff
