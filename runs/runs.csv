@@ -17,4 +17,4 @@ run,rtl,lanes,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,utili
 014-index-assertions,3041ad6,3,bench,,,,,,,,,fifteen lane index reads asserted and counted in an extra bench; design 14 of 14; bench 15 of 15; coverage 3 of 3
 015-mutant-tests,3041ad6,3,bench,,,,,,,,,gate idle check and lane level-5 counts (1264 D; 1269 W); hand-made mutants 17 and 25 fail the extra bench
 017-revb-first-layout,working copy on 3041ad6,3,global route (revision B),20.8,0,7.7,26,,18142.0,108386,62.82,ECO on r018 at 262.656 x 147.690 um; placement density 0.66; 15 tracks over the reserve after repair; frozen logic and pin_order pass
-019-revb-routed,working copy on b0a3893,3,GDS (revision B),39.6,0,8.7,39,0,17842.7,102538,62.30,ECO on revision A of the same build; 9 sign-off checks pass (IR 1.53%); 31 tracks over the reserve after repair; equivalent
+019-revb-routed,081ed7f,3,GDS (revision B),39.6,0,8.7,39,0,17842.7,102538,62.30,ECO on revision A of the same build; 9 sign-off checks pass (IR 1.53%); 31 tracks over the reserve after repair; equivalent
