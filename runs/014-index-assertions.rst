@@ -2,7 +2,7 @@ Index assertions for the lane's array reads
 ===========================================
 
 Synthesis warns of fifteen reads in the lane whose index type reaches past
-the end of the array (SV-276). Simulation gives x there and the netlist any
+the end of the array (synthesis warns of each). Simulation gives x there and the netlist any
 value, and the equivalence proof takes the reference's x as don't-care, so
 each index must be in range in every cycle in which the read's value is
 used. The specification now lists the reads, the cycle in which each value

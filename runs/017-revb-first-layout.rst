@@ -51,10 +51,9 @@ evenly, which halves the overflow of 0.70 for about the same slack. That is
 the setting in ``flow/settings_revb.tcl``. The congestion report of the
 repaired route lists 15 single-track excesses over the 20% reserve, none over
 the full capacity, mostly horizontal between lane 1's grid buffer and its
-first store and under the centre column::
-
-    [INFO GRT-9010] 15 gcell edges exceed the adjusted capacity by 15 tracks; all have free tracks.
-    [INFO GRT-9011] Tightest area (189.2, 59.3) (191.5, 61.6) um: 104% of what detailed routing can fill; 0.0% of the die is above 100%.
+first store and under the centre column. The router put its tightest area
+at (189.2, 59.3) to (191.5, 61.6) um, at 104% of what detailed routing can
+fill, and none of the die over 100%.
 
 The placed picture (``make revb-picture``) shows the cells spread evenly
 over the core, the 11 um band left above the macro columns included.
@@ -125,3 +124,30 @@ stitch order. The flow's IR estimate rose by 0.38 points on VDD, and sign-off
 has not measured revision B's drop. The copied revision A build holds stamps
 of the folder it was built in, so these stages ran as
 ``make -o build/flow/final.odb revb``.
+
+On revision A's layout r024
+---------------------------
+
+The same stages were run again on layout r024 (commit 081ed7f), which has
+the lane channels, the wider output channel and the thinned SRAM stacks of
+run 018. Revision B's grid gets the same stacks, since it is revision A's own
+stage.
+
+==================================  =======================
+figure                              revision B on r024, GR
+==================================  =======================
+utilization (own script)            62.17%
+setup after repair (SS)             +29.0 ps
+hold after repair (FF)              +8.1 ps
+overflow, first / repaired          39 / 31 tracks
+==================================  =======================
+
+``make check-revb`` and ``make check-revb-utilization`` passed. The overflow
+has moved to the north band above the edge-table banks (x 92 to 101 um,
+y 125 to 141 um). Revision B leaves only 14 um between the banks' top and
+its north edge, where revision A's placement put many of the lanes' edge
+staging registers (run 018), and to the output buffer's pin channel. The
+nets at these edges were not traced for revision B. The
+macros still stand where revision A put them; lowering the centre column,
+which has 45 um of logic below it, is the first change to judge for
+revision B.
