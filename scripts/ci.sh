@@ -53,8 +53,8 @@ step "revision B utilization" make check-utilization
 step "control outputs after reset" make check-reset-x
 step "own checks on bad inputs" make check-reset-x-selftest check-selftest
 
-step "revision B lock" signoff_step build/ci/revb_lock.log \
-  run signoff/parowan_dme_revb.toml --only lock --out build/ci/revb_lock
+step "revision B lock and design" signoff_step build/ci/revb_lock.log \
+  run signoff/parowan_dme_revb.toml --only lock,design --out build/ci/revb_lock
 step "revision B pins on its first ECO stage" make check-revb-pins
 
 # Rows of signoff/pending pass as open; any other failure fails the step.
