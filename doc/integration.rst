@@ -61,19 +61,19 @@ The SDC files are what the flow's constraints resolve to on the routed
 layout. They need no helper script and contain no Tcl variables, only
 literal values in ps and fF. The port budgets keep their reference pin, a
 register near the mean clock arrival at both the slow and the fast corner
-(``u_ingest.skid_data[170]$_DFFE_PP_/CLK`` in func,
-``g_lane[2].u_lane.payload_word[4]$_DFFE_PP_/CLK`` in shift). Timed flat in
+(``g_lane[0].u_lane.u_fill.queue[15]$_DFFE_PP_/CLK`` in func,
+``g_lane[2].u_lane.ctx_valid[1]$_DFFE_PP_/CLK`` in shift). Timed flat in
 a top, that name takes the instance's prefix. ``make handoff`` reads each
 file in a fresh OpenSTA session with the hand-off netlist and SPEF, and
-holds its worst slack to that of the flow's own constraints within 1 ps:
+holds its worst slack to that of the flow's own constraints within 2 ps:
 
 =====  ======  =============  ================  =============  ================
 mode   corner  setup, flow    setup, hand-off   hold, flow     hold, hand-off
 =====  ======  =============  ================  =============  ================
-func   SS      26.04 ps       26.84 ps          30.30 ps       30.30 ps
-func   FF      151.80 ps      152.52 ps         9.82 ps        9.82 ps
-shift  SS      3199.24 ps     3199.11 ps        30.30 ps       30.30 ps
-shift  FF      3321.15 ps     3321.71 ps        10.18 ps       10.18 ps
+func   SS      21.80 ps       21.05 ps          28.75 ps       28.75 ps
+func   FF      150.78 ps      149.53 ps         9.54 ps        9.54 ps
+shift  SS      3198.56 ps     3198.74 ps        30.66 ps       30.66 ps
+shift  FF      3319.83 ps     3320.37 ps        10.52 ps       10.52 ps
 =====  ======  =============  ================  =============  ================
 
 The setup differences come from the reference pin, which each one-corner
@@ -138,26 +138,26 @@ from the routed layout with its parasitics, one corner per session, from the
 ``clk`` pin without a driving cell. A register's latency is taken midway
 between its early and late arrival under the 5% derates, as sign-off counts
 it. The last two columns are the models' clock tree path delays, with no
-derate, at an input slew of 0 ps.
+derate, for a rising clock at the smallest input slew of their tables.
 
 ======  ======================  =================  =============  ===============
 corner  registers (25,001),     SRAM clock pins    model, min     model, max
         min / mean / max        (12), mean         tree path      tree path
 ======  ======================  =================  =============  ===============
-SS      271.3 / 287.6 / 300.8   248.2 ps           222.9 ps       310.5 ps
-TT      209.6 / 222.4 / 233.1   192.5 ps           174.0 ps       240.3 ps
-FF      173.6 / 185.4 / 194.9   159.7 ps           145.6 ps       200.7 ps
+SS      276.5 / 292.5 / 305.2   252.3 ps           227.4 ps       315.0 ps
+TT      213.7 / 226.8 / 238.2   196.2 ps           178.2 ps       244.4 ps
+FF      177.5 / 189.4 / 199.8   163.0 ps           149.3 ps       204.9 ps
 ======  ======================  =================  =============  ===============
 
-The top should balance its clock to the mean register arrival, about 288 ps
-after the pin at SS, and 222 and 185 ps at TT and FF. With the BUFx8 driver
-of the constraints, the flow's own insertion check reads a mean of 303.4 ps
-and a largest latency of 316.5 ps at SS, against the limit of 380 ps. The
-final report of the layout gives 143.9 to 342.8 ps under the derates, SRAM
+The top should balance its clock to the mean register arrival, about 293 ps
+after the pin at SS, and 227 and 189 ps at TT and FF. With the BUFx8 driver
+of the constraints, the flow's own insertion check reads a mean of 307.5 ps
+and a largest latency of 320.3 ps at SS, against the limit of 380 ps. The
+final report of the layout gives 147.1 to 346.9 ps under the derates, SRAM
 clock pins included.
 
-The hold margin left in the block is 9.8 ps in mode func and 10.2 ps in mode
-shift at FF, and 30.3 ps at SS. Flat timing of a block in its top can read
+The hold margin left in the block is 9.5 ps in mode func and 10.5 ps in mode
+shift at FF, and 28.8 ps at SS, by the flow's own parasitics. Flat timing of a block in its top can read
 hold a few picoseconds worse than the block alone, so the top should keep
 the skew between its port registers and the block's mean arrival small on
 the north and south ports, where that margin is spent.
@@ -189,11 +189,8 @@ must feed the straps through the top's own grid, and its drop then comes on
 top of the block's. The limit of 2% per rail covers the block alone, so the
 top's share must be budgeted apart.
 
-The block's own drop is an estimate (see Estimates). The last whole
-sign-off run read 1.21% on an earlier layout (run 011). On this layout only
-the flow's own estimate was read, 2.70% on VDD and 2.60% on VSS. That
-estimate read 2.08% and 2.10% on the layout of run 011, so it runs higher
-than sign-off's, but this layout's sign-off figure is not known yet.
+The block's own drop is an estimate (see Estimates). The whole sign-off run
+of revision A's final layout read 1.39% (9.8 mV) with these bumps (run 020).
 
 Keep-outs and layers
 --------------------
@@ -235,19 +232,21 @@ timing figure that passes through an SRAM, including those arcs in the
 models, is therefore an estimate. The IR drop rests on the SRAMs' Liberty
 power plus the 2 mW for each SRAM that the requirements assume, and is an
 estimate too. Sign-off's DRC checks a fifth of the die's windows in each
-run (92 of 459 in run 011), so windows not yet checked may hold violations.
+run. Four draws covered 265 of the 459 windows with no violation (run 021),
+so the windows not yet checked, among them every window wholly over an SRAM,
+may still hold violations.
 
 What was run
 ------------
 
 For these notes ``make handoff`` and ``make check-handoff-selftest`` were run
-on revision A's routed layout, with the views, their checks and the slack
-table above as results. ``make check-insertion-delay`` and ``make
-check-scan`` were run on the same layout. The clock latencies come from the
-sessions that write the models. The IR and DRC figures of run 011 are from
-an earlier layout. The whole sign-off was not run on this layout, and no
-top was built from these views, so the abstract, the models and the supply
-connection have not yet been tried in a top.
+on revision A's routed layout r024 (commit 081ed7f), with the views, their
+checks and the slack table above as results. ``make check-insertion-delay``
+and ``make check-scan`` were run on the same layout, and the whole sign-off
+run of that layout passed (run 020). The clock latencies come from the
+sessions that write the models. No top was built from these views, so the
+abstract, the models and the supply connection have not yet been tried in a
+top.
 
 Revision B
 ----------

@@ -1,7 +1,7 @@
 Worst paths of layout r018
 ==========================
 
-.. |layout-commit| replace:: (commit to be filled in)
+.. |layout-commit| replace:: commit e42389b
 
 We traced the ten worst setup paths at SS and the ten worst hold paths at FF,
 in modes func and shift, on the routed layout r018 (|layout-commit|) with

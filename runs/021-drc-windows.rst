@@ -23,19 +23,20 @@ run                      windows    new windows  covered      violations
 default draw (run 020)   92         92           92           none
 seed 24                  92         74           166          none
 seed 11                  92         57           223          none
+seed 9                   92         42           265          none
 =======================  =========  ===========  ===========  =================
 
 Every run passed: no marker lay outside the rules that stock blocks also
-break (about 81,000 such markers a run, in 19 or 20 rules, which the check
-does not judge). The die is therefore checked on 223 of 459 windows. The
-other 236 are not checked, among them every window that lies wholly over an
+break (about 80,000 to 81,000 such markers a run, in 19 or 20 rules, which the check
+does not judge). The die is therefore checked on 265 of 459 windows. The
+other 194 are not checked, among them every window that lies wholly over an
 SRAM. ``make`` does not run these extra draws; the seeds and commands are
 the ones above (``signoff run signoff/parowan_dme.toml --only drc --seed N``).
 
 The windows checked, as column,row from the south-west corner, are listed
 by::
 
-    python3 scripts/drc_windows.py SIGNOFF_OUT/drc SEED24_OUT/drc SEED11_OUT/drc --expect 92
+    python3 scripts/drc_windows.py SIGNOFF_OUT/drc SEED24_OUT/drc SEED11_OUT/drc SEED9_OUT/drc --expect 92
 
 The mapping script refuses a folder whose count of window files differs
 from ``--expect`` and a folder in which two files fall on the same window;

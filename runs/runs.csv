@@ -18,3 +18,9 @@ run,rtl,lanes,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,utili
 015-mutant-tests,3041ad6,3,bench,,,,,,,,,gate idle check and lane level-5 counts (1264 D; 1269 W); hand-made mutants 17 and 25 fail the extra bench
 017-revb-first-layout,working copy on 3041ad6,3,global route (revision B),20.8,0,7.7,26,,18142.0,108386,62.82,ECO on r018 at 262.656 x 147.690 um; placement density 0.66; 15 tracks over the reserve after repair; frozen logic and pin_order pass
 019-revb-routed,081ed7f,3,GDS (revision B),39.6,0,8.7,39,0,17842.7,102538,62.30,ECO on revision A of the same build; 9 sign-off checks pass (IR 1.53%); 31 tracks over the reserve after repair; equivalent
+018-congestion-r019,4d5df47,3,GDS,32.0,0,9.8,2,0,18095.9,108652,54.61,lane channels 8.64 um; output channel 12.96 um; stacks on every third SRAM pin; sign-off failed ir (2.59%) and drc (M5.W.3)
+018-congestion-r024,081ed7f,3,GDS,23.9,0,9.5,2,0,18096.9,108454,54.62,stacks thinned only on banks; output buffer and grid buffers; partial stacks at macro edges removed
+020-signoff-r024,081ed7f,3,whole sign-off,26.9,0,9.5,2,0,17935,108454,54.62,SIGNOFF PASS: 29 passed; IR 1.39%; mutants 29 of 30 and 18 of 20
+021-drc-windows,081ed7f,3,drc,,,,,0,,,,265 of 459 windows over four draws (default and seeds 24; 11; 9); no violation
+022-equivalence-free-x,081ed7f,3,equivalence,,,,,,,,,reference x free: undecided after 3564 s (no relation between the registers)
+023-worst-paths-r024,081ed7f,3,timing report,21.2,,9.5,,,,,,ten worst setup and hold paths of both modes; worst setup is rst_n into the south capture flop
