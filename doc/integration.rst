@@ -10,7 +10,7 @@ east edge has no pins. Signals stay on M1 to M7 inside the block, and the
 supply is taken from the block's own M9 straps.
 
 These notes describe revision A. Every figure below was read from revision
-A's routed layout (layout scripts of commit 4d5df47) or from its hand-off
+A's routed layout r024 (layout scripts of commit 081ed7f) or from its hand-off
 views, unless a section says otherwise.
 
 Hand-off views
