@@ -26,7 +26,7 @@ STAGES := floorplan macros pins taps power scan global_place scan_stitch detail_
 
 .PHONY: all synth $(STAGES) place route gds report early equiv equiv-free-x signoff signoff-run check-floorplan check-scan \
   check-layers check-insertion-delay check-slvt check-utilization check-reset-x check-reset-x-selftest \
-  check-selftest bump-sources picture picture-routed picture-congestion worst-paths worst-paths-selftest \
+  check-selftest release bump-sources picture picture-routed picture-congestion worst-paths worst-paths-selftest \
   clean ci FORCE
 all: report
 
@@ -164,23 +164,31 @@ check-reset-x-selftest:
 check-selftest: $(FLOW_DIR)/final.odb
 	FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) bash tests/check_selftest.sh
 
-# Whole sign-off
-# Every check runs, and the target fails when any of them fails.
+# Whole sign-off of both revisions
+# Every check runs, and the target fails when any of them fails. The two
+# sign-off runs go one after the other, since each takes several cores and
+# much memory. SIGNOFF_FLAGS may add --release or --record to both runs.
 SIGNOFF_CORES ?= 4
-SIGNOFF_CHECKS := signoff-run check-floorplan check-layers check-scan check-insertion-delay check-slvt \
-  check-utilization check-reset-x check-reset-x-selftest check-selftest check-handoff-selftest
+SIGNOFF_FLAGS ?=
+SIGNOFF_CHECKS = signoff-run check-floorplan check-layers check-scan check-insertion-delay check-slvt \
+  check-utilization check-reset-x check-reset-x-selftest check-selftest check-handoff-selftest \
+  equiv revb-signoff-run revb-equiv $(REVB_CHECKS)
 
-ifneq ($(filter signoff signoff-run,$(MAKECMDGOALS)),)
+ifneq ($(filter signoff signoff-run revb-signoff-run release,$(MAKECMDGOALS)),)
 ifneq ($(BUILD),build)
 $(error the sign-off configuration reads its files from build/, so BUILD must be build)
 endif
 endif
 
 signoff-run: $(FLOW_DIR)/final.gds
-	signoff run signoff/parowan_dme.toml -j $(SIGNOFF_CORES)
+	signoff run signoff/parowan_dme.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
-signoff: gds
+signoff: gds revb-gds
 	$(MAKE) -k $(SIGNOFF_CHECKS)
+
+# The release bars on both revisions
+release:
+	$(MAKE) signoff SIGNOFF_FLAGS=--release
 
 # Bump feed points of the final layout, written into the sign-off configuration
 bump-sources: $(FLOW_DIR)/final.odb

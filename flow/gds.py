@@ -44,5 +44,9 @@ if empty:
     print(f"gds: {len(empty)} cells have no layout, first {empty[0]}")
     sys.exit(1)
 
-layout.write(gds_file)
+# No timestamps, so that the same layout always gives the same file
+save_options = db.SaveLayoutOptions()
+save_options.format = "GDS2"
+save_options.gds2_write_timestamps = False
+layout.write(gds_file, save_options)
 print(f"gds: wrote {gds_file}, top cell {top.name}, {layout.cells()} cells")

@@ -1,11 +1,17 @@
 # Hand-off views of the routed layout
-# HANDOFF_FROM holds the final database, DEF, netlist, SPEF and GDS. Revision
-# B builds its views by the same rules into its own build folder, with
-# BUILD, REVISION=revision_b and HANDOFF_FROM set to its final layout.
+# Each revision's views are built by the same rules from its own final
+# layout, into a folder of their own. make handoff builds both; a recursive
+# make with REVISION set builds one.
 
+HANDOFF_REVISIONS := revision_a revision_b
 REVISION ?= revision_a
-HANDOFF_FROM ?= $(FLOW_DIR)
-HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_FROM_revision_a := $(FLOW_DIR)
+HANDOFF_FROM_revision_b := $(REVB_DIR)
+HANDOFF_TITLE_revision_a := revision A
+HANDOFF_TITLE_revision_b := revision B
+HANDOFF_FROM := $(HANDOFF_FROM_$(REVISION))
+HANDOFF_DIR := $(BUILD)/handoff/$(REVISION)
+export HANDOFF_TITLE := $(HANDOFF_TITLE_$(REVISION))
 HANDOFF_WORK := $(HANDOFF_DIR)/work
 VIEWS_DIR := views/$(REVISION)
 HANDOFF_CORNERS := SS TT FF
@@ -18,7 +24,9 @@ HANDOFF_SDC := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/parowan_dme_$(mode
 HANDOFF_SMALL := $(HANDOFF_DIR)/parowan_dme.lef $(HANDOFF_SDC) \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/parowan_dme_$(corner).lib)
 
-.PHONY: handoff handoff-views check-handoff-selftest pin-table
+.PHONY: handoff handoff-views check-handoff-selftest pin-table handoff-revision handoff-views-revision \
+  $(addprefix handoff-,$(HANDOFF_REVISIONS)) $(addprefix handoff-views-,$(HANDOFF_REVISIONS)) \
+  $(addprefix pin-table-,$(HANDOFF_REVISIONS))
 
 $(HANDOFF_WORK):
 	mkdir -p $@
@@ -71,13 +79,13 @@ $(HANDOFF_DIR)/parowan_dme_%.lib: $(HANDOFF_WORK)/model.sdc $(HANDOFF_FROM)/fina
 $(HANDOFF_DIR)/MANIFEST.sha256: $(HANDOFF_LARGE) scripts/handoff_manifest.py
 	python3 scripts/handoff_manifest.py --revision $(REVISION) --output $@ $(HANDOFF_LARGE)
 
-handoff: $(HANDOFF_LARGE) $(HANDOFF_SMALL) $(HANDOFF_DIR)/MANIFEST.sha256 $(HANDOFF_WORK)/lef.check $(HANDOFF_WORK)/sdc.check
+handoff-revision: $(HANDOFF_LARGE) $(HANDOFF_SMALL) $(HANDOFF_DIR)/MANIFEST.sha256 $(HANDOFF_WORK)/lef.check $(HANDOFF_WORK)/sdc.check
 	cat $(HANDOFF_WORK)/lef.check
 	tail -1 $(HANDOFF_WORK)/sdc.check
 	grep -h "^registers_\(min\|mean\|max\)" $(addprefix $(HANDOFF_WORK)/clock_latency_,$(addsuffix .txt,$(HANDOFF_CORNERS)))
 
 # The small views and the manifest into the folder that is committed
-handoff-views: handoff
+handoff-views-revision: handoff-revision
 	mkdir -p $(VIEWS_DIR)
 	cp $(HANDOFF_SMALL) $(HANDOFF_DIR)/MANIFEST.sha256 $(VIEWS_DIR)/
 
@@ -85,11 +93,23 @@ handoff-views: handoff
 doc/pins_$(REVISION).rst: $(HANDOFF_DIR)/parowan_dme.def scripts/pin_table.py
 	python3 scripts/pin_table.py --def $< --source "the final DEF of $(REVISION) (make pin-table)" --output $@
 
-pin-table: doc/pins_$(REVISION).rst
+# Both revisions, one recursive make each
+$(addprefix handoff-,$(HANDOFF_REVISIONS)): handoff-%:
+	$(MAKE) handoff-revision REVISION=$*
+
+$(addprefix handoff-views-,$(HANDOFF_REVISIONS)): handoff-views-%:
+	$(MAKE) handoff-views-revision REVISION=$*
+
+$(addprefix pin-table-,$(HANDOFF_REVISIONS)): pin-table-%:
+	$(MAKE) doc/pins_$*.rst REVISION=$*
+
+handoff: $(addprefix handoff-,$(HANDOFF_REVISIONS))
+handoff-views: $(addprefix handoff-views-,$(HANDOFF_REVISIONS))
+pin-table: $(addprefix pin-table-,$(HANDOFF_REVISIONS))
 
 # The hand-off checks on bad views made from the good ones
 check-handoff-selftest: $(HANDOFF_WORK)/lef.check $(HANDOFF_WORK)/sdc.check
 	HANDOFF_DIR=$(HANDOFF_DIR) STA="$(STA)" bash tests/check_handoff_selftest.sh
 
 # Sign-off compares the committed small views with the built ones.
-signoff-run: handoff
+signoff-run: handoff-revision_a

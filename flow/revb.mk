@@ -5,7 +5,7 @@ REVB_SETTINGS := flow/settings_revb.tcl $(SETTINGS)
 
 .PHONY: revb revb-floorplan revb-power revb-place revb-cts revb-global-route revb-detail-route revb-eco \
   revb-final revb-gds revb-report revb-early revb-equiv check-revb check-revb-pins check-revb-utilization check-revb-layers \
-  check-revb-scan check-revb-insertion-delay check-revb-slvt check-revb-selftest revb-checks revb-bump-sources \
+  check-revb-scan check-revb-insertion-delay check-revb-slvt check-revb-selftest revb-checks revb-signoff-run revb-bump-sources \
   revb-picture revb-clean
 
 # Stages, each from the one before
@@ -117,6 +117,10 @@ revb-checks: $(REVB_DIR)/final.gds
 # Revision B's checks on bad inputs made from its placed and final layouts
 check-revb-selftest: $(REVB_DIR)/detail_place.odb $(REVB_DIR)/final.odb
 	REVB_DIR=$(REVB_DIR) FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) bash tests/check_revb_selftest.sh
+
+# Whole sign-off run of revision B, with the hand-off views it compares
+revb-signoff-run: $(REVB_DIR)/final.gds handoff-revision_b
+	signoff run signoff/parowan_dme_revb.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 # Bump feed points of revision B's grid, written into its sign-off configuration
 revb-bump-sources: $(REVB_DIR)/power.odb

@@ -69,15 +69,20 @@ reason = "reserved bits of the south stream, ignored by the specification"
 # builds from the routed layout.
 [[rebuilt]]
 committed = "views/revision_a/*.lef"
-built = "build/handoff/*.lef"
+built = "build/handoff/revision_a/*.lef"
 
 [[rebuilt]]
 committed = "views/revision_a/*.lib"
-built = "build/handoff/*.lib"
+built = "build/handoff/revision_a/*.lib"
 
 [[rebuilt]]
 committed = "views/revision_a/*.sdc"
-built = "build/handoff/*.sdc"
+built = "build/handoff/revision_a/*.sdc"
+
+# The large views are compared by their checksums.
+[[rebuilt]]
+committed = "views/revision_a/MANIFEST.sha256"
+built = "build/handoff/revision_a/MANIFEST.sha256"
 
 # Bumps
 # Written by scripts/bump_sources.py from the final layout's bump points

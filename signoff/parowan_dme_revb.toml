@@ -33,6 +33,26 @@ model = ["sram/fakeram_256x128.sv"]
 name = "fakeram7_64x256"
 model = ["sram/fakeram7_64x256.sv"]
 
+# The same bench with checkers bound inside the lanes and on the clock gate
+# cells, which the bench itself may not do. Coverage and mutants run it.
+[[extra_bench]]
+top = "parowan_dme_tb"
+files = ["tb/dme_bench_pkg.sv", "tb/parowan_dme_tb.sv", "tb/dme_index_checks.sv", "tb/dme_lane_checks.sv"]
+plusargs = [
+  "+test=workload",
+  "+test=workload_shared",
+  "+test=mixed",
+  "+test=config",
+  "+test=edges",
+  "+test=stalls +seed=1",
+  "+test=stalls +seed=2",
+  "+test=fill",
+  "+test=errors",
+  "+test=reset",
+  "+test=reset_random +verilator+rand+reset+2 +verilator+seed+7",
+  "+test=reset_random +seed=2 +verilator+rand+reset+2 +verilator+seed+3",
+]
+
 # Scan is stitched in the layout, so equivalence compares mode func only.
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
@@ -46,6 +66,25 @@ reason = "scan flops and chains are added after synthesis"
 what = "unread_input"
 names = ["s_data[110]", "s_data[111]", "s_data[112]", "s_data[113]", "s_data[114]", "s_data[115]", "s_data[116]", "s_data[117]", "s_data[118]", "s_data[119]", "s_data[120]", "s_data[121]", "s_data[122]", "s_data[123]", "s_data[124]", "s_data[125]", "s_data[126]", "s_data[127]"]
 reason = "reserved bits of the south stream, ignored by the specification"
+
+# Hand-off views: the committed ones must equal those that make handoff
+# builds from the routed layout.
+[[rebuilt]]
+committed = "views/revision_b/*.lef"
+built = "build/handoff/revision_b/*.lef"
+
+[[rebuilt]]
+committed = "views/revision_b/*.lib"
+built = "build/handoff/revision_b/*.lib"
+
+[[rebuilt]]
+committed = "views/revision_b/*.sdc"
+built = "build/handoff/revision_b/*.sdc"
+
+# The large views are compared by their checksums.
+[[rebuilt]]
+committed = "views/revision_b/MANIFEST.sha256"
+built = "build/handoff/revision_b/MANIFEST.sha256"
 
 # Revision B may size, buffer and swap Vt on revision A's netlist, move
 # cells and macros and rebuild the clock tree. The north pins move down with

@@ -2,7 +2,7 @@
 # Each hand-off check must fail on a bad view made from a good one.
 cd "$(dirname "$0")/.."
 
-handoff_dir=${HANDOFF_DIR:-build/handoff}
+handoff_dir=${HANDOFF_DIR:-build/handoff/revision_a}
 sta=${STA:-sta -no_init -no_splash -exit}
 work=$(mktemp -d "${TMPDIR:-/tmp}/check_handoff_selftest.XXXXXX")
 trap 'rm -rf "$work"' EXIT
