@@ -31,6 +31,56 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Centre column
+# Revision A's banks and output buffer end level with the lane columns, so
+# the cut leaves only a narrow band above them for the packer's logic and the
+# north bus. They move down together by whole macro rows, and their channel
+# mouths with them. Cells under their new places are left unplaced.
+set drop [expr {round($revision_b_centre_drop * $dbu)}]
+set column {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $centre_masters} {
+    lappend column $inst
+  }
+}
+if {[llength $column] != 3} {
+  error "revb_floorplan.tcl: expected two edge banks and the output buffer in the centre column"
+}
+set column_lx [[[lindex $column 0] getBBox] xMin]
+set column_ux [[[lindex $column 0] getBBox] xMax]
+set halo [expr {round($macro_halo * $dbu)}]
+set footprints {}
+foreach inst $column {
+  set box [$inst getBBox]
+  set column_lx [expr {min($column_lx, [$box xMin])}]
+  set column_ux [expr {max($column_ux, [$box xMax])}]
+  lassign [$inst getLocation] x y
+  if {[$box yMin] - $drop - $halo < [$core yMin]} {
+    error "revb_floorplan.tcl: [$inst getName] would leave the core"
+  }
+  $inst setPlacementStatus PLACED
+  $inst setLocation $x [expr {$y - $drop}]
+  $inst setPlacementStatus FIRM
+  set box [$inst getBBox]
+  lappend footprints [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  puts [format "revb_floorplan: %s moved down to y = %.3f um" [$inst getName] [expr {double($y - $drop) / $dbu}]]
+}
+set covered 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+  set box [$inst getBBox]
+  foreach footprint $footprints {
+    lassign $footprint lx ly ux uy
+    if {[$box xMax] > $lx && [$box xMin] < $ux && [$box yMax] > $ly && [$box yMin] < $uy} {
+      $inst setPlacementStatus UNPLACED
+      incr covered
+      break
+    }
+  }
+}
+puts "revb_floorplan: $covered cells under the centre column's new places unplaced"
+
 # Fill, signal wires and the supply grid
 remove_fillers
 set stripped 0
@@ -75,11 +125,14 @@ puts "revb_floorplan: $taps taps removed, $unplaced cells in the ceded rows unpl
 # Blockages
 # The floorplan command would cut the rows under the channel mouths' soft
 # blockages, which revision A's rows run through. They are taken off here and
-# put back, clipped to the new core, once the rows stand.
+# put back, clipped to the new core, once the rows stand. Those of the centre
+# column move down with it.
 set blockages {}
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
-  lappend blockages [list [$box xMin] [$box yMin] [$box xMax] [expr {min([$box yMax], $core_top)}] [$blockage isSoft]]
+  set offset [expr {[$box xMin] >= $column_lx && [$box xMax] <= $column_ux ? $drop : 0}]
+  lappend blockages [list [$box xMin] [expr {[$box yMin] - $offset}] [$box xMax] \
+    [expr {min([$box yMax] - $offset, $core_top)}] [$blockage isSoft]]
   odb::dbBlockage_destroy $blockage
 }
 
