@@ -555,6 +555,15 @@ not yet in the line buffer, and 6 follow the last vertex. Pass B follows
 pass A with no gap. The drain reads only the kept format's code area, so a D
 block drains 5 cycles sooner than a W block.
 
+At the ports, a level-5 triangle that starts an idle lane, with the packer free
+when it asks and ``n_ready`` high, sends its first north beat at most
+12 + 1,157 + 5 = 1,174 cycles after its last south beat is taken, and any wait
+only adds to that. When that beat is taken, eight grid words are still queued
+ahead of its own two and the grid buffer takes one a cycle, so its last word
+is written 10 cycles later and the lane starts 2 cycles after that. After the
+1,155 + 2 cycles to the grant, the header word takes 5 more through the output
+buffer, its prefetch and the north beat register.
+
 Memories
 --------
 

@@ -23,6 +23,9 @@ Bits 131:128 of an entry give the operation and bits 127:0 its data:
               does and prints the figure named by data[11:8]
               (0 triangle_cycles, 1 triangle_cycles_shared)
   8  limit    data[31:0] is the watchdog's cycle limit
+  9  timed    data[23:0] is the tag of the level-5 triangle just sent, which
+              starts an idle lane; its first north beat must follow its last
+              south beat within the specification's figure
 
 NAME.expect.hex holds 256-bit entries. Entry 0 is the number of blocks. Each
 block is a descriptor (bits 7:0 its word count, bits 15:8 its segment, counted
@@ -56,6 +59,7 @@ OP_SOUTH = 5
 OP_LANES = 6
 OP_MEASURE = 7
 OP_LIMIT = 8
+OP_TIMED = 9
 
 NORTH_READY = 0
 NORTH_RANDOM = 1
@@ -300,6 +304,9 @@ class Case:
     def limit(self, cycles):
         self.op(OP_LIMIT, cycles)
 
+    def timed(self, tag):
+        self.op(OP_TIMED, tag)
+
     def label(self, name, tag):
         if name:
             if name in self.labels:
@@ -486,6 +493,18 @@ def mixed_case(lanes, tag_base):
     case.config(MAX_BOUND, BOTH)
     for index in range(2 * lanes):
         case.triangle(4, clamp_targets(case.rng, 4, {(model.FORMAT_W, 5)}), label=f"clamp{index}")
+
+    # Level-5 triangles into empty lanes, each timed from its last south beat
+    # to its first north beat. The idle cycles let a lane take its second
+    # triangle before the next header, so every even-numbered one starts a lane
+    # of its own, and its request comes two triangles after the one before it,
+    # when that drain is long over.
+    case.drain()
+    for index in range(2 * lanes - 1):
+        tag = case.triangle(5, pattern_targets(case.rng, 5, "smooth"), label=f"alone{index}")
+        if index % 2 == 0:
+            case.timed(tag)
+        case.idle(30)
     return case
 
 

@@ -24,3 +24,4 @@ run,rtl,lanes,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,utili
 021-drc-windows,081ed7f,3,drc,,,,,0,,,,265 of 459 windows over four draws (default and seeds 24; 11; 9); no violation
 022-equivalence-free-x,081ed7f,3,equivalence,,,,,,,,,reference x free: undecided after 3564 s (no relation between the registers)
 023-worst-paths-r024,081ed7f,3,timing report,21.2,,9.5,,,,,,ten worst setup and hold paths of both modes; worst setup is rst_n into the south capture flop
+024-mutant-25-port-check,working copy on 1592b61,3,bench,,,,,,,,,port check of a level-5 triangle alone in its lane (first north beat at most 1174 cycles after the last south beat); mutants 30 of 30 and 18 of 20; survivors 94 and 99

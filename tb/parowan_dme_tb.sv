@@ -13,6 +13,7 @@ module parowan_dme_tb;
   localparam logic [3:0] OP_LANES = 4'd6;
   localparam logic [3:0] OP_MEASURE = 4'd7;
   localparam logic [3:0] OP_LIMIT = 4'd8;
+  localparam logic [3:0] OP_TIMED = 4'd9;
 
   // north port modes
   localparam int NORTH_READY = 0;
@@ -31,6 +32,12 @@ module parowan_dme_tb;
   localparam int MAX_ERRORS = 8;
   localparam int PROGRESS_LIMIT = 8000;
   localparam int QUIET_CYCLES = 400;
+  localparam int MAX_TIMED = 16;
+
+  // A level-5 triangle that starts an idle lane, with the packer free and
+  // n_ready high, sends its first north beat at most this many cycles after
+  // its last south beat is taken.
+  localparam int LEVEL5_FIRST_BEAT = 1174;
 
   // ports
   logic clk;
@@ -101,6 +108,10 @@ module parowan_dme_tb;
   int measured;
   int unsigned level5_cycles [MAX_TIMES];
   logic [31:0] south_random;
+  int timed_count;
+  logic [23:0] timed_tag [MAX_TIMED];
+  int unsigned timed_south [MAX_TIMED];
+  bit timed_seen [MAX_TIMED];
 
   // north monitor state
   logic [31:0] north_random;
@@ -118,6 +129,7 @@ module parowan_dme_tb;
   bit half;
   int word_count;
   int words_needed;
+  int unsigned first_beat_cycle;
   logic [255:0] got [16];
 
   function automatic logic [31:0] next_random(input logic [31:0] state);
@@ -277,6 +289,11 @@ module parowan_dme_tb;
         report_error($sformatf("the stimulus ended before segment %0d", s));
       end
     end
+    for (int t = 0; t < timed_count; t++) begin
+      if (!timed_seen[t]) begin
+        report_error($sformatf("timed triangle %06h gave no block", timed_tag[t]));
+      end
+    end
     $display("checked %0d blocks, %0d lost at resets, %0d south beats, %0d north beats, %0d cycles",
              checked_blocks, lost_blocks, south_beats, north_beats, cycle);
     $display("cycles with a beat refused: %0d south, %0d north", south_refused, north_refused);
@@ -316,6 +333,7 @@ module parowan_dme_tb;
     south_gap_percent = 0;
     measuring = 1'b0;
     measured = 0;
+    timed_count = 0;
     cycle_limit = 100000;
     after_reset = 1'b0;
     load_case();
@@ -393,6 +411,17 @@ module parowan_dme_tb;
         end
         OP_LIMIT: begin
           cycle_limit = entry[31:0];
+        end
+
+        // The last beat was taken at the rising edge just counted.
+        OP_TIMED: begin
+          if (timed_count >= MAX_TIMED) begin
+            stop_failed("too many timed triangles for the table");
+          end
+          timed_tag[timed_count] = entry[23:0];
+          timed_south[timed_count] = cycle;
+          timed_seen[timed_count] = 1'b0;
+          timed_count++;
         end
         default: begin
           stop_failed($sformatf("unknown stimulus operation %0d at entry %0d", op, index));
@@ -477,6 +506,19 @@ module parowan_dme_tb;
       level5_cycles[measured] = cycle;
       measured++;
     end
+
+    // latency of a triangle alone in its lane
+    for (int t = 0; t < timed_count; t++) begin
+      if (timed_tag[t] == tag && !timed_seen[t]) begin
+        timed_seen[t] = 1'b1;
+        $display("triangle %06h alone in its lane: first north beat %0d cycles after its last south beat",
+                 tag, first_beat_cycle - timed_south[t]);
+        if (first_beat_cycle - timed_south[t] > LEVEL5_FIRST_BEAT) begin
+          report_error($sformatf("triangle %06h alone in its lane took %0d cycles to its first north beat, more than %0d",
+                                 tag, first_beat_cycle - timed_south[t], LEVEL5_FIRST_BEAT));
+        end
+      end
+    end
   endtask
 
   initial begin
@@ -495,6 +537,7 @@ module parowan_dme_tb;
     half = 1'b0;
     word_count = 0;
     words_needed = 0;
+    first_beat_cycle = 0;
     north_seed = 1;
     void'($value$plusargs("seed=%d", north_seed));
     north_random = 32'h85eb_ca6b ^ (north_seed * 32'd2654435761);
@@ -558,6 +601,9 @@ module parowan_dme_tb;
     if (taken) begin
       north_beats++;
       if (!half) begin
+        if (word_count == 0) begin
+          first_beat_cycle = cycle;
+        end
         low_beat = n_data;
         half = 1'b1;
       end else begin
