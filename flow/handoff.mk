@@ -19,7 +19,8 @@ HANDOFF_MODES := func shift
 HANDOFF_COMMON := flow/settings.tcl flow/handoff_common.tcl
 STA = $(PINNED) sta -threads $(TOOL_THREADS) -no_init -no_splash -exit
 
-HANDOFF_LARGE := $(addprefix $(HANDOFF_DIR)/parowan_dme.,gds def v spef)
+HANDOFF_SPEF := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/parowan_dme_$(corner).spef)
+HANDOFF_LARGE := $(addprefix $(HANDOFF_DIR)/parowan_dme.,gds def v) $(HANDOFF_SPEF)
 HANDOFF_SDC := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/parowan_dme_$(mode).sdc)
 HANDOFF_SMALL := $(HANDOFF_DIR)/parowan_dme.lef $(HANDOFF_SDC) \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/parowan_dme_$(corner).lib)
@@ -35,8 +36,13 @@ $(HANDOFF_WORK):
 $(HANDOFF_DIR)/parowan_dme.gds: $(HANDOFF_FROM)/final.gds | $(HANDOFF_WORK)
 	cp $< $@
 
-$(addprefix $(HANDOFF_DIR)/parowan_dme.,def v spef): $(HANDOFF_DIR)/parowan_dme.%: $(HANDOFF_FROM)/final.odb | $(HANDOFF_WORK)
+$(addprefix $(HANDOFF_DIR)/parowan_dme.,def v): $(HANDOFF_DIR)/parowan_dme.%: $(HANDOFF_FROM)/final.odb | $(HANDOFF_WORK)
 	cp $(HANDOFF_FROM)/final.$* $@
+
+# The kit has one set of extraction rules, so every corner's parasitics are
+# the final layout's one extraction, given under each corner's name.
+$(HANDOFF_SPEF): $(HANDOFF_FROM)/final.odb | $(HANDOFF_WORK)
+	cp $(HANDOFF_FROM)/final.spef $@
 
 # Abstract
 $(HANDOFF_DIR)/parowan_dme.lef: $(HANDOFF_FROM)/final.odb flow/handoff_lef.tcl $(HANDOFF_COMMON) | $(HANDOFF_WORK)
@@ -47,18 +53,18 @@ $(HANDOFF_WORK)/lef.check: $(HANDOFF_DIR)/parowan_dme.lef $(HANDOFF_DIR)/parowan
 	  status=$$?; cat $@.txt; [ $$status -eq 0 ] && cp $@.txt $@
 
 # Constraints of each mode, resolved on the routed layout
-$(HANDOFF_DIR)/parowan_dme_%.sdc: $(HANDOFF_DIR)/parowan_dme.v $(HANDOFF_DIR)/parowan_dme.spef flow/handoff_sdc.tcl \
+$(HANDOFF_DIR)/parowan_dme_%.sdc: $(HANDOFF_DIR)/parowan_dme.v $(HANDOFF_DIR)/parowan_dme_SS.spef flow/handoff_sdc.tcl \
   $(SDC_FILES) $(HANDOFF_COMMON)
-	HANDOFF_MODE=$* HANDOFF_SDC=$@ HANDOFF_NETLIST=$(HANDOFF_DIR)/parowan_dme.v HANDOFF_SPEF=$(HANDOFF_DIR)/parowan_dme.spef \
+	HANDOFF_MODE=$* HANDOFF_SDC=$@ HANDOFF_NETLIST=$(HANDOFF_DIR)/parowan_dme.v HANDOFF_SPEF=$(HANDOFF_DIR)/parowan_dme_SS.spef \
 	  $(STA) flow/handoff_sdc.tcl > $(HANDOFF_WORK)/sdc_$*.log 2>&1 || { tail -20 $(HANDOFF_WORK)/sdc_$*.log; exit 1; }
 	grep -h "^handoff_sdc:" $(HANDOFF_WORK)/sdc_$*.log
 
 # Each mode's SDC against the flow's, in sessions of OpenSTA that read the
 # hand-off netlist and parasitics
-$(HANDOFF_WORK)/sdc.check: $(HANDOFF_SDC) $(HANDOFF_DIR)/parowan_dme.v $(HANDOFF_DIR)/parowan_dme.spef \
+$(HANDOFF_WORK)/sdc.check: $(HANDOFF_SDC) $(HANDOFF_DIR)/parowan_dme.v $(HANDOFF_DIR)/parowan_dme_SS.spef \
   scripts/check_handoff_sdc.py scripts/handoff_slack.tcl $(SDC_FILES)
 	python3 scripts/check_handoff_sdc.py $(foreach mode,$(HANDOFF_MODES),--sdc $(mode)=$(HANDOFF_DIR)/parowan_dme_$(mode).sdc) \
-	  --netlist $(HANDOFF_DIR)/parowan_dme.v --spef $(HANDOFF_DIR)/parowan_dme.spef --sta "$(STA)" \
+	  --netlist $(HANDOFF_DIR)/parowan_dme.v --spef $(HANDOFF_DIR)/parowan_dme_SS.spef --sta "$(STA)" \
 	  --work $(HANDOFF_WORK)/sdc_check --report $@.txt && cp $@.txt $@
 
 # Timing models
@@ -91,7 +97,7 @@ handoff-views-revision: handoff-revision
 
 # Pin table of the integration notes
 doc/pins_$(REVISION).rst: $(HANDOFF_DIR)/parowan_dme.def scripts/pin_table.py
-	python3 scripts/pin_table.py --def $< --source "the final DEF of $(REVISION) (make pin-table)" --output $@
+	python3 scripts/pin_table.py --def $< --source "the final DEF of $(HANDOFF_TITLE) (make pin-table)" --output $@
 
 # Both revisions, one recursive make each
 $(addprefix handoff-,$(HANDOFF_REVISIONS)): handoff-%:

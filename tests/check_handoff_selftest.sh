@@ -7,7 +7,7 @@ sta=${STA:-sta -no_init -no_splash -exit}
 work=$(mktemp -d "${TMPDIR:-/tmp}/check_handoff_selftest.XXXXXX")
 trap 'rm -rf "$work"' EXIT
 
-for file in parowan_dme.lef parowan_dme.def parowan_dme.v parowan_dme.spef parowan_dme_func.sdc; do
+for file in parowan_dme.lef parowan_dme.def parowan_dme.v parowan_dme_SS.spef parowan_dme_func.sdc; do
   if [ ! -f "$handoff_dir/$file" ]; then
     echo "check_handoff_selftest: cannot run, $handoff_dir/$file is missing"
     exit 2
@@ -36,7 +36,7 @@ lef() {
   python3 scripts/check_handoff_lef.py --def "$handoff_dir/parowan_dme.def" --lef "$@"
 }
 sdc() {
-  python3 scripts/check_handoff_sdc.py --netlist "$handoff_dir/parowan_dme.v" --spef "$handoff_dir/parowan_dme.spef" \
+  python3 scripts/check_handoff_sdc.py --netlist "$handoff_dir/parowan_dme.v" --spef "$handoff_dir/parowan_dme_SS.spef" \
     --corners SS --sta "$sta" --work "$work/sessions" --report "$work/sdc.report" --sdc "func=$1"
 }
 
@@ -52,7 +52,7 @@ expect lef_pin_missing 1 "pin n_ready missing" lef "$work/no_n_ready.lef"
 # Constraints, in mode func at SS
 sed 's/^create_clock -name clk -period 952\.0*/create_clock -name clk -period 942.0/' \
   "$handoff_dir/parowan_dme_func.sdc" > "$work/short_period.sdc"
-expect sdc_short_period 1 "func SS setup: .*, over 1.0 ps" sdc "$work/short_period.sdc"
+expect sdc_short_period 1 "func SS setup: .*, over 2.0 ps" sdc "$work/short_period.sdc"
 sed '0,/\[get_ports {s_valid}\]$/s//[get_ports {s_valud}]/' "$handoff_dir/parowan_dme_func.sdc" > "$work/unknown_port.sdc"
 expect sdc_unknown_port 1 "func SS: read with" sdc "$work/unknown_port.sdc"
 { echo "source /opt/signoff/sdc.tcl"; cat "$handoff_dir/parowan_dme_func.sdc"; } > "$work/helper.sdc"
