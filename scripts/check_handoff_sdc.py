@@ -7,6 +7,7 @@ import re
 import shlex
 import subprocess
 import sys
+from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 FLOW_SDC = "constraints/parowan_dme.sdc"
@@ -74,6 +75,7 @@ def main():
     # or so (1.25 ps on layout r024).
     parser.add_argument("--tolerance-ps", type=float, default=2.0)
     parser.add_argument("--timeout", type=int, default=900)
+    parser.add_argument("--jobs", type=int, default=4, help="sessions at a time")
     args = parser.parse_args()
     work = Path(args.work)
     work.mkdir(parents=True, exist_ok=True)
@@ -81,15 +83,19 @@ def main():
     lines = []
     failures = []
     try:
+        runs = []
         for entry in args.sdc:
             mode, _, sdc = entry.partition("=")
             if not Path(sdc).is_file():
                 raise RuntimeError(f"{sdc} is missing")
-            faults = literal_faults(sdc)
-            failures += faults
-            for corner in args.corners.split():
-                flow, _ = session(args, FLOW_SDC, corner, mode, work, True)
-                handoff, complaints = session(args, sdc, corner, mode, work, False)
+            failures += literal_faults(sdc)
+            runs += [(mode, corner, sdc) for corner in args.corners.split()]
+        with ThreadPoolExecutor(max_workers=args.jobs) as pool:
+            pending = [(mode, corner, pool.submit(session, args, FLOW_SDC, corner, mode, work, True),
+                        pool.submit(session, args, sdc, corner, mode, work, False)) for mode, corner, sdc in runs]
+            for mode, corner, flow_run, handoff_run in pending:
+                flow, _ = flow_run.result()
+                handoff, complaints = handoff_run.result()
                 failures += [f"{mode} {corner}: read with '{line.strip()}'" for line in complaints]
                 for kind in ("setup", "hold"):
                     gap = handoff[f"{kind}_ps"] - flow[f"{kind}_ps"]
