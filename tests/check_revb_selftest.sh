@@ -8,7 +8,8 @@ export PLATFORM_DIR=${PLATFORM_DIR:-/opt/orfs/flow/platforms/asap7}
 work=$(mktemp -d "${TMPDIR:-/tmp}/check_revb_selftest.XXXXXX")
 trap 'rm -rf "$work"' EXIT
 
-for file in "$revb_dir/detail_place.def" "$revb_dir/final.def" "$flow_dir/final.def"; do
+for file in "$revb_dir/detail_place.def" "$revb_dir/final.def" "$revb_dir/final.v" "$revb_dir/final.odb" \
+  "$revb_dir/final.spef" "$flow_dir/final.def"; do
   if [ ! -f "$file" ]; then
     echo "check_revb_selftest: cannot run, $file is missing"
     exit 2
@@ -92,6 +93,46 @@ source_def=$revb_dir/final.def
 bad_case layers_signal_wire_m8 1 "signal nets with wires above M7" def-signal-wire-m8 -- layers
 bad_case layers_macro_north 1 "within its halo of revision B's core top" def-macro-north -- layers
 bad_case layers_truncated 2 "check_floorplan: cannot check" truncate -- layers
+
+# expect NAME STATUS PATTERN INPUT_OK COMMAND...
+# For checks of the netlist and parasitics, whose bad inputs are made apart
+expect() {
+  local name=$1 status=$2 pattern=$3 made=$4
+  shift 4
+  cases=$((cases + 1))
+  if [ "$made" != 0 ]; then
+    echo "selftest $name: MISSED, the bad input could not be made"
+    missed=$((missed + 1))
+    return
+  fi
+  "$@" > "$work/$name.log" 2>&1
+  local actual=$?
+  if [ "$actual" -eq "$status" ] && grep -q -- "$pattern" "$work/$name.log"; then
+    echo "selftest $name: fails as expected (exit $actual): $(grep -m1 -- "$pattern" "$work/$name.log")"
+  else
+    echo "selftest $name: MISSED, exit $actual where $status and '$pattern' were expected"
+    tail -5 "$work/$name.log"
+    missed=$((missed + 1))
+  fi
+}
+
+# SLVT share of the final netlist, with every second LVT cell swapped to SLVT
+python3 tests/bad_inputs.py --platform "$PLATFORM_DIR" verilog-slvt "$revb_dir/final.v" "$work/slvt.v" \
+  > "$work/slvt.make.log" 2>&1
+expect slvt_swapped 1 "check_vt_mix: FAIL SLVT" $? \
+  python3 scripts/check_vt_mix.py --settings flow/settings.tcl --platform "$PLATFORM_DIR" --slvt-max-pct 25 \
+  --netlist "$work/slvt.v"
+rm -f "$work/slvt.v"
+
+# Insertion delay through the Makefile's rule, with the clock port's wire made
+# twenty times as resistive
+mkdir -p "$work/insertion/reports"
+ln -s "$(cd "$revb_dir" && pwd)/final.odb" "$work/insertion/final.odb"
+python3 tests/bad_inputs.py --platform "$PLATFORM_DIR" spef-slow-clock "$revb_dir/final.spef" \
+  "$work/insertion/final.spef" --net clk --factor 20 > "$work/insertion.make.log" 2>&1
+expect insertion_delay_slow_clock 2 "insertion_delay: FAIL" $? \
+  make --no-print-directory -o "$work/insertion/final.odb" check-revb-insertion-delay REVB_DIR="$work/insertion"
+rm -f "$work/insertion/final.spef"
 
 echo "check_revb_selftest: $((cases - missed)) of $cases cases fail as expected"
 [ "$missed" -eq 0 ]
