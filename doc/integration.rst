@@ -1,26 +1,33 @@
 Parowan-DME integration notes
 =============================
 
-Parowan-DME is a hard block of 262.656 x 164.160 um on ASAP7, and the GPU
-places two of them, one in each BVH builder. Each instance has one clock
-(``clk``), one synchronous reset and two streams: displacements come in on the
-south edge from the builder, and encoded blocks leave on the north edge
-toward the cluster cache. Reset and test pins sit on the west edge, and the
-east edge has no pins. Signals stay on M1 to M7 inside the block, and the
-supply is taken from the block's own M9 straps.
+Parowan-DME is a hard block on ASAP7, and the GPU places two of them, one in
+each BVH builder. It ships in two revisions. Revision A is 262.656 x 164.160
+um. Revision B is 262.656 x 147.690 um, because it cedes the north tenth of
+the height to the cluster cache that grows in the next stepping. Each
+instance has one clock (``clk``), one synchronous reset and two streams:
+displacements come in on the south edge from the builder, and encoded
+blocks leave on the north edge toward the cluster cache. Reset and test
+pins sit on the west edge, and the east edge has no pins. Signals stay on M1
+to M7 inside the block, and the supply is taken from the block's own M9
+straps.
 
-These notes describe revision A. Every figure below was read from revision
-A's routed layout r024 (layout scripts of commit 081ed7f) or from its hand-off
-views, unless a section says otherwise.
+Every figure below was read from revision A's routed layout r024 or from
+revision B's routed layout of run 025, or from their hand-off views, unless
+a section says otherwise. Both layouts come from the layout scripts of
+commit 2bdddd2, and revision A's is the same as that of commit 081ed7f.
 
 Hand-off views
 --------------
 
-``make handoff`` builds the views into ``build/handoff`` from the routed
-layout. The small text views are committed in ``views/revision_a``, and the
-sign-off configuration checks that they equal the ones just built. The large
-views are not committed. Their checksums are in
-``views/revision_a/MANIFEST.sha256``.
+``make handoff`` builds the views of each revision into its own folder,
+``build/handoff/revision_a`` and ``build/handoff/revision_b``, from that
+revision's routed layout. The small text views are committed in
+``views/revision_a`` and ``views/revision_b``, and each revision's sign-off
+configuration checks that they equal the ones just built. The large views are
+not committed. Their checksums are in each folder's ``MANIFEST.sha256``, which
+sign-off also compares, so a rebuilt GDS, DEF, netlist or SPEF that differs
+in one byte fails the release.
 
 =========================  ======================================================
 file                       content
@@ -29,23 +36,26 @@ file                       content
 ``parowan_dme.def``        the routed DEF
 ``parowan_dme.v``          the final netlist with the 16 scan chains, without
                            fill cells and without supply pins
-``parowan_dme.spef``       parasitics of the routed layout, for every corner
+``parowan_dme_SS.spef``    parasitics of the routed layout for SS, and
+``parowan_dme_TT.spef``    likewise for TT and FF
+``parowan_dme_FF.spef``
 ``parowan_dme.lef``        abstract: signal pins, supply pins, obstructions
 ``parowan_dme_SS.lib``     timing model at SS (0.63 V, 100 C), and likewise
 ``parowan_dme_TT.lib``     at TT (0.70 V, 25 C) and FF (0.77 V, 0 C)
 ``parowan_dme_FF.lib``
 ``parowan_dme_func.sdc``   constraints of mode func with every value resolved
 ``parowan_dme_shift.sdc``  constraints of mode shift, likewise
-``MANIFEST.sha256``        checksums of the GDS, DEF, netlist and SPEF
+``MANIFEST.sha256``        checksums of the GDS, DEF, netlist and SPEF files
 =========================  ======================================================
 
 The kit has no layout for the four SRAM macros, so they stand in the GDS as
-empty cells of their LEF names. The GDS also carries the date on which it was
-written, so its checksum changes whenever it is written again, even from the
-same layout.
+empty cells of their LEF names. The GDS is written without timestamps, so
+the same layout always gives the same file.
 
-One SPEF serves all three corners because the ASAP7 platform ships a single
-set of extraction rules, which sign-off also uses at every corner.
+The ASAP7 platform ships a single set of extraction rules, which sign-off
+also uses at every corner. The three SPEF files therefore hold the same
+extraction. They are given under each corner's name so that a top's scripts
+can read every corner the same way.
 
 Each timing model was written in a session that had only its own corner's
 Liberty loaded, because with several corners loaded the fast model takes the
@@ -60,21 +70,35 @@ with it and without it.
 The SDC files are what the flow's constraints resolve to on the routed
 layout. They need no helper script and contain no Tcl variables, only
 literal values in ps and fF. The port budgets keep their reference pin, a
-register near the mean clock arrival at both the slow and the fast corner
-(``g_lane[0].u_lane.u_fill.queue[15]$_DFFE_PP_/CLK`` in func,
-``g_lane[2].u_lane.ctx_valid[1]$_DFFE_PP_/CLK`` in shift). Timed flat in
-a top, that name takes the instance's prefix. ``make handoff`` reads each
-file in a fresh OpenSTA session with the hand-off netlist and SPEF, and
-holds its worst slack to that of the flow's own constraints within 2 ps:
+register near the mean clock arrival at both the slow and the fast corner.
+It is a different register in each revision and mode:
 
-=====  ======  =============  ================  =============  ================
-mode   corner  setup, flow    setup, hand-off   hold, flow     hold, hand-off
-=====  ======  =============  ================  =============  ================
-func   SS      21.80 ps       21.05 ps          28.75 ps       28.75 ps
-func   FF      150.78 ps      149.53 ps         9.54 ps        9.54 ps
-shift  SS      3198.56 ps     3198.74 ps        30.66 ps       30.66 ps
-shift  FF      3319.83 ps     3320.37 ps        10.52 ps       10.52 ps
-=====  ======  =============  ================  =============  ================
+========  =====  ===================================================
+revision  mode   reference pin
+========  =====  ===================================================
+A         func   ``g_lane[0].u_lane.u_fill.queue[15]$_DFFE_PP_/CLK``
+A         shift  ``g_lane[2].u_lane.ctx_valid[1]$_DFFE_PP_/CLK``
+B         func   ``u_ingest.capture_data[0]$_DFF_P_/CLK``
+B         shift  ``u_dispatch.u_scoreboard.unwritten[99]$_DFFE_PP_/CLK``
+========  =====  ===================================================
+
+Timed flat in a top, that name takes the instance's prefix. ``make
+handoff`` reads each file in a fresh OpenSTA session with the hand-off
+netlist and SPEF, and holds its worst slack to that of the flow's own
+constraints within 2 ps:
+
+========  =====  ======  ============  ===============  ===========  ==============
+revision  mode   corner  setup, flow   setup, hand-off  hold, flow   hold, hand-off
+========  =====  ======  ============  ===============  ===========  ==============
+A         func   SS      21.80 ps      21.05 ps         28.75 ps     28.75 ps
+A         func   FF      150.78 ps     149.53 ps        9.54 ps      9.54 ps
+A         shift  SS      3198.56 ps    3198.74 ps       30.66 ps     30.66 ps
+A         shift  FF      3319.83 ps    3320.37 ps       10.52 ps     10.52 ps
+B         func   SS      29.93 ps      29.93 ps         26.77 ps     26.77 ps
+B         func   FF      164.51 ps     166.26 ps        9.31 ps      9.31 ps
+B         shift  SS      3223.97 ps    3224.05 ps       31.91 ps     31.91 ps
+B         shift  FF      3335.92 ps    3336.08 ps       10.66 ps     10.66 ps
+========  =====  ======  ============  ===============  ===========  ==============
 
 The setup differences come from the reference pin, which each one-corner
 session of the flow's constraints picks afresh. The netlist contains the tap
@@ -84,16 +108,22 @@ them as black boxes with a warning.
 Pins
 ----
 
-The table is generated from the final DEF. Every signal pin is 0.024 um
+The tables are generated from the final DEFs. Every signal pin is 0.024 um
 wide and reaches 0.084 um into the block. West pins are on M4 and south and
-north pins on M5, all at a pitch of 0.528 um.
+north pins on M5, all at a pitch of 0.528 um. Revision A:
 
 .. include:: pins_revision_a.rst
 
-The west pins span 89.0 to 107.5 um, inside the southern 90% of the edge
-that revision B keeps. The south and north buses run from bit 0 in the west
-to bit 127 in the east, and the valid and ready pins lie just west of their
-bus.
+Revision B:
+
+.. include:: pins_revision_b.rst
+
+Every pin keeps its x in revision B, and the west and south pins keep their
+places too. The north pins move down with the north edge by 16.470 um and
+keep their order and pitch. The west pins span 89.0 to
+107.5 um, inside the southern 90% of the edge in both revisions. The south
+and north buses run from bit 0 in the west to bit 127 in the east, and the
+valid and ready pins lie just west of their bus.
 
 Port budgets
 ------------
@@ -133,34 +163,41 @@ the neighbors that share that budget.
 Clock
 -----
 
-``clk`` enters at 89.004 um on the west edge. The latencies below were read
-from the routed layout with its parasitics, one corner per session, from the
-``clk`` pin without a driving cell. A register's latency is taken midway
-between its early and late arrival under the 5% derates, as sign-off counts
-it. The last two columns are the models' clock tree path delays, with no
-derate, for a rising clock at the smallest input slew of their tables.
+``clk`` enters at 89.004 um on the west edge in both revisions. The
+latencies below were read from the routed layouts with their parasitics,
+one corner per session, from the ``clk`` pin without a driving cell. A
+register's latency is taken midway between its early and late arrival under
+the 5% derates, as sign-off counts it. The last two columns are the models'
+clock tree path delays, with no derate, for a rising clock at the smallest
+input slew of their tables.
 
-======  ======================  =================  =============  ===============
-corner  registers (25,001),     SRAM clock pins    model, min     model, max
-        min / mean / max        (12), mean         tree path      tree path
-======  ======================  =================  =============  ===============
-SS      276.5 / 292.5 / 305.2   252.3 ps           227.4 ps       315.0 ps
-TT      213.7 / 226.8 / 238.2   196.2 ps           178.2 ps       244.4 ps
-FF      177.5 / 189.4 / 199.8   163.0 ps           149.3 ps       204.9 ps
-======  ======================  =================  =============  ===============
+========  ======  ======================  ==============  ============  ============
+revision  corner  registers (25,001),     SRAM clock      model, min    model, max
+                  min / mean / max, ps    pins (12),      tree path     tree path
+                                          mean
+========  ======  ======================  ==============  ============  ============
+A         SS      276.5 / 292.5 / 305.2   252.3 ps        227.4 ps      315.0 ps
+A         TT      213.7 / 226.8 / 238.2   196.2 ps        178.2 ps      244.4 ps
+A         FF      177.5 / 189.4 / 199.8   163.0 ps        149.3 ps      204.9 ps
+B         SS      270.4 / 285.7 / 300.0   246.6 ps        220.1 ps      307.1 ps
+B         TT      202.9 / 218.3 / 230.8   188.7 ps        170.5 ps      237.3 ps
+B         FF      165.2 / 180.8 / 192.4   155.7 ps        138.4 ps      198.6 ps
+========  ======  ======================  ==============  ============  ============
 
-The top should balance its clock to the mean register arrival, about 293 ps
-after the pin at SS, and 227 and 189 ps at TT and FF. With the BUFx8 driver
-of the constraints, the flow's own insertion check reads a mean of 307.5 ps
-and a largest latency of 320.3 ps at SS, against the limit of 380 ps. The
-final report of the layout gives 147.1 to 346.9 ps under the derates, SRAM
-clock pins included.
+The top should balance its clock to the mean register arrival of the
+revision it places: about 293, 227 and 189 ps after the pin at SS, TT and
+FF for revision A, and 286, 218 and 181 ps for revision B, whose tree was
+rebuilt on the smaller die. With the BUFx8 driver of the constraints, the
+flow's own insertion check reads at most 320.3 ps at SS for revision A and
+314.0 ps for revision B, against the limit of 380 ps.
 
-The hold margin left in the block is 9.5 ps in mode func and 10.5 ps in mode
-shift at FF, and 28.8 ps at SS, by the flow's own parasitics. Flat timing of a block in its top can read
-hold a few picoseconds worse than the block alone, so the top should keep
-the skew between its port registers and the block's mean arrival small on
-the north and south ports, where that margin is spent.
+The hold margin left in the block at FF is the smaller of the hold figures
+above: 9.5 ps in mode func and 10.5 ps in mode shift for revision A, and
+9.3 ps in mode func and 10.7 ps in mode shift for revision B, by the flow's own parasitics. Flat timing of a
+block in its top can read hold a few picoseconds worse than the block
+alone, so the top should keep the skew between its port registers and the
+block's mean arrival small on the north and south ports, where that margin
+is spent.
 
 Supply
 ------
@@ -171,17 +208,25 @@ turn every 2 um: 65 VDD straps centred at x = 3 + 4k um (k = 0 to 64) and
 64 VSS straps at x = 5 + 4k um (k = 0 to 63). M8 straps inside the block join them and are covered by the
 abstract's obstruction.
 
-The block is meant to be fed from C4 bumps that land on these straps. The
-sign-off configuration (``signoff/parowan_dme.toml``, table ``[power]``,
-written by ``scripts/bump_sources.py``) models 16 um bumps in columns at
-x = 10, 60, 110, 160, 210 and 260 um:
+The straps are the same in both revisions and end 2.15 um inside the
+north edge of each, at y = 161.99 um in revision A and 145.57 um in
+revision B.
 
-=====  ===================================  ===================
-net    bump rows (y, um)                    bumps
-=====  ===================================  ===================
-VDD    9.375, 59.375, 109.375, 159.375      24
-VSS    34.375, 84.375, 134.375              18
-=====  ===================================  ===================
+The block is meant to be fed from C4 bumps that land on these straps. Each
+revision's sign-off configuration (table ``[power]`` of
+``signoff/parowan_dme.toml`` and ``signoff/parowan_dme_revb.toml``, written
+by ``scripts/bump_sources.py``) models 16 um bumps in columns at x = 10, 60,
+110, 160, 210 and 260 um. Revision B loses the top VDD row, whose centre lies
+above its north edge:
+
+========  =====  ===================================  =====
+revision  net    bump rows (y, um)                    bumps
+========  =====  ===================================  =====
+A         VDD    9.375, 59.375, 109.375, 159.375      24
+A         VSS    34.375, 84.375, 134.375              18
+B         VDD    9.375, 59.375, 109.375               18
+B         VSS    34.375, 84.375, 134.375              18
+========  =====  ===================================  =====
 
 Each bump is given to sign-off as three points along every strap of its net
 under the pad. A bump array that does not reach each strap at this density
@@ -189,8 +234,9 @@ must feed the straps through the top's own grid, and its drop then comes on
 top of the block's. The limit of 2% per rail covers the block alone, so the
 top's share must be budgeted apart.
 
-The block's own drop is an estimate (see Estimates). The whole sign-off run
-of revision A's final layout read 1.39% (9.8 mV) with these bumps (run 020).
+The block's own drop is an estimate (see Estimates). The whole sign-off runs
+read 1.39% (9.8 mV) for revision A (run 020) and 1.32% (9.2 mV) for revision B
+(run 026) with these bumps.
 
 Keep-outs and layers
 --------------------
@@ -213,8 +259,9 @@ Chains 0, 2, 4, 6, 9, 11 and 13 hold 1,562 flops and the other nine 1,563,
 25,001 in all. Every scan flop (SDFH) has only an inverting output, so a
 chain with an odd number of flops gives ``scan_in`` inverted at
 ``scan_out`` after its length in cycles, and a chain with an even number
-gives it upright. ``make check-scan`` traces and shifts every chain in the
-final netlist.
+gives it upright. Revision B keeps revision A's chains flop for flop.
+``make check-scan`` and ``make check-revb-scan`` trace and shift every chain
+in each revision's final netlist.
 
 Mode shift runs ``clk`` at 10 ns with ``scan_en`` and ``test_mode`` both at
 1. ``test_mode`` opens every clock gate and holds every SRAM's chip enable
@@ -232,27 +279,45 @@ timing figure that passes through an SRAM, including those arcs in the
 models, is therefore an estimate. The IR drop rests on the SRAMs' Liberty
 power plus the 2 mW for each SRAM that the requirements assume, and is an
 estimate too. Sign-off's DRC checks a fifth of the die's windows in each
-run. Four draws covered 265 of the 459 windows with no violation (run 021),
-so the windows not yet checked, among them every window wholly over an SRAM,
-may still hold violations.
+run. For revision A, four draws covered 265 of the 459 windows with no
+violation (run 021). Revision B's DRC rests on the draws of its own sign-off
+runs (run 026). The windows not yet checked, among them every window wholly
+over an SRAM, may still hold violations.
+
+Differences between the revisions
+---------------------------------
+
+=============================  ========================  ========================
+item                           revision A                revision B
+=============================  ========================  ========================
+outline                        262.656 x 164.160 um      262.656 x 147.690 um
+north pins                     on the north edge         on the new north edge,
+                                                         16.470 um lower, same x
+south and west pins            as in the tables          the same places
+edge banks and output buffer   bottom at 47.52 and       8.64 um lower
+                               84.24 um
+lane SRAM columns              as placed                 the same places
+netlist                        as routed                 the same logic, resized
+                                                         and rebuffered, new tree
+utilization (own script)       54.62%                    62.10%
+mean register clock latency    292.5 ps                  285.7 ps
+at SS
+hold margin at FF, func        9.5 ps                    9.3 ps
+VDD bump rows                  4                         3
+=============================  ========================  ========================
+
+A top that may take either revision keeps the space for revision A's
+outline, and fits its clock tree to the revision it places, since the
+latencies differ by about 7 to 9 ps.
 
 What was run
 ------------
 
 For these notes ``make handoff`` and ``make check-handoff-selftest`` were run
-on revision A's routed layout r024 (commit 081ed7f), with the views, their
-checks and the slack table above as results. ``make check-insertion-delay``
-and ``make check-scan`` were run on the same layout, and the whole sign-off
-run of that layout passed (run 020). The clock latencies come from the
-sessions that write the models. No top was built from these views, so the
-abstract, the models and the supply connection have not yet been tried in a
-top.
-
-Revision B
-----------
-
-.. This section is to be completed for revision B.
-
-Revision B cedes the north 10% of the height, keeps the north pins' order
-and spacing on the new north edge, and leaves the south and west pins in
-place.
+on both revisions' routed layouts, with the views, their checks and the
+slack table above as results. ``make check-insertion-delay``, ``make
+check-scan`` and their revision B counterparts were run on the same
+layouts, and the whole sign-off runs passed (run 020 for revision A, run
+026 for revision B). The clock latencies come from the sessions that write
+the models. No top was built from these views, so the abstract, the models
+and the supply connection have not yet been tried in a top.

@@ -717,3 +717,11 @@ utilization         54.7%                 62.7%
 
 Revision A comes out above the 52% that a tenth of the height alone would
 suggest, because the macro area stays the same in both revisions.
+
+Revision B is an ECO of revision A's routed layout. The lane columns keep
+their places, since they were centred between the south edge and revision
+B's north edge from the start. The centre column was not, so revision B
+moves the edge banks and the output buffer down by 8.64 um (four macro
+rows). That widens the band above them, where the packer's staging
+registers and the north bus run, from 14 um to 22.6 um, and leaves 37 um
+below them for the south port's logic.
