@@ -306,6 +306,9 @@ hold margin at FF, func        9.5 ps                    9.3 ps
 VDD bump rows                  4                         3
 =============================  ========================  ========================
 
+``doc/layout_placed.png`` and ``doc/layout_placed_revb.png`` show the two
+placed layouts (``make picture`` and ``make revb-picture``).
+
 A top that may take either revision keeps the space for revision A's
 outline, and fits its clock tree to the revision it places, since the
 latencies differ by about 7 to 9 ps.

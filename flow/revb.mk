@@ -128,11 +128,11 @@ revb-bump-sources: $(REVB_DIR)/power.odb
 	  --config signoff/parowan_dme_revb.toml
 
 # Picture of the placed design
-$(REVB_DIR)/layout_placed.png: $(REVB_DIR)/detail_place.odb flow/picture.tcl
+doc/layout_placed_revb.png: $(REVB_DIR)/detail_place.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(REVB_DIR)/detail_place.def IMAGE_FILE=$@ \
 	  $(PINNED) openroad -no_init -exit flow/picture.tcl > $(REVB_DIR)/picture.log 2>&1 || { tail -20 $(REVB_DIR)/picture.log; exit 1; }
 
-revb-picture: $(REVB_DIR)/layout_placed.png
+revb-picture: doc/layout_placed_revb.png
 
 revb-clean:
 	rm -rf $(REVB_DIR)
