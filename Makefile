@@ -26,7 +26,7 @@ STAGES := floorplan macros pins taps power scan global_place scan_stitch detail_
 
 .PHONY: all synth $(STAGES) place route gds report early equiv equiv-free-x signoff signoff-run check-floorplan check-scan \
   check-layers check-insertion-delay check-slvt check-utilization check-reset-x check-reset-x-selftest \
-  check-selftest release bump-sources picture picture-routed picture-congestion worst-paths worst-paths-selftest \
+  check-selftest signoff-a signoff-b release release-a release-b bump-sources picture picture-routed picture-congestion worst-paths worst-paths-selftest \
   clean ci FORCE
 all: report
 
@@ -168,13 +168,15 @@ check-selftest: $(FLOW_DIR)/final.odb
 # Every check runs, and the target fails when any of them fails. The two
 # sign-off runs go one after the other, since each takes several cores and
 # much memory. SIGNOFF_FLAGS may add --release or --record to both runs.
+# signoff-a and signoff-b do one revision each, so that two checkouts can
+# share the work.
 SIGNOFF_CORES ?= 4
 SIGNOFF_FLAGS ?=
-SIGNOFF_CHECKS = signoff-run check-floorplan check-layers check-scan check-insertion-delay check-slvt \
-  check-utilization check-reset-x check-reset-x-selftest check-selftest check-handoff-selftest \
-  equiv revb-signoff-run revb-equiv $(REVB_CHECKS)
+SIGNOFF_CHECKS_A = signoff-run check-floorplan check-layers check-scan check-insertion-delay check-slvt \
+  check-utilization check-reset-x check-reset-x-selftest check-selftest check-handoff-selftest equiv
+SIGNOFF_CHECKS_B = revb-signoff-run revb-equiv $(REVB_CHECKS)
 
-ifneq ($(filter signoff signoff-run revb-signoff-run release,$(MAKECMDGOALS)),)
+ifneq ($(filter signoff signoff-a signoff-b signoff-run revb-signoff-run release release-a release-b,$(MAKECMDGOALS)),)
 ifneq ($(BUILD),build)
 $(error the sign-off configuration reads its files from build/, so BUILD must be build)
 endif
@@ -184,11 +186,20 @@ signoff-run: $(FLOW_DIR)/final.gds
 	signoff run signoff/parowan_dme.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 signoff: gds revb-gds
-	$(MAKE) -k $(SIGNOFF_CHECKS)
+	$(MAKE) -k $(SIGNOFF_CHECKS_A) $(SIGNOFF_CHECKS_B)
 
-# The release bars on both revisions
+signoff-a: gds
+	$(MAKE) -k $(SIGNOFF_CHECKS_A)
+
+signoff-b: revb-gds
+	$(MAKE) -k $(SIGNOFF_CHECKS_B)
+
+# The release bars on both revisions, or on one
 release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release
+
+release-a release-b: release-%:
+	$(MAKE) signoff-$* SIGNOFF_FLAGS=--release
 
 # Bump feed points of the final layout, written into the sign-off configuration
 bump-sources: $(FLOW_DIR)/final.odb
