@@ -27,3 +27,5 @@ run,rtl,lanes,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,utili
 024-mutant-25-port-check,working copy on 1592b61,3,bench,,,,,,,,,port check of a level-5 triangle alone in its lane (first north beat at most 1174 cycles after the last south beat); mutants 30 of 30 and 18 of 20; survivors 94 and 99
 025-revb-centre-column,2bdddd2,3,GDS (revision B),29.7,0,9.3,3,0,17935.5,102251,62.10,banks and output buffer 8.64 um lower; 31 tracks over the reserve before; every own check passes; equivalent
 026-signoff-revb,5d293ca,3,whole sign-off (revision B),35.1,0,8.8,3,0,17786,102251,62.10,SIGNOFF FAIL only in gatesim of the mixed case (bench changed during the run); 29 passed; IR 1.32%; figures recorded
+027-release-first-try,c19c8a3,3,release (both revisions),26.9,0,9.5,2,0,17935,102898,54.62,revision A SIGNOFF FAIL only in rebuilt (SDC derate order); 29 passed; own checks pass; revision B stopped at the same rebuilt failure
+028-release,30df662,3,release (both revisions),35.1,0,8.8,3,0,17786,102251,62.10,revision B SIGNOFF PASS 31 passed with proof and own checks; revision A own checks and proof pass; its sign-off run killed for memory and started again
