@@ -30,7 +30,7 @@ passed. ``make signoff-run SIGNOFF_FLAGS=--release SIGNOFF_CORES=3`` then
 started again in the same checkout, with its processes marked as the first
 to go if memory ran out again. That second run had not ended when this record was written, so revision A
 has no complete release run at this commit. After 7,028 s it had passed
-lock, rebuilt and 25 other checks, gatesim the last of them, had failed
+lock, rebuilt and 24 other checks, gatesim the last of them, had failed
 none, and was drawing its DRC windows, with the mutant check still to run. Its last whole run, at commit
 c19c8a3 (run 027), passed 29 checks and failed only the SDC order that
 this commit fixes, and the earlier trial release of commit 0aba38f passed.
