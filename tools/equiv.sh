@@ -17,7 +17,7 @@ cp "$synth_dir/equiv.yaml" "$run_dir/equiv.yaml"
 
 # Optional overrides of the job: EQUIV_GOLDEN_X, EQUIV_RESET (held for
 # EQUIV_RESET_CYCLES, by default the minimum reset of four edges),
-# EQUIV_THREADS, EQUIV_BUDGET_S
+# EQUIV_THREADS, EQUIV_BUDGET_S, EQUIV_UNSET (unset_registers)
 if [ -n "${EQUIV_GOLDEN_X:-}" ]; then
   sed -i "s/^golden_x: .*/golden_x: $EQUIV_GOLDEN_X/" "$run_dir/equiv.yaml"
 fi
@@ -27,6 +27,9 @@ fi
 if [ -n "${EQUIV_RESET:-}" ]; then
   echo "reset: {$EQUIV_RESET}" >> "$run_dir/equiv.yaml"
   echo "reset_cycles: ${EQUIV_RESET_CYCLES:-4}" >> "$run_dir/equiv.yaml"
+fi
+if [ -n "${EQUIV_UNSET:-}" ]; then
+  echo "unset_registers: $EQUIV_UNSET" >> "$run_dir/equiv.yaml"
 fi
 if [ -n "${EQUIV_BUDGET_S:-}" ]; then
   sed -i "s/^budget_wall_s: .*/budget_wall_s: $EQUIV_BUDGET_S/" "$run_dir/equiv.yaml"
