@@ -22,13 +22,24 @@ try    change                        time      verdict
 2      as 1, with rst_n = 0 named              refused, a reset needs its length in cycles
 3      as 2, held for 4 cycles       59 min    undecided, the budget ran out at 3,564 s with
                                                no relation found
+4      as 3, unset registers chosen  72 min    undecided, the budget ran out at 4,303 s with
+       after the reset, four threads           no relation found
 =====  ============================  ========  ==============================================
 
 In the last try, 26,153 registers found no partner, and 3,522 compare
 points rested on them and were not compared in full. The tool suggested one
 more setting for registers that the reset leaves unset.
 
+Try 4 was run later on the same netlist (layout r024, whose logic is that of
+r020), with ``EQUIV_UNSET=chosen_after_reset`` and the rest of try 3. It too
+found no relation: 26,207 registers had no partner and 3,503 compare points
+rested on them. The tool also listed the SRAM inputs among the points that
+differ once registers are paired by name. An out-of-range read is one way
+they can differ, since the reference's x must now match the netlist's value. Proving it
+would need the index bounds of run 014 as an invariant, which the tool does
+not take from the bench.
+
 An undecided proof is not a pass. The proof without the don't-care reading
 is therefore open. The flow's job (don't-care reading) passes in CI and in
 the sign-off's own equiv and rtl checks, and what that reading leaves
-unproved is in ``tools/README.rst``. That suggested setting was not tried.
+unproved is in ``tools/README.rst``.

@@ -22,7 +22,7 @@ run,rtl,lanes,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,utili
 018-congestion-r024,081ed7f,3,GDS,23.9,0,9.5,2,0,18096.9,108454,54.62,stacks thinned only on banks; output buffer and grid buffers; partial stacks at macro edges removed
 020-signoff-r024,081ed7f,3,whole sign-off,26.9,0,9.5,2,0,17935,108454,54.62,SIGNOFF PASS: 29 passed; IR 1.39%; mutants 29 of 30 and 18 of 20
 021-drc-windows,081ed7f,3,drc,,,,,0,,,,265 of 459 windows over four draws (default and seeds 24; 11; 9); no violation
-022-equivalence-free-x,081ed7f,3,equivalence,,,,,,,,,reference x free: undecided after 3564 s (no relation between the registers)
+022-equivalence-free-x,081ed7f,3,equivalence,,,,,,,,,reference x free: undecided after 3564 s and with unset registers chosen after the reset after 4303 s (no relation between the registers)
 023-worst-paths-r024,081ed7f,3,timing report,21.2,,9.5,,,,,,ten worst setup and hold paths of both modes; worst setup is rst_n into the south capture flop
 024-mutant-25-port-check,working copy on 1592b61,3,bench,,,,,,,,,port check of a level-5 triangle alone in its lane (first north beat at most 1174 cycles after the last south beat); mutants 30 of 30 and 18 of 20; survivors 94 and 99
 025-revb-centre-column,2bdddd2,3,GDS (revision B),29.7,0,9.3,3,0,17935.5,102251,62.10,banks and output buffer 8.64 um lower; 31 tracks over the reserve before; every own check passes; equivalent
