@@ -14,25 +14,24 @@ Release runs
 
 Release 1.0 is commit 30df662. Each revision's release run started from a
 clean checkout of it, beside the project's locked limits, and rebuilt the
-revision from the committed files, its hand-off views included (run 028):
+revision from the committed files, its hand-off views included:
 
-========  =========================  ====================================
-revision  command                    verdict
-========  =========================  ====================================
-A         ``make release-a``         killed for memory; see below
-B         ``make release-b``         SIGNOFF PASS, 31 passed
-========  =========================  ====================================
+========  =========================  ==========================  =====
+revision  command                    verdict                     run
+========  =========================  ==========================  =====
+A         ``make release-a``         SIGNOFF PASS, 30 passed     029
+B         ``make release-b``         SIGNOFF PASS, 31 passed     028
+========  =========================  ==========================  =====
 
-The two checkouts ran side by side, so together they did the work of
-``make release``. Each target also ran that revision's equivalence proof
-and own checks, and each of those passed (run 028). Revision A's sign-off
-run was killed by the kernel for want of memory while both ran, and its
-second start had not ended when these notes were written, so revision A
-has no complete release run at the release commit. Its layout and every
-input of its sign-off except the hand-off SDC files' line order are those
-of run 027, which passed all other 29 checks with the release bars. The first release run
-of the previous commit, c19c8a3, failed only in the rebuilt check, on the
-order of eight derate lines in the hand-off SDC files (run 027).
+Together the two targets do the work of ``make release``. Each also ran
+that revision's equivalence proof and own checks, and each of those passed.
+Revision A's first release run at this commit was killed by the kernel for
+want of memory while both revisions' sign-off runs shared the machine (run
+028), so it was run again alone (run 029). Revision B has one more check
+than revision A, the frozen check against revision A's routed database. The
+first release run of the previous commit, c19c8a3, failed only in the
+rebuilt check, on the order of eight derate lines in the hand-off SDC files
+(run 027), which the release commit writes sorted.
 
 What is closed
 --------------
@@ -62,11 +61,13 @@ What is open
 ------------
 
 - Equivalence without the don't-care reading of the reference's unknowns was
-  undecided after an hour (run 022). The proofs that pass read an x of the
-  reference as don't-care, because fifteen array reads in the lanes can index
-  past the array's end in their index type's range.
+  undecided after an hour, and again after 72 minutes with registers that
+  the reset leaves unset chosen after it (run 022). The proofs that pass
+  read an x of the reference as don't-care, because fifteen array reads in
+  the lanes can index past the array's end in their index type's range.
 - DRC is sampled. Four draws checked 265 of revision A's 459 windows with no
-  violation (run 021). The other windows, among them every window wholly over
+  violation (run 021), and the release run's own draw of 92 windows, which
+  may overlap them, was clean too (run 029). The other windows, among them every window wholly over
   an SRAM, are not checked, and revision B is checked only by the draws of its
   own sign-off runs.
 - Global routing ends a few tracks over the 20% reserve that the layout holds
