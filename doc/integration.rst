@@ -61,9 +61,11 @@ Each timing model was written in a session that had only its own corner's
 Liberty loaded, because with several corners loaded the fast model takes the
 slow delays. The models carry the arcs of both modes: ``scan_en`` and
 ``test_mode`` are left free when the models are written, which adds their
-own arcs and changes no other pin's. The writer sets port delays, loads and
-derates aside, so the models hold no on-chip variation and the top applies
-its own. The clock port's driving cell is also left out, so that it is not
+own arcs and changes no other pin's. The writer sets port delays and loads
+aside, and the clock-to-output arcs hold no on-chip variation, so the top
+derates them itself. The setup and hold arcs of the inputs, however, come
+out with the 5% derates of the constraints already in them (see Views in a
+top). The clock port's driving cell is also left out, so that it is not
 counted into the arcs. With this layout tool the models came out the same
 with it and without it.
 
@@ -197,7 +199,9 @@ above: 9.5 ps in mode func and 10.5 ps in mode shift for revision A, and
 block in its top can read hold a few picoseconds worse than the block
 alone, so the top should keep the skew between its port registers and the
 block's mean arrival small on the north and south ports, where that margin
-is spent.
+is spent. The timing models read the north outputs' hold at FF up to 4.5 ps
+(revision A) and 2.1 ps (revision B) better than flat timing (see Views in
+a top), so hold at those ports should be signed off flat.
 
 Supply
 ------
@@ -313,6 +317,74 @@ A top that may take either revision keeps the space for revision A's
 outline, and fits its clock tree to the revision it places, since the
 latencies differ by about 7 to 9 ps.
 
+Views in a top
+--------------
+
+``make check-views-in-top`` tries the views as an integrator would. It
+generates a top that holds two blocks, ``u_builder0`` and ``u_builder1``,
+brings every block port out as a top port with the instance name in front
+(``u_builder0_s_data``), and drives both ``clk`` pins from one top port. The
+top's constraints are each revision's SDC of mode func with the port names
+mapped, so every top port keeps its budget, driving cell and load, and the
+clock keeps its period and is propagated. The models have no reference
+register, so in both tops the budgets count from the clock port plus the
+mean register latency of the Clock section. Each corner is then timed in two
+OpenSTA sessions of its own, one with the corner's timing model as the block
+and one flat, with the hand-off netlist and the one SPEF read under each
+instance. The check fails when the worst setup or hold slack of a group of
+ports (south, north or west, inputs or outputs), or of a single port,
+differs between the two by more than 2 ps, the limit of the SDC check above.
+It also holds the north outputs' clock-to-output arcs to the order FF < TT <
+SS. ``make check-views-in-top-selftest`` gives it the SS model as the FF one,
+a north output arc moved by 20 ps either way, an unreadable model, missing
+flat results and a constraint on an unknown port. Each must fail, while the
+good FF model passes at a tolerance of 10 ps.
+
+Note that a timer which reads the block's SPEF under each instance leaves
+the clock and every input without their wires, because those nets are
+driven from the top. The check writes them again at the top level from the
+same SPEF. Without them, the flat top took the clock about 40 ps early at FF.
+
+The table gives the largest difference between the worst slacks of a group,
+model minus flat, with the derates of the constraints (run 030). A positive figure
+means that the model is optimistic.
+
+========  ======  =========  ==========  ========  =========
+revision  corner  setup, in  setup, out  hold, in  hold, out
+========  ======  =========  ==========  ========  =========
+A         SS      +5.3 ps    -7.1 ps     -6.8 ps   +5.3 ps
+A         TT      +4.9 ps    -6.7 ps     -6.4 ps   +5.3 ps
+A         FF      +4.0 ps    -5.6 ps     -5.3 ps   +4.3 ps
+B         SS      +1.0 ps    -3.5 ps     -2.6 ps   +1.8 ps
+B         TT      +1.3 ps    -2.8 ps     -2.4 ps   +1.8 ps
+B         FF      +1.7 ps    -3.0 ps     -2.5 ps   +2.0 ps
+========  ======  =========  ==========  ========  =========
+
+Both revisions fail the check, and it stays listed in ``signoff/pending``.
+In every group the model takes the block's clock later than flat timing
+does, by about 4 to 7 ps in revision A and 1 to 3.5 ps in revision B. The
+model gives the ``clk`` pin as one lumped load (17.8 fF in revision A, 11.7
+fF in revision B), while flat timing has the BUFx8 of the constraints drive
+the wire from the pin to the first tree buffers (13.3 and 7.2 fF). With the
+clock port left without a driving cell (``VIEWS_IN_TOP_CLOCK=ideal``), the
+worst slack of every south and north group comes within 1.5 ps of flat
+timing in revision A and 1.8 ps in revision B. At FF the models read the
+hold of the north outputs 4.5 ps (revision A) and 2.1 ps (revision B) more
+optimistic than flat timing, against hold margins of 9.5 and 9.3 ps inside
+the block, so a top should time hold at these ports flat. A few scan inputs
+with long wires from their pins (``scan_in[4]`` in revision A,
+``scan_in[10]`` in revision B) differ by up to 7 ps, and by up to 8.6 ps with
+the ideal clock, because the model lumps their wires into the pin load in
+the same way.
+
+Without derates the models read the setup and hold of every input 10 to 35
+ps more pessimistic than flat timing, while the outputs keep the figures
+above. A top that times with other derates than those of the constraints
+must therefore allow for the derates inside the models' check arcs.
+
+A revision takes about 9 minutes on three cores, nearly all of it in the
+three flat sessions, which take 8 to 9 minutes and 2.9 GB each.
+
 What was run
 ------------
 
@@ -322,5 +394,9 @@ slack table above as results. ``make check-insertion-delay``, ``make
 check-scan`` and their revision B counterparts were run on the same
 layouts, and the whole sign-off runs passed (run 020 for revision A, run
 026 for revision B). The clock latencies come from the sessions that write
-the models. No top was built from these views, so the abstract, the models
-and the supply connection have not yet been tried in a top.
+the models. ``make check-views-in-top`` and ``make
+check-views-in-top-selftest`` were run on both revisions' views, with the
+results of Views in a top, and the check was run again with
+``VIEWS_IN_TOP_CLOCK=ideal``. That top has no wires of its own and was timed
+in mode func only. The abstract and the supply connection have not yet been
+tried in a placed top.

@@ -74,6 +74,9 @@ What is open
   back for the detailed router: 2 in revision A (run 018) and 3 in revision B
   (run 025), none over the full capacity. Detailed routing is clean in both.
 - Mutants 94 and 99 survive. Neither changes an output (run 015).
+- The views-in-top check (``make check-views-in-top``, run 030) fails its
+  2 ps tolerance on both revisions and is listed in ``signoff/pending``. It
+  was written after the release commit and is not part of ``make release``.
 
 Known weaknesses
 ----------------
@@ -83,7 +86,13 @@ Known weaknesses
   is an estimate, in the views as well.
 - The SRAMs are empty cells in the GDS, because the kit has no layout for
   them. Sign-off reads them as their LEF pins.
-- The hand-off views have not been tried in a top.
+- In a top of two blocks, the timing models differ from flat timing by up
+  to 7.1 ps (revision A) and 3.5 ps (revision B) on a port group's worst
+  slack, and read the north outputs' hold at FF up to 4.5 and 2.1 ps
+  optimistic (run 030). The top should time those ports flat. The input
+  check arcs hold the constraints' 5% derate, while the clock-to-output
+  arcs hold none. The abstract and the supply have not been tried in a
+  placed top.
 - The fifteen index assertions and the lane cycle and gate checks run in an
   extra bench bound inside the design. A release does not count it, so they
   back the coverage and mutant figures of the whole runs, not the release.

@@ -119,3 +119,38 @@ check-handoff-selftest: $(HANDOFF_WORK)/lef.check $(HANDOFF_WORK)/sdc.check
 
 # Sign-off compares the committed small views with the built ones.
 signoff-run: handoff-revision_a
+
+# The views in a top
+# Two blocks share a clock in a top that is timed at each corner twice: with
+# the timing model and flat, with the netlist and parasitics of both
+# instances. The check reads the built views, so it stays out of CI.
+# VIEWS_IN_TOP_ROOT can point it at views built in another checkout, and
+# VIEWS_IN_TOP_CLOCK=ideal times both tops without the clock port's driving
+# cell, in a folder of its own.
+VIEWS_IN_TOP_ROOT ?= $(BUILD)/handoff
+VIEWS_IN_TOP_FROM := $(VIEWS_IN_TOP_ROOT)/$(REVISION)
+VIEWS_IN_TOP_CLOCK ?= driven
+VIEWS_IN_TOP_WORK := $(BUILD)/views_in_top/$(REVISION)$(if $(filter ideal,$(VIEWS_IN_TOP_CLOCK)),_ideal_clock)
+VIEWS_IN_TOP_FLAGS := $(if $(filter ideal,$(VIEWS_IN_TOP_CLOCK)),--ideal-clock)
+
+.PHONY: check-views-in-top check-views-in-top-selftest check-views-in-top-revision check-views-in-top-selftest-revision \
+  $(addprefix check-views-in-top-,$(HANDOFF_REVISIONS)) $(addprefix check-views-in-top-selftest-,$(HANDOFF_REVISIONS))
+
+check-views-in-top-revision:
+	mkdir -p $(VIEWS_IN_TOP_WORK)
+	python3 scripts/check_views_in_top.py --views $(VIEWS_IN_TOP_FROM) --latency $(VIEWS_IN_TOP_FROM)/work \
+	  --sta "$(STA)" --work $(VIEWS_IN_TOP_WORK) --report $(VIEWS_IN_TOP_WORK)/report.txt $(VIEWS_IN_TOP_FLAGS)
+
+# The self-test takes the flat results of the check again, so the check runs first.
+check-views-in-top-selftest-revision:
+	VIEWS_DIR=$(VIEWS_IN_TOP_FROM) FLAT_FROM=$(VIEWS_IN_TOP_WORK) WORK=$(VIEWS_IN_TOP_WORK)/selftest STA="$(STA)" \
+	  bash tests/check_views_in_top_selftest.sh
+
+$(addprefix check-views-in-top-,$(HANDOFF_REVISIONS)): check-views-in-top-%:
+	$(MAKE) check-views-in-top-revision REVISION=$*
+
+$(addprefix check-views-in-top-selftest-,$(HANDOFF_REVISIONS)): check-views-in-top-selftest-%:
+	$(MAKE) check-views-in-top-selftest-revision REVISION=$*
+
+check-views-in-top: $(addprefix check-views-in-top-,$(HANDOFF_REVISIONS))
+check-views-in-top-selftest: $(addprefix check-views-in-top-selftest-,$(HANDOFF_REVISIONS))

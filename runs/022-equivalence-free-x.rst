@@ -23,10 +23,10 @@ try    change                        time      verdict
 3      as 2, held for 4 cycles       59 min    undecided, the budget ran out at 3,564 s with
                                                no relation found
 4      as 3, unset registers chosen  72 min    undecided, the budget ran out at 4,303 s with
-       after the reset, four threads           no relation found
+       after reset, four threads               no relation found
 =====  ============================  ========  ==============================================
 
-In the last try, 26,153 registers found no partner, and 3,522 compare
+In try 3, 26,153 registers found no partner, and 3,522 compare
 points rested on them and were not compared in full. The tool suggested one
 more setting for registers that the reset leaves unset.
 

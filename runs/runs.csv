@@ -30,3 +30,4 @@ run,rtl,lanes,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,utili
 027-release-first-try,c19c8a3,3,release (both revisions),26.9,0,9.5,2,0,17935,102898,54.62,revision A SIGNOFF FAIL only in rebuilt (SDC derate order); 29 passed; own checks pass; revision B stopped at the same rebuilt failure
 028-release,30df662,3,release (both revisions),35.1,0,8.8,3,0,17786,102251,62.10,revision B SIGNOFF PASS 31 passed with proof and own checks; revision A own checks and proof pass; its sign-off run killed for memory and started again
 029-release-revision-a,30df662,3,release (revision A),26.9,0,9.5,2,0,17935,102898,54.62,revision A SIGNOFF PASS 30 passed alone on eight cores with proof and own checks; both revisions now signed off at 30df662
+030-views-in-top,30df662 views,3,hand-off views in a top,,,,,,,,,timing models against flat timing in a top of two blocks: up to 7.1 ps (A) and 3.5 ps (B) apart; north outputs hold at FF 4.5 / 2.1 ps optimistic; check fails its 2 ps tolerance and is pending

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Makes one bad layout input from a good one, for the checks' self-test."""
+"""Makes one bad input from a good one, for the checks' self-test."""
 
 import argparse
 import re
@@ -221,6 +221,31 @@ def spef_slow_clock(text, args):
     return text[:net.start()] + body[:res] + scaled + text[net.end():]
 
 
+def group_end(text, begin):
+    depth = 1
+    end = begin
+    while depth:
+        depth += {"{": 1, "}": -1}.get(text[end], 0)
+        end += 1
+    return end
+
+
+def liberty_shift_arc(text, args):
+    # The clock-to-output delays of one pin's early or late arc move by --shift ps.
+    start = text.index("{", text.index(f'pin("{args.pin}")')) + 1
+    pin_end = group_end(text, start)
+    for found in re.finditer(r"timing\(\) \{", text[start:pin_end]):
+        begin = start + found.end()
+        end = group_end(text, begin)
+        group = text[begin:end]
+        if ("sdf_cond" in group) == (args.arc == "early") and "rising_edge" in group:
+            shifted = re.sub(r"(cell_(?:rise|fall)\(\w+\) \{\s*values\()([^)]*)",
+                             lambda m: m.group(1) + re.sub(r"-?\d+(?:\.\d+)?", lambda v: f"{float(v.group(0)) + args.shift:g}", m.group(2)),
+                             group)
+            return text[:begin] + shifted + text[end:]
+    sys.exit(f"bad_inputs: no {args.arc} clock-to-output arc on pin {args.pin}")
+
+
 def truncate(text, args):
     return text[:len(text) // 3]
 
@@ -241,6 +266,7 @@ RECIPES = {
     "verilog-slvt": verilog_slvt,
     "verilog-cut-scan": verilog_cut_scan,
     "spef-slow-clock": spef_slow_clock,
+    "liberty-shift-arc": liberty_shift_arc,
     "truncate": truncate,
 }
 
@@ -257,6 +283,8 @@ def main():
     parser.add_argument("--factor", type=float, default=1000.0)
     parser.add_argument("--pin", default="n_data[0]")
     parser.add_argument("--other", default="n_data[1]")
+    parser.add_argument("--arc", choices=["early", "late"], default="late")
+    parser.add_argument("--shift", type=float, default=20.0, help="ps")
     parser.add_argument("--dx", type=int, default=0, help="database units")
     parser.add_argument("--dy", type=int, default=0, help="database units")
     args = parser.parse_args()
