@@ -13,7 +13,7 @@ include tools/tools.mk
 
 RTL_FILES ?= $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv rtl/parowan_dme.sv,$(sort $(wildcard rtl/*.sv))) rtl/parowan_dme.sv
 SDC_FILES := $(sort $(wildcard constraints/*.sdc))
-SETTINGS := flow/settings.tcl flow/libraries.tcl flow/corners.tcl
+SETTINGS := flow/settings.tcl flow/libraries.tcl flow/corners.tcl flow/pin_buffers.tcl
 
 export PLATFORM_DIR LANES
 export SYNTH_DIR NETLIST

@@ -2,6 +2,7 @@
 
 source flow/settings.tcl
 source flow/corners.tcl
+source flow/pin_buffers.tcl
 read_db $::env(STAGE_DIR)/detail_place.odb
 read_sdc constraints/parowan_dme.sdc
 source $platform_dir/setRC.tcl
@@ -211,6 +212,41 @@ dict for {source entries} $macro_pins {
     }
   }
 }
+
+# Clock port buffer
+# The tree's root buffer stands near the centre of the registers, well away
+# from the clk pin in the south-west corner. A buffer beside the pin drives
+# that wire, so that the pin sees one cell input, as every other port does
+# (flow/scan_stitch.tcl), and a timing model holds the wire in its arcs
+# instead of lumping it into the pin's load (run 030). Wire repair then
+# splits the wire if it is longer than the buffer can drive.
+set clk_term [$block findBTerm clk]
+set clk_net [$clk_term getNet]
+set clk_box [$clk_term getBBox]
+set clock_port_inst [odb::dbInst_create $block [[ord::get_db] findMaster $clock_port_buffer] clock_port_buffer]
+$clock_port_inst setLocation [expr {([$clk_box xMin] + [$clk_box xMax]) / 2}] [expr {([$clk_box yMin] + [$clk_box yMax]) / 2}]
+$clock_port_inst setPlacementStatus PLACED
+place_beside_pin $clock_port_inst $clk_term
+set clock_tree_net [odb::dbNet_create $block clk_tree]
+$clock_tree_net setSigType CLOCK
+if {[$clk_net getNonDefaultRule] ne "NULL"} {
+  $clock_tree_net setNonDefaultRule [$clk_net getNonDefaultRule]
+}
+foreach iterm [$clk_net getITerms] {
+  $iterm disconnect
+  $iterm connect $clock_tree_net
+}
+foreach iterm [$clock_port_inst getITerms] {
+  if {[$iterm isInputSignal]} {
+    $iterm connect $clk_net
+  } elseif {[$iterm isOutputSignal]} {
+    $iterm connect $clock_tree_net
+  }
+}
+global_connect
+estimate_parasitics -placement
+repair_clock_nets
+puts "cts: clock port buffer $clock_port_buffer at the clk pin"
 
 # Port budgets follow the tree
 set ::clock_tree_built 1

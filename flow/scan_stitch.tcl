@@ -2,6 +2,7 @@
 
 source flow/settings.tcl
 source flow/libraries.tcl
+source flow/pin_buffers.tcl
 read_db $::env(STAGE_DIR)/global_place.odb
 
 set block [ord::get_db_block]
@@ -280,34 +281,88 @@ foreach inst $tree {
 }
 puts "scan_stitch: scan_en tree of [expr {$buffers + 1}] buffers, [llength $sinks] under the root"
 
-# Input port buffers
-# An input that meets logic gets a buffer at its pin; one that only feeds
-# registers or buffers needs none. Setup repair would take the buffers out
-# again, so they are kept as they are.
-set buffered {}
-foreach term [$block getBTerms] {
-  set net [$term getNet]
-  if {[$term getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] eq "CLOCK" || [$term getName] eq "clk"} {
-    continue
-  }
-  set logic 0
-  foreach iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {![regexp {^(BUF|SDFH)} [$master getName]] && ![$master isBlock]} {
-      set logic 1
-    }
-  }
-  if {$logic} {
-    lassign [centre_of $term] x y
-    set dbu [$block getDefUnits]
-    set buffer [insert_buffer -buffer_cell $port_buffer -net [get_nets -of_objects [get_ports [$term getName]]] \
-      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-      -buffer_name port_buffer -net_name [$term getName]_buffered]
-    set_dont_touch $buffer
-    lappend buffered [$term getName]
+# Port buffers
+# Every signal port gets a buffer beside its pin, so that the pin sees one
+# cell input (or drives only the pin's own stub) and every longer wire lies
+# behind a cell inside the block. A timing model then holds those wires in
+# its arcs instead of lumping them into the pin's load, which the top's
+# driver would read without their resistance (run 030). The scan ports and
+# scan_en already have theirs from above; clk gets its own once the tree
+# stands (flow/cts.tcl). Repair may neither remove, resize nor bypass a port
+# buffer, nor put cells on the net between it and its pin.
+set pin_buffered {}
+foreach inst [$block getInsts] {
+  if {[regexp {^(scan_in_buffer_|scan_out_buffer_|scan_enable_root_buffer$)} [$inst getName]]} {
+    lappend pin_buffered $inst
   }
 }
-puts "scan_stitch: input ports buffered: $buffered"
+foreach inst $pin_buffered {
+  $inst setDoNotTouch 1
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [llength [$net getBTerms]]} {
+      $net setDoNotTouch 1
+    }
+  }
+}
+
+# The port's net keeps its name, the pin and the buffer's pin on the pin's
+# side; the cells on the other side move to a new net. New names carry no
+# bus brackets, which a SPEF read under an instance path would misread.
+proc buffer_at_pin {term master} {
+  set block [ord::get_db_block]
+  set name [string map {[ _ ] {}} [$term getName]]
+  set port_net [$term getNet]
+  set inst [new_buffer $master port_buffer_$name [centre_of $term]]
+  lassign [buffer_pins $inst] input output
+  set inner [odb::dbNet_create $block port_$name]
+  foreach iterm [$port_net getITerms] {
+    $iterm disconnect
+    $iterm connect $inner
+  }
+  if {[$term getIoType] eq "INPUT"} {
+    $input connect $port_net
+    $output connect $inner
+  } else {
+    $input connect $inner
+    $output connect $port_net
+  }
+  $inst setDoNotTouch 1
+  $port_net setDoNotTouch 1
+  return $inst
+}
+
+set buffered {}
+set pin_pairs {}
+foreach term [$block getBTerms] {
+  set net [$term getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$term getName] eq "clk"} {
+    continue
+  }
+  if {[$net isDoNotTouch]} {
+    continue
+  }
+  if {[$term getIoType] ni {INPUT OUTPUT}} {
+    error "scan_stitch.tcl: port [$term getName] is neither input nor output"
+  }
+  lappend pin_pairs [list [buffer_at_pin $term $port_buffer] $term]
+  lappend buffered [$term getName]
+}
+puts "scan_stitch: [llength $buffered] ports buffered at their pins, [llength $pin_buffered] scan buffers kept at theirs"
+
+# The west edge's buffers take the row beside their pin.
+foreach inst $pin_buffered {
+  if {[regexp {^scan_(in|out)_buffer_([0-9]+)$} [$inst getName] -> kind chain]} {
+    lappend pin_pairs [list $inst [$block findBTerm "scan_$kind\[$chain\]"]]
+  } else {
+    lappend pin_pairs [list $inst [$block findBTerm scan_en]]
+  }
+}
+set beside 0
+foreach pair $pin_pairs {
+  incr beside [place_beside_pin {*}$pair]
+}
+puts "scan_stitch: $beside buffers placed beside their west pins"
 
 global_connect
 

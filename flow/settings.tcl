@@ -47,6 +47,13 @@ set channel_mouth_depth 3.24
 set pin_hor_layer M4
 set pin_ver_layer M5
 set west_pin_share 0.90
+# West pins stand below the lowest macro within west_macro_reach of the
+# core's west edge, on every sixth M4 track (0.288 um), as long as the
+# other pins.
+set west_macro_reach 5.0
+set west_pin_margin 0.5
+set west_pin_tracks 6
+set west_pin_length 0.084
 set pin_min_distance 0.5
 set pin_corner_avoidance 5.0
 
@@ -119,6 +126,7 @@ set port_buffer BUFx4_ASAP7_75t_L
 set clock_wire_layer M5
 set clock_buffers {BUFx16f_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_port_buffer BUFx24_ASAP7_75t_L
 set clock_cluster_size 30
 set clock_cluster_diameter 60
 set clock_max_skew 30

@@ -124,12 +124,12 @@ expect slvt_swapped 1 "check_vt_mix: FAIL SLVT" $? \
   --netlist "$work/slvt.v"
 rm -f "$work/slvt.v"
 
-# Insertion delay through the Makefile's rule, with the clock port's wire made
+# Insertion delay through the Makefile's rule, with the clock trunk from the port buffer made
 # twenty times as resistive
 mkdir -p "$work/insertion/reports"
 ln -s "$(cd "$revb_dir" && pwd)/final.odb" "$work/insertion/final.odb"
 python3 tests/bad_inputs.py --platform "$PLATFORM_DIR" spef-slow-clock "$revb_dir/final.spef" \
-  "$work/insertion/final.spef" --net clk --factor 20 > "$work/insertion.make.log" 2>&1
+  "$work/insertion/final.spef" --net clk_tree --factor 20 > "$work/insertion.make.log" 2>&1
 expect insertion_delay_slow_clock 2 "insertion_delay: FAIL" $? \
   make --no-print-directory -o "$work/insertion/final.odb" check-revb-insertion-delay REVB_DIR="$work/insertion"
 rm -f "$work/insertion/final.spef"

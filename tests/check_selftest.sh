@@ -152,12 +152,12 @@ case_placed_timing_garbled() {
     python3 scripts/check_placed_timing.py tests/cases/placed_summary_garbled.txt
 }
 
-# Insertion delay through the Makefile's rule, with the clock port's wire made
+# Insertion delay through the Makefile's rule, with the clock trunk from the port buffer made
 # twenty times as resistive
 case_insertion_delay_slow_clock() {
   mkdir -p "$work/insertion/reports"
   ln -s "$flow_dir/final.odb" "$work/insertion/final.odb"
-  bad spef-slow-clock "$flow_dir/final.spef" insertion/final.spef --net clk --factor 20 &&
+  bad spef-slow-clock "$flow_dir/final.spef" insertion/final.spef --net clk_tree --factor 20 &&
     expect insertion_delay_slow_clock 2 "insertion_delay: FAIL" \
       make --no-print-directory -o "$work/insertion/final.odb" check-insertion-delay FLOW_DIR="$work/insertion"
   rm -f "$work/insertion/final.spef"
