@@ -77,9 +77,17 @@ $(HANDOFF_WORK)/model.sdc: $(HANDOFF_DIR)/parowan_dme_func.sdc
 	grep -q '^create_clock .*\[get_ports {clk}\]$$' $@
 	! grep -q -e '^set_driving_cell .*{clk}' -e '^set_case_analysis' $@
 
-$(HANDOFF_DIR)/parowan_dme_%.lib: $(HANDOFF_WORK)/model.sdc $(HANDOFF_FROM)/final.odb flow/handoff_model.tcl $(HANDOFF_COMMON)
+$(HANDOFF_WORK)/model_%.lib: $(HANDOFF_WORK)/model.sdc $(HANDOFF_FROM)/final.odb flow/handoff_model.tcl $(HANDOFF_COMMON)
 	STAGE_DIR=$(HANDOFF_FROM) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_CORNER=$* HANDOFF_MODEL_SDC=$< \
-	  $(LAYOUT) flow/handoff_model.tcl > $(HANDOFF_WORK)/model_$*.log 2>&1 || { tail -20 $(HANDOFF_WORK)/model_$*.log; exit 1; }
+	  HANDOFF_MODEL_OUT=$@ $(LAYOUT) flow/handoff_model.tcl > $(HANDOFF_WORK)/model_$*.log 2>&1 || { tail -20 $(HANDOFF_WORK)/model_$*.log; exit 1; }
+
+# Every arc holds the block's derates: the writer puts them in the setup and
+# hold arcs, and the delay arcs are scaled here. A top sets its own derate to
+# one on the block's instances (doc/integration.rst). The written models stay
+# for the hand-off self-test.
+$(HANDOFF_DIR)/parowan_dme_%.lib: $(HANDOFF_WORK)/model_%.lib $(HANDOFF_WORK)/model.sdc scripts/derate_timing_model.py
+	python3 scripts/derate_timing_model.py --sdc $(HANDOFF_WORK)/model.sdc --input $< --output $@
+.SECONDARY: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/model_$(corner).lib)
 
 # Checksums of the large views
 $(HANDOFF_DIR)/MANIFEST.sha256: $(HANDOFF_LARGE) scripts/handoff_manifest.py
@@ -114,7 +122,7 @@ handoff-views: $(addprefix handoff-views-,$(HANDOFF_REVISIONS))
 pin-table: $(addprefix pin-table-,$(HANDOFF_REVISIONS))
 
 # The hand-off checks on bad views made from the good ones
-check-handoff-selftest: $(HANDOFF_WORK)/lef.check $(HANDOFF_WORK)/sdc.check
+check-handoff-selftest: $(HANDOFF_WORK)/lef.check $(HANDOFF_WORK)/sdc.check $(HANDOFF_WORK)/model_FF.lib
 	HANDOFF_DIR=$(HANDOFF_DIR) STA="$(STA)" bash tests/check_handoff_selftest.sh
 
 # Sign-off compares the committed small views with the built ones.
@@ -136,14 +144,21 @@ VIEWS_IN_TOP_FLAGS := $(if $(filter ideal,$(VIEWS_IN_TOP_CLOCK)),--ideal-clock)
 .PHONY: check-views-in-top check-views-in-top-selftest check-views-in-top-revision check-views-in-top-selftest-revision \
   $(addprefix check-views-in-top-,$(HANDOFF_REVISIONS)) $(addprefix check-views-in-top-selftest-,$(HANDOFF_REVISIONS))
 
+# The tops are timed in the layout tool's timer, the one that writes the
+# models. Standalone OpenSTA passes no clock through a clock gate whose test
+# enable is held at 1, so in mode shift it leaves every gated register, and
+# with them the north outputs, untimed in the flat top (run 032).
+VIEWS_IN_TOP_TIMER = $(PINNED) $(LAYOUT_TOOL) -threads 2 -exit
+
 check-views-in-top-revision:
 	mkdir -p $(VIEWS_IN_TOP_WORK)
 	python3 scripts/check_views_in_top.py --views $(VIEWS_IN_TOP_FROM) --latency $(VIEWS_IN_TOP_FROM)/work \
-	  --sta "$(STA)" --work $(VIEWS_IN_TOP_WORK) --report $(VIEWS_IN_TOP_WORK)/report.txt $(VIEWS_IN_TOP_FLAGS)
+	  --sta "$(VIEWS_IN_TOP_TIMER)" --known-warnings tools/timer_warnings.txt \
+	  --work $(VIEWS_IN_TOP_WORK) --report $(VIEWS_IN_TOP_WORK)/report.txt $(VIEWS_IN_TOP_FLAGS)
 
 # The self-test takes the flat results of the check again, so the check runs first.
 check-views-in-top-selftest-revision:
-	VIEWS_DIR=$(VIEWS_IN_TOP_FROM) FLAT_FROM=$(VIEWS_IN_TOP_WORK) WORK=$(VIEWS_IN_TOP_WORK)/selftest STA="$(STA)" \
+	VIEWS_DIR=$(VIEWS_IN_TOP_FROM) FLAT_FROM=$(VIEWS_IN_TOP_WORK) WORK=$(VIEWS_IN_TOP_WORK)/selftest STA="$(VIEWS_IN_TOP_TIMER)" \
 	  bash tests/check_views_in_top_selftest.sh
 
 $(addprefix check-views-in-top-,$(HANDOFF_REVISIONS)): check-views-in-top-%:

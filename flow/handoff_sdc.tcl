@@ -12,7 +12,12 @@ read_corner_liberty SS slow
 read_corner_liberty FF fast
 read_verilog $::env(HANDOFF_NETLIST)
 link_design parowan_dme
-read_spef $::env(HANDOFF_SPEF)
+# Each corner gets the parasitics. Read once, they reached only the slow
+# corner, and the fast corner's clock came out about 5 ps early, so the
+# reference pin was chosen 4 ps off the fast corner's mean (run 032).
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(HANDOFF_SPEF)
+}
 
 # The parasitics come first, as in sign-off, so that the port budgets count
 # from the routed tree's mean arrival at both corners.

@@ -81,8 +81,8 @@ def port_base(name, ports):
     return base
 
 
-def write_top_sdc(block_sdc, ports, latency, corner, path, ideal_clock):
-    lines = [f"# Top of two {BLOCK} blocks, mode func, at {corner}, from {block_sdc}; {GENERATED}.",
+def write_top_sdc(block_sdc, ports, latency, mode, corner, path, ideal_clock):
+    lines = [f"# Top of two {BLOCK} blocks, mode {mode}, at {corner}, from {block_sdc}; {GENERATED}.",
              f"# Port delays count from the top clock port, with the block's mean register latency of {latency:.1f} ps."]
     if ideal_clock:
         lines.append("# The clock port has no driving cell.")
@@ -345,6 +345,8 @@ def interpolate(axis, row, x):
 def clock_to_output(liberty, prefix, slew, load):
     try:
         return liberty_arcs(liberty, prefix, slew, load)
+    except CheckError as error:
+        raise CheckError(f"{liberty}: {error}")
     except (ValueError, IndexError, KeyError) as error:
         raise CheckError(f"{liberty}: unparsed Liberty ({error!r})")
 
@@ -393,24 +395,23 @@ def liberty_arcs(liberty, prefix, slew, load):
                             value = table_value(table, templates[table_arguments[0]], slew, load)
                             arcs[(pin_arguments[0], kind, table_name)] = value
     if not arcs:
-        raise CheckError(f"{liberty}: no clock-to-output arc on a {prefix}* pin")
+        raise CheckError(f"no clock-to-output arc on a {prefix}* pin")
     return arcs
 
 
 # One timing session
-def run_session(args, corner, view, files, work):
-    name = f"{view}_{corner}"
+def run_session(args, mode, corner, view, files, work):
+    name = f"{view}_{mode}_{corner}"
     result = work / f"{name}.result"
     log = work / f"{name}.log"
     result.unlink(missing_ok=True)
     environment = dict(os.environ, CORNER=corner, BLOCK_VIEW=view, TOP_NETLIST=str(files["top_netlist"]), TOP_NAME=TOP,
-                       TOP_SDC=str(files["top_sdc"][corner]), INSTANCES=" ".join(INSTANCES), RESULT_FILE=str(result))
+                       TOP_SDC=str(files["top_sdc"][(mode, corner)]), INSTANCES=" ".join(INSTANCES), RESULT_FILE=str(result))
     if view == "model":
         environment["BLOCK_LIBERTY"] = str(files["model"][corner])
     else:
         environment.update(BLOCK_NETLIST=str(files["netlist"]), BLOCK_SPEF=str(files["spef"][corner]),
                            TOP_SPEF=str(files["top_spef"][corner]))
-        write_boundary_spef(files["spef"][corner], files["ports"], files["top_spef"][corner])
     command = shlex.split(args.sta) + ["scripts/views_in_top.tcl"]
     start = time.monotonic()
     try:
@@ -427,8 +428,9 @@ def run_session(args, corner, view, files, work):
     start = text.find("views_in_top: linking\n")
     if start < 0:
         raise CheckError(f"{name}: the block view's read is not marked in {log}")
+    known = KNOWN_WARNINGS + args.known_warnings
     complaints = [line for line in text[start:].splitlines()
-                  if SESSION_LOG_PATTERN.search(line) and not any(p.search(line) for p in KNOWN_WARNINGS)]
+                  if SESSION_LOG_PATTERN.search(line) and not any(p.search(line) for p in known)]
     return parse_result(result, name), complaints, seconds
 
 
@@ -470,7 +472,7 @@ def worst(values):
 # tolerance. The models carry those derates in their setup and hold arcs, so
 # the figures without derates differ at every input by about 5% of the clock
 # latency, and they are reported only.
-def compare(corner, model, flat, constant, tolerance):
+def compare(corner, model, flat, constant, tolerance, hold_optimism):
     lines = []
     failures = []
     ports = []
@@ -512,8 +514,9 @@ def compare(corner, model, flat, constant, tolerance):
         if max(abs(model_worst - flat_worst), abs(largest)) > tolerance:
             failures.append(f"{line}, over {tolerance} ps")
         optimistic, port = max(group["gap"])
-        if corner == "FF" and kind == "hold" and optimistic > tolerance:
-            failures.append(f"FF {side} hold: the FF model's hold is optimistic by {optimistic:.2f} ps at {port}")
+        if kind == "hold" and optimistic > hold_optimism:
+            failures.append(f"{corner} {side} hold: the {corner.split()[-1]} model's hold is optimistic by {optimistic:.2f} ps at {port}, "
+                            f"over {hold_optimism} ps")
     return lines, failures, ports
 
 
@@ -548,6 +551,7 @@ def main():
     parser.add_argument("--model", action="append", default=[], help="CORNER=FILE, a timing model in place of the view's")
     parser.add_argument("--latency", required=True, help="folder of the clock_latency_CORNER.txt files of the views")
     parser.add_argument("--corners", default="SS TT FF")
+    parser.add_argument("--modes", default="func shift", help="modes, each timed with the hand-off SDC of its name")
     parser.add_argument("--ideal-clock", action="store_true", help="leave the top clock port without a driving cell")
     parser.add_argument("--flat-from", help="work folder of an earlier run whose flat results are taken again")
     parser.add_argument("--sta", required=True, help="the OpenSTA command line, without the script")
@@ -557,36 +561,58 @@ def main():
     # flat timing on the worst slack of every south and north group, so the
     # 2 ps of the hand-off SDC check is held here too.
     parser.add_argument("--tolerance-ps", type=float, default=2.0)
+    # A model may read a port's hold worse than flat timing by up to the
+    # tolerance, but better by no more than this.
+    parser.add_argument("--hold-optimism-ps", type=float, default=0.5)
+    parser.add_argument("--known-warnings", type=Path,
+                        help="file of the timer's harmless warnings, one regular expression a line ('#' starts a comment)")
     parser.add_argument("--timeout", type=int, default=3600)
     parser.add_argument("--jobs", type=int, default=3, help="sessions at a time")
     args = parser.parse_args()
     work = Path(args.work)
     work.mkdir(parents=True, exist_ok=True)
+    patterns = []
+    if args.known_warnings:
+        try:
+            lines_read = args.known_warnings.read_text().splitlines()
+            patterns = [re.compile(line) for line in lines_read if line.strip() and not line.startswith("#")]
+        except (OSError, re.error) as error:
+            print(f"check_views_in_top: cannot check: known warnings: {error}")
+            return 2
+    args.known_warnings = patterns
     corners = args.corners.split()
+    modes = args.modes.split()
     views = Path(args.views)
 
     lines = []
     failures = []
     try:
+        if not modes or any(mode not in ("func", "shift") for mode in modes):
+            raise CheckError(f"modes '{args.modes}': each must be func or shift")
         overrides = dict(entry.split("=", 1) for entry in args.model)
         files = {
             "netlist": views / f"{BLOCK}.v",
             "spef": {corner: views / f"{BLOCK}_{corner}.spef" for corner in corners},
             "model": {corner: Path(overrides.get(corner, views / f"{BLOCK}_{corner}.lib")) for corner in ("SS", "TT", "FF")},
             "top_netlist": work / f"{TOP}.v",
-            "top_sdc": {corner: work / f"{TOP}_func_{corner}.sdc" for corner in corners},
+            "top_sdc": {(mode, corner): work / f"{TOP}_{mode}_{corner}.sdc" for mode in modes for corner in corners},
             "top_spef": {corner: work / f"{TOP}_boundary_{corner}.spef" for corner in corners},
         }
-        block_sdc = views / f"{BLOCK}_func.sdc"
-        for path in [files["netlist"], block_sdc, *files["spef"].values(), *files["model"].values()]:
+        block_sdc = {mode: views / f"{BLOCK}_{mode}.sdc" for mode in modes}
+        for path in [files["netlist"], *block_sdc.values(), *files["spef"].values(), *files["model"].values()]:
             if not Path(path).is_file():
                 raise CheckError(f"{path} is missing")
+        for path in files["top_spef"].values():
+            path.unlink(missing_ok=True)
         ports = files["ports"] = block_ports(files["netlist"])
         write_top_netlist(ports, files["top_netlist"], files["netlist"])
-        constant = set()
-        for corner in corners:
-            latency = mean_latency(Path(args.latency) / f"clock_latency_{corner}.txt")
-            constant |= write_top_sdc(block_sdc, ports, latency, corner, files["top_sdc"][corner], args.ideal_clock)
+        constant = {}
+        for mode in modes:
+            constant[mode] = set()
+            for corner in corners:
+                latency = mean_latency(Path(args.latency) / f"clock_latency_{corner}.txt")
+                constant[mode] |= write_top_sdc(block_sdc[mode], ports, latency, mode, corner,
+                                                files["top_sdc"][(mode, corner)], args.ideal_clock)
 
         # Clock-to-output order of the north outputs, at the load of the constraints
         order_lines, order_failures = order_check(files["model"], ports, "n_", 40.0, 4.0)
@@ -596,34 +622,41 @@ def main():
             print(line, flush=True)
 
         if args.flat_from:
-            for corner in corners:
-                earlier = Path(args.flat_from) / files["top_sdc"][corner].name
-                if constraints_of(earlier) != constraints_of(files["top_sdc"][corner]):
-                    raise CheckError(f"the flat results in {args.flat_from} were timed under other constraints than {earlier.name}")
-        runs = [(corner, "model") for corner in corners]
+            for key in files["top_sdc"]:
+                earlier = Path(args.flat_from) / files["top_sdc"][key].name
+                if not earlier.is_file() or constraints_of(earlier) != constraints_of(files["top_sdc"][key]):
+                    raise CheckError(f"{earlier} is missing or differs from {files['top_sdc'][key]}, so the flat "
+                                     "results beside it were timed under other constraints")
+        runs = [(mode, corner, "model") for mode in modes for corner in corners]
         if not args.flat_from:
-            runs = [(corner, "flat") for corner in corners] + runs
+            runs = [(mode, corner, "flat") for mode in modes for corner in corners] + runs
+        # The boundary parasitics are written once a corner, ahead of the sessions.
+        for corner in corners:
+            if not args.flat_from:
+                write_boundary_spef(files["spef"][corner], files["ports"], files["top_spef"][corner])
         with ThreadPoolExecutor(max_workers=args.jobs) as pool:
-            pending = {run: pool.submit(run_session, args, run[0], run[1], files, work) for run in runs}
+            pending = {run: pool.submit(run_session, args, *run, files, work) for run in runs}
             results = {}
-            for (corner, view), future in pending.items():
+            for (mode, corner, view), future in pending.items():
                 slacks, complaints, seconds = future.result()
-                results[(corner, view)] = slacks
-                timing = f"{view} {corner}: session of {seconds:.0f} s"
+                results[(mode, corner, view)] = slacks
+                timing = f"{view} {mode} {corner}: session of {seconds:.0f} s"
                 lines.append(timing)
                 print(timing, flush=True)
-                failures += [f"{view} {corner}: '{line.strip()}' in the session log" for line in complaints]
-        port_table = ["corner rate kind port model_ps flat_ps difference_ps"]
-        for corner in corners:
-            flat = results.get((corner, "flat"))
-            if flat is None:
-                flat = parse_result(Path(args.flat_from) / f"flat_{corner}.result", f"flat_{corner}")
-            compared, missed, rows = compare(corner, results[(corner, "model")], flat, constant, args.tolerance_ps)
-            lines += compared
-            failures += missed
-            port_table += rows
-            for line in compared:
-                print(line, flush=True)
+                failures += [f"{view} {mode} {corner}: '{line.strip()}' in the session log" for line in complaints]
+        port_table = ["mode corner rate kind port model_ps flat_ps difference_ps"]
+        for mode in modes:
+            for corner in corners:
+                flat = results.get((mode, corner, "flat"))
+                if flat is None:
+                    flat = parse_result(Path(args.flat_from) / f"flat_{mode}_{corner}.result", f"flat_{mode}_{corner}")
+                compared, missed, rows = compare(f"{mode} {corner}", results[(mode, corner, "model")], flat,
+                                                 constant[mode], args.tolerance_ps, args.hold_optimism_ps)
+                lines += compared
+                failures += missed
+                port_table += rows
+                for line in compared:
+                    print(line, flush=True)
     except (OSError, CheckError, ValueError, KeyError, IndexError) as error:
         message = f"check_views_in_top: cannot check: {error}"
         Path(args.report).write_text("\n".join(lines + [message]) + "\n")
@@ -631,7 +664,8 @@ def main():
         return 2
 
     (work / "ports.txt").write_text("\n".join(port_table) + "\n")
-    summary = (f"check_views_in_top: PASS, models within {args.tolerance_ps} ps of flat timing at {', '.join(corners)}"
+    summary = (f"check_views_in_top: PASS, models within {args.tolerance_ps} ps of flat timing, and no hold more than "
+               f"{args.hold_optimism_ps} ps better, in mode {', '.join(modes)} at {', '.join(corners)}"
                if not failures else f"check_views_in_top: FAIL, {len(failures)} misses, the first: {failures[0]}")
     Path(args.report).write_text("\n".join(lines + failures + [summary]) + "\n")
     for failure in failures[:20]:

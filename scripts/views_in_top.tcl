@@ -1,7 +1,8 @@
 # Port slacks of a top with two blocks, at one corner, in a session of its own
 # Environment: PLATFORM_DIR, CORNER, BLOCK_VIEW (model or flat), TOP_NETLIST,
 # TOP_NAME, TOP_SDC, INSTANCES, RESULT_FILE; BLOCK_LIBERTY for the model,
-# BLOCK_NETLIST, BLOCK_SPEF and TOP_SPEF for the flat top.
+# BLOCK_NETLIST, BLOCK_SPEF and TOP_SPEF for the flat top. The design is
+# linked from Liberty and Verilog alone, for timing only.
 
 set platform_dir $::env(PLATFORM_DIR)
 source flow/settings.tcl
@@ -32,9 +33,18 @@ puts "views_in_top: reading $::env(TOP_SDC)"
 read_sdc $::env(TOP_SDC)
 puts "views_in_top: read"
 
+# The models hold the block's derates in every arc (doc/integration.rst), so
+# the top's own derate is set to one on the block instances.
+if {$::env(BLOCK_VIEW) eq "model"} {
+  foreach edge {-early -late} {
+    set_timing_derate -cell_delay $edge 1.0 [get_cells $::env(INSTANCES)]
+    set_timing_derate -cell_check $edge 1.0 [get_cells $::env(INSTANCES)]
+  }
+}
+
 # Slack of every top port, with the derates of the constraints and without
-# them, since the models carry the derates in their setup and hold arcs,
-# where a top derate does not reach.
+# them. The models hold the block's derates in every arc, so the figures
+# without derates are for information only.
 set result [open $::env(RESULT_FILE).partial w]
 file delete $::env(RESULT_FILE).paths
 foreach pass {derated underated} {

@@ -58,5 +58,20 @@ expect sdc_unknown_port 1 "func SS: read with" sdc "$work/unknown_port.sdc"
 { echo "source /opt/signoff/sdc.tcl"; cat "$handoff_dir/parowan_dme_func.sdc"; } > "$work/helper.sdc"
 expect sdc_helper 1 "a source" sdc "$work/helper.sdc"
 
+# Derates of the timing models: the written FF model with constraints that
+# hold no global derate, and a model whose clock-to-output arcs are gone
+written=$handoff_dir/work/model_FF.lib
+if [ ! -f "$written" ]; then
+  echo "check_handoff_selftest: cannot run, $written is missing"
+  exit 2
+fi
+derate() {
+  python3 scripts/derate_timing_model.py --input "$1" --sdc "$2" --output "$work/derated.lib"
+}
+grep -v '^set_timing_derate -\(early\|late\) [0-9.]*$' "$handoff_dir/work/model.sdc" > "$work/no_derate.sdc"
+expect model_no_derate 1 "no global early and late derate" derate "$written" "$work/no_derate.sdc"
+sed 's/timing_type : rising_edge;/timing_type : rising_edge_gone;/' "$written" > "$work/no_edges.lib"
+expect model_unknown_arc 1 "of type rising_edge_gone" derate "$work/no_edges.lib" "$handoff_dir/work/model.sdc"
+
 echo "check_handoff_selftest: $((cases - missed)) of $cases cases fail as expected"
 [ "$missed" -eq 0 ]

@@ -9,7 +9,7 @@ sta=${STA:-sta -no_init -no_splash -exit}
 rm -rf "$work"
 mkdir -p "$work"
 
-for file in "$views/parowan_dme_FF.lib" "$views/parowan_dme_SS.lib" "$views/parowan_dme_func.sdc" "$flat_from/flat_FF.result"; do
+for file in "$views/parowan_dme_FF.lib" "$views/parowan_dme_SS.lib" "$views/parowan_dme_func.sdc" "$flat_from/flat_func_FF.result"; do
   if [ ! -f "$file" ]; then
     echo "check_views_in_top_selftest: cannot run, $file is missing"
     exit 2
@@ -38,11 +38,13 @@ expect() {
   fi
 }
 
-# The good models come within 10 ps of flat timing at FF, so at that tolerance
-# each bad model fails on its own fault.
+# Mode func at FF. With a tolerance of 10 ps each way, the good model passes
+# and each bad model fails on its own fault.
 check() {
-  python3 scripts/check_views_in_top.py --views "$views" --latency "$views/work" --corners FF --flat-from "$flat_from" \
-    --sta "$sta" --work "$work/sessions" --report "$work/report.txt" --tolerance-ps 10 "$@"
+  python3 scripts/check_views_in_top.py --views "$views" --latency "$views/work" --corners FF --modes func \
+    --flat-from "$flat_from" --sta "$sta" --known-warnings tools/timer_warnings.txt --work "$work/sessions" \
+    --report "$work/report.txt" --tolerance-ps 10 \
+    --hold-optimism-ps 10 "$@"
 }
 
 bad_model() {
@@ -65,15 +67,15 @@ expect n_data5_early_arc 1 check --model "FF=$work/n_data5_early.lib"
 
 # A model cut short, a model of another cell, and flat results that are missing
 bad_model truncate "$views/parowan_dme_FF.lib" "$work/truncated.lib"
-patterns=("cannot check: \(.*truncated.lib: unparsed Liberty\|model_FF: the session ended with 1\)")
+patterns=("cannot check: \(.*truncated.lib: \|model_func_FF: the session ended with 1\)")
 expect truncated_model 2 check --model "FF=$work/truncated.lib"
 sed 's/^  cell ("parowan_dme") {$/  cell ("parowan_dme_other") {/' "$views/parowan_dme_FF.lib" > "$work/other_cell.lib"
 grep -q '^  cell ("parowan_dme_other") {$' "$work/other_cell.lib" || { echo "check_views_in_top_selftest: no cell to rename"; exit 2; }
-patterns=("module parowan_dme not found. Creating black box" "timed in only one of the model and flat tops")
+patterns=("model func FF: .* in the session log" "timed in only one of the model and flat tops")
 expect model_of_other_cell 1 check --model "FF=$work/other_cell.lib"
 mkdir -p "$work/no_flat"
 patterns=("cannot check: .*no_flat/")
-expect flat_result_missing 2 python3 scripts/check_views_in_top.py --views "$views" --latency "$views/work" --corners FF \
+expect flat_result_missing 2 python3 scripts/check_views_in_top.py --views "$views" --latency "$views/work" --corners FF --modes func \
   --flat-from "$work/no_flat" --sta "$sta" --work "$work/flat_result_missing" --report "$work/flat_result_missing.txt"
 
 # A constraint on a port that the block does not have
@@ -84,7 +86,7 @@ done
 sed '0,/\[get_ports {s_valid}\]$/s//[get_ports {s_valud}]/' "$views/parowan_dme_func.sdc" > "$work/views/parowan_dme_func.sdc"
 ln -sf "$(realpath "$views/parowan_dme_FF.spef")" "$work/views/"
 patterns=("cannot check: the block SDC names port s_valud")
-expect unknown_port 2 python3 scripts/check_views_in_top.py --views "$work/views" --latency "$views/work" --corners FF \
+expect unknown_port 2 python3 scripts/check_views_in_top.py --views "$work/views" --latency "$views/work" --corners FF --modes func \
   --flat-from "$flat_from" --sta "$sta" --work "$work/unknown_port" --report "$work/unknown_port.txt"
 
 echo "check_views_in_top_selftest: $((cases - missed)) of $cases cases end as expected"
