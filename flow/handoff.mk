@@ -169,3 +169,39 @@ $(addprefix check-views-in-top-selftest-,$(HANDOFF_REVISIONS)): check-views-in-t
 
 check-views-in-top: $(addprefix check-views-in-top-,$(HANDOFF_REVISIONS))
 check-views-in-top-selftest: $(addprefix check-views-in-top-selftest-,$(HANDOFF_REVISIONS))
+
+# The abstract in a placed top
+# Two blocks of one revision stand side by side in a top that keeps revision
+# A's outline for each, with a top pin for every block port. The top is
+# powered from Pad straps along the bump rows and routed, and the check holds
+# every block pin and supply strap to be reached, with no router violation.
+# It reads the built views and reruns when their content changes, so it stays
+# out of CI. PLACED_TOP_ROOT can point it at views built in another checkout.
+PLACED_TOP_ROOT ?= $(BUILD)/handoff
+PLACED_TOP_FROM := $(PLACED_TOP_ROOT)/$(REVISION)
+PLACED_TOP_WORK := $(BUILD)/placed_top/$(REVISION)
+PLACED_TOP_INPUTS := $(PLACED_TOP_FROM)/parowan_dme.lef $(PLACED_TOP_FROM)/parowan_dme.v flow/placed_top.tcl flow/settings.tcl \
+  scripts/check_placed_top.py scripts/check_views_in_top.py $(TOOL_FILES)
+
+.PHONY: check-placed-top check-placed-top-revision check-placed-top-selftest $(addprefix check-placed-top-,$(HANDOFF_REVISIONS))
+
+$(PLACED_TOP_WORK)/inputs.stamp: FORCE
+	$(call stamp,$(PLACED_TOP_INPUTS),placed top $(PLACED_TOP_FROM))
+
+$(PLACED_TOP_WORK)/passed: $(PLACED_TOP_WORK)/inputs.stamp
+	rm -f $@
+	python3 scripts/check_placed_top.py --lef $(PLACED_TOP_FROM)/parowan_dme.lef --netlist $(PLACED_TOP_FROM)/parowan_dme.v \
+	  --platform $(PLATFORM_DIR) --layout "$(LAYOUT)" --work $(PLACED_TOP_WORK) --report $(PLACED_TOP_WORK)/report.txt
+	cp $(PLACED_TOP_WORK)/report.txt $@
+
+check-placed-top-revision: $(PLACED_TOP_WORK)/passed
+	tail -1 $<
+
+$(addprefix check-placed-top-,$(HANDOFF_REVISIONS)): check-placed-top-%:
+	$(MAKE) check-placed-top-revision REVISION=$*
+
+check-placed-top: $(addprefix check-placed-top-,$(HANDOFF_REVISIONS))
+
+# The check on bad abstracts and spoiled router results, each of which must fail
+check-placed-top-selftest:
+	VIEWS_DIR=$(PLACED_TOP_FROM) WORK=$(PLACED_TOP_WORK)/selftest LAYOUT="$(LAYOUT)" bash tests/check_placed_top_selftest.sh

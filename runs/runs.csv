@@ -31,3 +31,5 @@ run,rtl,lanes,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,utili
 028-release,30df662,3,release (both revisions),35.1,0,8.8,3,0,17786,102251,62.10,revision B SIGNOFF PASS 31 passed with proof and own checks; revision A own checks and proof pass; its sign-off run killed for memory and started again
 029-release-revision-a,30df662,3,release (revision A),26.9,0,9.5,2,0,17935,102898,54.62,revision A SIGNOFF PASS 30 passed alone on eight cores with proof and own checks; both revisions now signed off at 30df662
 030-views-in-top,30df662 views,3,hand-off views in a top,,,,,,,,,timing models against flat timing in a top of two blocks: up to 7.1 ps (A) and 3.5 ps (B) apart; north outputs hold at FF 4.5 / 2.1 ps optimistic; check fails its 2 ps tolerance and is pending
+031-placed-top,a11910d views,3,abstract in a placed top (both revisions),,,,0,0,,,,two blocks of each revision's abstract placed; fed from Pad straps on the bump rows and routed on M2 to M7: 592 of 592 block pins reached; 0 router violations; every M9 supply strap fed; self-test fails on 8 bad inputs
+032-port-buffers,d61f65b,3,GDS and views (both revisions),22.1,0,9.0,26,0,,,,layout tool's figures for A (B: setup 17.6; hold 6.9; overflow 37); west pins in the south-west corner; a buffer beside every pin; models within 0.9 ps of flat timing in both modes with hold at most 0.16 ps optimistic; insertion 364.4 / 349.8 ps

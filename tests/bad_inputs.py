@@ -212,7 +212,7 @@ def verilog_cut_scan(text, args):
 
 
 def spef_slow_clock(text, args):
-    # The clock port's wire resistance is scaled up, which delays every register.
+    # A clock net's wire resistance is scaled up (the trunk behind the clock port buffer), which delays every register.
     index = re.search(r"^\*(\d+)\s+" + re.escape(args.net) + r"\s*$", text, re.M).group(1)
     net = re.search(rf"^\*D_NET \*{index} .*?^\*END", text, re.M | re.S)
     body = net.group(0)
@@ -246,6 +246,52 @@ def liberty_shift_arc(text, args):
     sys.exit(f"bad_inputs: no {args.arc} clock-to-output arc on pin {args.pin}")
 
 
+def lef_pin(text, name):
+    found = re.search(rf"^  PIN {re.escape(name)}\n.*?^  END {re.escape(name)}\n", text, re.M | re.S)
+    if not found:
+        sys.exit(f"bad_inputs: no pin {name} in the LEF")
+    return found
+
+
+def lef_drop_pin(text, args):
+    found = lef_pin(text, args.pin)
+    return text[:found.start()] + text[found.end():]
+
+
+def lef_move_pin(text, args):
+    # The pin's shapes move by --dx and --dy database units.
+    units = int(re.search(r"^\s*DATABASE MICRONS (\d+) ;", text, re.M).group(1))
+    found = lef_pin(text, args.pin)
+    shift = [args.dx / units, args.dy / units] * 2
+
+    def move(match):
+        values = [float(value) + delta for value, delta in zip(match.group(2).split(), shift)]
+        return match.group(1) + " ".join(f"{value:g}" for value in values) + " ;"
+    moved = re.sub(r"^(\s*RECT\s+)([-\d. ]+?)\s*;", move, found.group(0), flags=re.M)
+    return text[:found.start()] + moved + text[found.end():]
+
+
+def lef_narrow_pin(text, args):
+    # Each shape of the pin keeps its centre and loses half its width.
+    found = lef_pin(text, args.pin)
+
+    def narrow(match):
+        x1, y1, x2, y2 = (float(value) for value in match.group(2).split())
+        if x2 - x1 <= y2 - y1:
+            x1, x2 = x1 + (x2 - x1) / 4, x2 - (x2 - x1) / 4
+        else:
+            y1, y2 = y1 + (y2 - y1) / 4, y2 - (y2 - y1) / 4
+        return match.group(1) + " ".join(f"{value:g}" for value in (x1, y1, x2, y2)) + " ;"
+    narrowed = re.sub(r"^(\s*RECT\s+)([-\d. ]+?)\s*;", narrow, found.group(0), flags=re.M)
+    return text[:found.start()] + narrowed + text[found.end():]
+
+
+def lef_pin_layer(text, args):
+    found = lef_pin(text, args.pin)
+    moved = re.sub(r"^(\s*LAYER )\S+( ;)", rf"\g<1>{args.layer}\2", found.group(0), flags=re.M)
+    return text[:found.start()] + moved + text[found.end():]
+
+
 def truncate(text, args):
     return text[:len(text) // 3]
 
@@ -267,6 +313,10 @@ RECIPES = {
     "verilog-cut-scan": verilog_cut_scan,
     "spef-slow-clock": spef_slow_clock,
     "liberty-shift-arc": liberty_shift_arc,
+    "lef-drop-pin": lef_drop_pin,
+    "lef-move-pin": lef_move_pin,
+    "lef-narrow-pin": lef_narrow_pin,
+    "lef-pin-layer": lef_pin_layer,
     "truncate": truncate,
 }
 
@@ -283,6 +333,7 @@ def main():
     parser.add_argument("--factor", type=float, default=1000.0)
     parser.add_argument("--pin", default="n_data[0]")
     parser.add_argument("--other", default="n_data[1]")
+    parser.add_argument("--layer", default="M8")
     parser.add_argument("--arc", choices=["early", "late"], default="late")
     parser.add_argument("--shift", type=float, default=20.0, help="ps")
     parser.add_argument("--dx", type=int, default=0, help="database units")
