@@ -71,9 +71,12 @@ so the tree is 40 to 55 ps longer; the own insertion check reads at most
 364.4 ps (A) and 349.8 ps (B) at SS, against the limit of 380 ps. Every
 other own check and self-test of both revisions passed on these layouts
 (floorplan, scan chains, layers, SLVT share, utilization 62.45% and 62.14%
-for revision B, reset, 18 of 18 and 14 of 14 self-test cases). No edge of the global route is over its full capacity; the extra
-overflow lies along the west pins and the south and north pin rows, where
-the buffers now stand.
+for revision B, reset, 18 of 18 and 14 of 14 self-test cases). No edge of the global route is over its full capacity. The global route's
+congestion reports list the edges over the reserve: in both revisions most
+of them lie along the west side of lane 1's store column (x = 198.4 to
+198.9 um, y = 87 to 127 um), a few in the centre column, and none at the
+pins. The placement moved there with the new cells; it was not studied
+further, since the detailed router closed with no violation in both.
 
 Timing models
 -------------
