@@ -26,4 +26,4 @@ parowan_dme-revb,power_mw,102.59
 parowan_dme-revb,setup_slack_ns,0.035132
 parowan_dme-revb,synth_cells,93373
 parowan_dme-revb,timed_endpoints,106376
-parowan_dme-revb,wire_length_um,806697
+parowan_dme-revb,wire_length_um,824499
