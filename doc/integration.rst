@@ -12,10 +12,10 @@ pins sit on the west edge, and the east edge has no pins. Signals stay on M1
 to M7 inside the block, and the supply is taken from the block's own M9
 straps.
 
-Every figure below was read from revision A's routed layout r024 or from
-revision B's routed layout of run 025, or from their hand-off views, unless
-a section says otherwise. Both layouts come from the layout scripts of
-commit 2bdddd2, and revision A's is the same as that of commit 081ed7f.
+Every figure below was read from the routed layouts of release 1.0.1 or
+from their hand-off views, unless a section says otherwise. Both layouts
+come from the layout scripts of commit d61f65b, which put a buffer beside
+every pin (run 032).
 
 Hand-off views
 --------------
@@ -62,12 +62,27 @@ Liberty loaded, because with several corners loaded the fast model takes the
 slow delays. The models carry the arcs of both modes: ``scan_en`` and
 ``test_mode`` are left free when the models are written, which adds their
 own arcs and changes no other pin's. The writer sets port delays and loads
-aside, and the clock-to-output arcs hold no on-chip variation, so the top
-derates them itself. The setup and hold arcs of the inputs, however, come
-out with the 5% derates of the constraints already in them (see Views in a
-top). The clock port's driving cell is also left out, so that it is not
-counted into the arcs. With this layout tool the models came out the same
-with it and without it.
+aside. The clock port's driving cell is also left out, so that it is not
+counted into the arcs.
+
+Every arc of the models holds the block's on-chip variation: the 5% early
+and late derates of the constraints (10% on the SRAMs). The writer puts them
+into the setup and hold arcs of the inputs, and ``make handoff`` scales the
+clock-to-output and clock tree arcs by the global derates
+(``scripts/derate_timing_model.py``), since every path that ends at an
+output runs through cells and nets that carry them. A top must therefore
+set its own derate to one on the block's instances, for example::
+
+    set_timing_derate -cell_delay -early 1.0 [get_cells {u_builder0 u_builder1}]
+    set_timing_derate -cell_delay -late 1.0 [get_cells {u_builder0 u_builder1}]
+
+The usual rule, a model without derates that the top derates as a whole,
+can't serve here: an input's check arc holds the block's clock, which the
+derates make early, and its data, which they make late, and no single factor
+on the arc gives both. The derates move the inputs' setup and hold by 10 to
+35 ps (the figures without derates of run 032), which such a model would
+miss. A top that signs off with other derates than the block's must time
+the block flat.
 
 The SDC files are what the flow's constraints resolve to on the routed
 layout. They need no helper script and contain no Tcl variables, only
@@ -75,14 +90,14 @@ literal values in ps and fF. The port budgets keep their reference pin, a
 register near the mean clock arrival at both the slow and the fast corner.
 It is a different register in each revision and mode:
 
-========  =====  ===================================================
+========  =====  =============================================================
 revision  mode   reference pin
-========  =====  ===================================================
-A         func   ``g_lane[0].u_lane.u_fill.queue[15]$_DFFE_PP_/CLK``
-A         shift  ``g_lane[2].u_lane.ctx_valid[1]$_DFFE_PP_/CLK``
-B         func   ``u_ingest.capture_data[0]$_DFF_P_/CLK``
-B         shift  ``u_dispatch.u_scoreboard.unwritten[99]$_DFFE_PP_/CLK``
-========  =====  ===================================================
+========  =====  =============================================================
+A         func   ``g_lane[2].u_lane.grid_wdata[35]$_DFFE_PP_/CLK``
+A         shift  ``u_dispatch.u_scoreboard.unwritten[101]$_DFFE_PP_/CLK``
+B         func   ``g_lane[1].u_lane.u_fill.saved[17]$_DFFE_PP_/CLK``
+B         shift  ``u_dispatch.u_scoreboard.pending[453]$_DFFE_PP_/CLK``
+========  =====  =============================================================
 
 Timed flat in a top, that name takes the instance's prefix. ``make
 handoff`` reads each file in a fresh OpenSTA session with the hand-off
@@ -92,18 +107,22 @@ constraints within 2 ps:
 ========  =====  ======  ============  ===============  ===========  ==============
 revision  mode   corner  setup, flow   setup, hand-off  hold, flow   hold, hand-off
 ========  =====  ======  ============  ===============  ===========  ==============
-A         func   SS      21.80 ps      21.05 ps         28.75 ps     28.75 ps
-A         func   FF      150.78 ps     149.53 ps        9.54 ps      9.54 ps
-A         shift  SS      3198.56 ps    3198.74 ps       30.66 ps     30.66 ps
-A         shift  FF      3319.83 ps    3320.37 ps       10.52 ps     10.52 ps
-B         func   SS      29.93 ps      29.93 ps         26.77 ps     26.77 ps
-B         func   FF      164.51 ps     166.26 ps        9.31 ps      9.31 ps
-B         shift  SS      3223.97 ps    3224.05 ps       31.91 ps     31.91 ps
-B         shift  FF      3335.92 ps    3336.08 ps       10.66 ps     10.66 ps
+A         func   SS      22.65 ps      22.65 ps         29.77 ps     29.77 ps
+A         func   FF      159.79 ps     160.14 ps        10.26 ps     10.26 ps
+A         shift  SS      3209.53 ps    3209.93 ps       31.07 ps     31.07 ps
+A         shift  FF      3331.37 ps    3331.66 ps       10.40 ps     10.40 ps
+B         func   SS      18.15 ps      18.15 ps         26.86 ps     26.86 ps
+B         func   FF      149.67 ps     149.25 ps        8.74 ps      8.74 ps
+B         shift  SS      3204.62 ps    3204.74 ps       30.66 ps     30.66 ps
+B         shift  FF      3323.58 ps    3323.49 ps       10.59 ps     10.59 ps
 ========  =====  ======  ============  ===============  ===========  ==============
 
 The setup differences come from the reference pin, which each one-corner
-session of the flow's constraints picks afresh. The netlist contains the tap
+session of the flow's constraints picks afresh, while the hand-off file
+keeps the one nearest the mean arrival at both corners. The session that
+resolves the files reads the SPEF into each corner; before release 1.0.1 it
+read it into the slow corner only, which put revision B's reference 4.3 ps
+off the fast corner's mean (run 032). The netlist contains the tap
 cells (``TAPCELL_ASAP7_75t_L``), which have no Liberty, so a timer reads
 them as black boxes with a warning.
 
@@ -111,8 +130,11 @@ Pins
 ----
 
 The tables are generated from the final DEFs. Every signal pin is 0.024 um
-wide and reaches 0.084 um into the block. West pins are on M4 and south and
-north pins on M5, all at a pitch of 0.528 um. Revision A:
+wide and reaches 0.084 um into the block. West pins are on M4 at a pitch of
+0.288 um, and south and north pins on M5 at a pitch of 0.528 um. Every
+signal pin has a BUFx4 beside it inside the block (a BUFx24 for ``clk``), so
+the pin sees one cell input or is driven from one cell output, and the wire
+to the rest of the block lies behind that cell. Revision A:
 
 .. include:: pins_revision_a.rst
 
@@ -122,8 +144,8 @@ Revision B:
 
 Every pin keeps its x in revision B, and the west and south pins keep their
 places too. The north pins move down with the north edge by 16.470 um and
-keep their order and pitch. The west pins span 89.0 to
-107.5 um, inside the southern 90% of the edge in both revisions. The south
+keep their order and pitch. The west pins span 2.700 to 12.780 um, in the
+south-west corner below lane 0's SRAM column, in both revisions. The south
 and north buses run from bit 0 in the west to bit 127 in the east, and the
 valid and ready pins lie just west of their bus.
 
@@ -165,43 +187,46 @@ the neighbors that share that budget.
 Clock
 -----
 
-``clk`` enters at 89.004 um on the west edge in both revisions. The
+``clk`` enters at 2.700 um on the west edge in both revisions, the lowest
+of the west pins, and a BUFx24 beside the pin drives the tree's trunk. The
 latencies below were read from the routed layouts with their parasitics,
 one corner per session, from the ``clk`` pin without a driving cell. A
 register's latency is taken midway between its early and late arrival under
 the 5% derates, as sign-off counts it. The last two columns are the models'
-clock tree path delays, with no derate, for a rising clock at the smallest
-input slew of their tables.
+clock tree path delays, which hold the derates, for a rising clock at the
+smallest input slew of their tables.
 
 ========  ======  ======================  ==============  ============  ============
 revision  corner  registers (25,001),     SRAM clock      model, min    model, max
                   min / mean / max, ps    pins (12),      tree path     tree path
                                           mean
 ========  ======  ======================  ==============  ============  ============
-A         SS      276.5 / 292.5 / 305.2   252.3 ps        227.4 ps      315.0 ps
-A         TT      213.7 / 226.8 / 238.2   196.2 ps        178.2 ps      244.4 ps
-A         FF      177.5 / 189.4 / 199.8   163.0 ps        149.3 ps      204.9 ps
-B         SS      270.4 / 285.7 / 300.0   246.6 ps        220.1 ps      307.1 ps
-B         TT      202.9 / 218.3 / 230.8   188.7 ps        170.5 ps      237.3 ps
-B         FF      165.2 / 180.8 / 192.4   155.7 ps        138.4 ps      198.6 ps
+A         SS      333.6 / 346.3 / 359.1   308.8 ps        262.6 ps      386.0 ps
+A         TT      256.1 / 266.6 / 276.9   238.6 ps        203.6 ps      298.0 ps
+A         FF      212.2 / 221.5 / 231.8   198.2 ps        169.6 ps      249.2 ps
+B         SS      306.6 / 326.7 / 344.6   286.9 ps        245.6 ps      370.2 ps
+B         TT      238.0 / 253.8 / 269.9   224.4 ps        190.9 ps      290.4 ps
+B         FF      198.4 / 212.6 / 228.2   188.4 ps        159.3 ps      245.9 ps
 ========  ======  ======================  ==============  ============  ============
 
 The top should balance its clock to the mean register arrival of the
-revision it places: about 293, 227 and 189 ps after the pin at SS, TT and
-FF for revision A, and 286, 218 and 181 ps for revision B, whose tree was
-rebuilt on the smaller die. With the BUFx8 driver of the constraints, the
-flow's own insertion check reads at most 320.3 ps at SS for revision A and
-314.0 ps for revision B, against the limit of 380 ps.
+revision it places: about 346, 267 and 222 ps after the pin at SS, TT and
+FF for revision A, and 327, 254 and 213 ps for revision B, whose tree was
+rebuilt on the smaller die. These are 40 to 55 ps more than in release 1.0,
+because the clock now enters in the south-west corner and through the port
+buffer. With the BUFx8 driver of the constraints, the flow's own insertion
+check reads at most 364.4 ps at SS for revision A and 349.8 ps for revision
+B, against the limit of 380 ps.
 
 The hold margin left in the block at FF is the smaller of the hold figures
-above: 9.5 ps in mode func and 10.5 ps in mode shift for revision A, and
-9.3 ps in mode func and 10.7 ps in mode shift for revision B, by the flow's own parasitics. Flat timing of a
-block in its top can read hold a few picoseconds worse than the block
-alone, so the top should keep the skew between its port registers and the
-block's mean arrival small on the north and south ports, where that margin
-is spent. The timing models read the north outputs' hold at FF up to 4.5 ps
-(revision A) and 2.1 ps (revision B) better than flat timing (see Views in
-a top), so hold at those ports should be signed off flat.
+above: 10.3 ps in mode func and 10.4 ps in mode shift for revision A, and
+8.7 ps in mode func and 10.6 ps in mode shift for revision B, by the flow's
+own parasitics. Flat timing of a block in its top can read hold a few
+picoseconds worse than the block alone, so the top should keep the skew
+between its port registers and the block's mean arrival small on the north
+and south ports, where that margin is spent. The timing models read every
+port's hold within 0.16 ps of flat timing on the better side (see Views in
+a top).
 
 Supply
 ------
@@ -238,9 +263,9 @@ must feed the straps through the top's own grid, and its drop then comes on
 top of the block's. The limit of 2% per rail covers the block alone, so the
 top's share must be budgeted apart.
 
-The block's own drop is an estimate (see Estimates). The whole sign-off runs
-read 1.39% (9.8 mV) for revision A (run 020) and 1.32% (9.2 mV) for revision B
-(run 026) with these bumps.
+The block's own drop is an estimate (see Estimates). The release runs read
+1.41% (9.9 mV) for revision A (run 034) and 1.34% (9.4 mV) for revision B
+(run 035) with these bumps.
 
 Keep-outs and layers
 --------------------
@@ -269,10 +294,11 @@ in each revision's final netlist.
 
 Mode shift runs ``clk`` at 10 ns with ``scan_en`` and ``test_mode`` both at
 1. ``test_mode`` opens every clock gate and holds every SRAM's chip enable
-off. In mode func both pins must be held at 0. OpenSTA passes no rising
-edge through a clock gate whose test enable is held at 1, so in a top timed
-in mode shift the registers behind the block's clock gates are untimed,
-while sign-off times them.
+off. In mode func both pins must be held at 0. Standalone OpenSTA passes no
+rising edge through a clock gate whose test enable is held at 1, so in a top
+that it times flat in mode shift the registers behind the block's clock
+gates are untimed, while sign-off and the layout tool's timer time them. The
+timing models carry those registers' arcs in both modes.
 
 Estimates
 ---------
@@ -282,11 +308,14 @@ and the hand-off models use at SS, TT and FF alike with a 10% derate. Every
 timing figure that passes through an SRAM, including those arcs in the
 models, is therefore an estimate. The IR drop rests on the SRAMs' Liberty
 power plus the 2 mW for each SRAM that the requirements assume, and is an
-estimate too. Sign-off's DRC checks a fifth of the die's windows in each
-run. For revision A, four draws covered 265 of the 459 windows with no
-violation (run 021). Revision B's DRC rests on the draws of its own sign-off
-runs (run 026). The windows not yet checked, among them every window wholly
-over an SRAM, may still hold violations.
+estimate too. Sign-off's DRC checks a fifth of the die's 10 um windows in
+each run, and the draw depends on the seed and on the layout. On the
+release layouts, the release runs' own draws (92 of revision A's 459
+windows, 81 of revision B's 405) were clean (runs 034 and 035). Sixteen
+further draws were mapped for each revision and together hold 364 (A) and
+323 (B) windows, but no run of another draw finished (run 033), so the other
+windows, among them every window wholly over an SRAM, may still hold
+violations.
 
 Differences between the revisions
 ---------------------------------
@@ -303,10 +332,10 @@ edge banks and output buffer   bottom at 47.52 and       8.64 um lower
 lane SRAM columns              as placed                 the same places
 netlist                        as routed                 the same logic, resized
                                                          and rebuffered, new tree
-utilization (own script)       54.62%                    62.10%
-mean register clock latency    292.5 ps                  285.7 ps
+utilization (own script)       54.43%                    62.14%
+mean register clock latency    346.3 ps                  326.7 ps
 at SS
-hold margin at FF, func        9.5 ps                    9.3 ps
+hold margin at FF, func        10.3 ps                   8.7 ps
 VDD bump rows                  4                         3
 =============================  ========================  ========================
 
@@ -315,7 +344,7 @@ placed layouts (``make picture`` and ``make revb-picture``).
 
 A top that may take either revision keeps the space for revision A's
 outline, and fits its clock tree to the revision it places, since the
-latencies differ by about 7 to 9 ps.
+latencies differ by about 9 to 20 ps.
 
 Views in a top
 --------------
@@ -324,79 +353,85 @@ Views in a top
 generates a top that holds two blocks, ``u_builder0`` and ``u_builder1``,
 brings every block port out as a top port with the instance name in front
 (``u_builder0_s_data``), and drives both ``clk`` pins from one top port. The
-top's constraints are each revision's SDC of mode func with the port names
+top's constraints are each revision's SDC of each mode with the port names
 mapped, so every top port keeps its budget, driving cell and load, and the
 clock keeps its period and is propagated. The models have no reference
 register, so in both tops the budgets count from the clock port plus the
-mean register latency of the Clock section. Each corner is then timed in two
-OpenSTA sessions of its own, one with the corner's timing model as the block
-and one flat, with the hand-off netlist and the one SPEF read under each
-instance. The check fails when the worst setup or hold slack of a group of
-ports (south, north or west, inputs or outputs), or of a single port,
-differs between the two by more than 2 ps, the limit of the SDC check above.
-It also holds the north outputs' clock-to-output arcs to the order FF < TT <
-SS. ``make check-views-in-top-selftest`` gives it the SS model as the FF one,
-a north output arc moved by 20 ps either way, an unreadable model, missing
-flat results and a constraint on an unknown port. Each must fail, while the
-good FF model passes at a tolerance of 10 ps.
+mean register latency of the Clock section. Each mode and corner is then
+timed in two sessions of its own, one with the corner's timing model as the
+block and the top's derate set to one on the blocks, and one flat, with the
+hand-off netlist and the one SPEF read under each instance. The sessions
+run in the layout tool's timer. Standalone OpenSTA gives the flat top in
+mode shift no clock behind the block's clock gates, whose test enable is
+then held at 1, so it leaves the north outputs untimed there.
 
-Note that a timer which reads the block's SPEF under each instance leaves
-the clock and every input without their wires, because those nets are
-driven from the top. The check writes them again at the top level from the
-same SPEF. Without them, the flat top took the clock about 40 ps early at FF.
+The check fails when the worst setup or hold slack of any port, or of a
+group of ports (south, north or west, inputs or outputs), differs between
+the two tops by more than 2 ps, the limit of the SDC check above, and when
+the model reads any port's hold more than 0.5 ps better than flat timing,
+at any corner. It also holds the north outputs' clock-to-output arcs to the
+order FF < TT < SS. ``make check-views-in-top-selftest`` gives it the SS
+model as the FF one, a north output arc moved by 20 ps either way, an
+unreadable model, a model of another cell, missing flat results and a
+constraint on an unknown port. Each must fail, while the good FF model
+passes at a tolerance of 10 ps.
 
-The table gives the largest difference between the worst slacks of a group,
-model minus flat, with the derates of the constraints (run 030). A positive figure
-means that the model is optimistic.
+A timer that reads the block's SPEF under each instance leaves the clock and
+every input without their wires, because those nets are driven from the top.
+The check writes them again at the top level from the same SPEF.
 
-========  ======  =========  ==========  ========  =========
-revision  corner  setup, in  setup, out  hold, in  hold, out
-========  ======  =========  ==========  ========  =========
-A         SS      +5.3 ps    -7.1 ps     -6.8 ps   +5.3 ps
-A         TT      +4.9 ps    -6.7 ps     -6.4 ps   +5.3 ps
-A         FF      +4.0 ps    -5.6 ps     -5.3 ps   +4.3 ps
-B         SS      +1.0 ps    -3.5 ps     -2.6 ps   +1.8 ps
-B         TT      +1.3 ps    -2.8 ps     -2.4 ps   +1.8 ps
-B         FF      +1.7 ps    -3.0 ps     -2.5 ps   +2.0 ps
-========  ======  =========  ==========  ========  =========
+Both revisions pass in both modes at SS, TT and FF (run 032). Largest
+difference of a port's worst slack, model minus flat, over every port and
+corner (a positive figure means that the model is optimistic):
 
-Both revisions fail the check, and it stays listed in ``signoff/pending``.
-In every group the model takes the block's clock later than flat timing
-does, by about 4 to 7 ps in revision A and 1 to 3.5 ps in revision B. The
-model gives the ``clk`` pin as one lumped load (17.8 fF in revision A, 11.7
-fF in revision B), while flat timing has the BUFx8 of the constraints drive
-the wire from the pin to the first tree buffers (13.3 and 7.2 fF). With the
-clock port left without a driving cell (``VIEWS_IN_TOP_CLOCK=ideal``), the
-worst slack of every south and north group comes within 1.5 ps of flat
-timing in revision A and 1.8 ps in revision B. At FF the models read the
-hold of the north outputs 4.5 ps (revision A) and 2.1 ps (revision B) more
-optimistic than flat timing, against hold margins of 9.5 and 9.3 ps inside
-the block, so a top should time hold at these ports flat. A few scan inputs
-with long wires from their pins (``scan_in[4]`` in revision A,
-``scan_in[10]`` in revision B) differ by up to 7 ps, and by up to 8.6 ps with
-the ideal clock, because the model lumps their wires into the pin load in
-the same way.
+========  =====  ==================  ==================
+revision  mode   setup               hold
+========  =====  ==================  ==================
+A         func   -0.81 to +0.57 ps   -0.40 to +0.14 ps
+A         shift  -0.81 to +0.15 ps   -0.40 to +0.14 ps
+B         func   -0.82 to +0.41 ps   -0.38 to +0.16 ps
+B         shift  -0.82 to +0.15 ps   -0.38 to +0.16 ps
+========  =====  ==================  ==================
 
-Without derates the models read the setup and hold of every input 10 to 35
-ps more pessimistic than flat timing, while the outputs keep the figures
-above. A top that times with other derates than those of the constraints
-must therefore allow for the derates inside the models' check arcs.
+Run 030 found these views up to 7.1 ps apart from flat timing, with the
+north outputs' hold up to 4.5 ps optimistic. The models gave a pin one
+lumped load for wires of up to 15 fF behind it, 13.3 fF on ``clk`` alone,
+which the top's driver reads without their resistance. Since every pin now
+has its buffer beside it (see Pins), the models' ``clk`` pin is 2.4 fF, the
+BUFx24's input. A top whose own wires to the pins are long was not tried.
 
-A revision takes about 9 minutes on three cores, nearly all of it in the
-three flat sessions, which take 8 to 9 minutes and 2.9 GB each.
+A revision takes about two minutes on four cores; a flat session takes 8
+to 17 s.
+
+The abstract in a placed top
+----------------------------
+
+``make check-placed-top`` places two blocks of one revision side by side in
+a top, each in a slot of revision A's outline with a 21.6 um channel between
+them, and brings every block port out to a top pin straight across from it
+(the two ``clk`` pins share one). The top is fed by a 16 um Pad strap along
+each bump row of the sign-off model, and pdngen lands V9 arrays from it on
+every M9 strap of its own net. In both revisions the router reached all 592
+block pins from outside the blocks with no violation, and every M9 strap of
+both blocks was fed (run 031). Because the obstruction covers the pins on
+every layer, the router enters each pin on its own layer from outside the
+edge (M4 on the west, M5 on the south and north), and the supply can be
+taken only from above M9. ``make check-placed-top-selftest`` shows that the
+check fails when a pin does not touch the edge or is narrower than its
+layer's least width, and when the supply pins leave M9.
 
 What was run
 ------------
 
 For these notes ``make handoff`` and ``make check-handoff-selftest`` were run
-on both revisions' routed layouts, with the views, their checks and the
-slack table above as results. ``make check-insertion-delay``, ``make
-check-scan`` and their revision B counterparts were run on the same
-layouts, and the whole sign-off runs passed (run 020 for revision A, run
-026 for revision B). The clock latencies come from the sessions that write
-the models. ``make check-views-in-top`` and ``make
-check-views-in-top-selftest`` were run on both revisions' views, with the
-results of Views in a top, and the check was run again with
-``VIEWS_IN_TOP_CLOCK=ideal``. That top has no wires of its own and was timed
-in mode func only. The abstract and the supply connection have not yet been
-tried in a placed top.
+on both revisions' routed layouts of release 1.0.1, with the views, their
+checks and the slack tables above as results. ``make check-insertion-delay``,
+``make check-scan`` and their revision B counterparts were run on the same
+layouts, and the release runs of both revisions ended SIGNOFF PASS (runs 034
+and 035). The clock latencies come from the sessions that write the models.
+``make check-views-in-top`` and ``make check-views-in-top-selftest`` were run
+on both revisions' views in both modes, and ``make check-placed-top`` and
+``make check-placed-top-selftest`` on both revisions' abstracts (runs 031 and
+032). The tops of those checks have no cells and no wires of their own that
+were timed, and the placed top was neither timed nor checked for antennas,
+DRC or LVS.

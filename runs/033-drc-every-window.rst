@@ -101,9 +101,24 @@ violation was found or ruled out. No full run of revision B was started.
 Windows checked
 ---------------
 
-Only the release sign-off's default draws are checked: 92 of 459 windows
-(20.0%) in A and 81 of 405 (20.0%) in B, taking that their drc checks
-passed.
+Once revision A's release run had ended, full runs went on beside revision
+B's release run with three cores each (``-j 3``), in the checkout of the same
+layout, marked to be the first that the kernel ends:
+
+==========  =====  ===========================================  ======================================
+revision    seed   result                                       windows checked with the default draw
+==========  =====  ===========================================  ======================================
+A           2      drc PASS, 0 violations (85,184 markers in    166 of 459 (36.2%)
+                   the 19 rules that stock blocks break too),
+                   2,007 s
+==========  =====  ===========================================  ======================================
+
+Together with the release sign-off's default draws (run 034 for revision
+A, whose draw equals the mapped default draw, and run 035 for revision B),
+the dies are checked on 166 of 459 windows (36.2%) in revision A and 81 of
+405 (20.0%) in revision B, with no violation. The other greedy seeds (A: 11,
+4, 5, 3, 8, 15, 1, 12, 10, 16, 14, 6, 9, 13; B: 2, 9, 7, 4, 3, 8, 12, 1, 15,
+11, 16, 5, 6, 10, 14) are not run.
 
 Windows no seed drew
 --------------------
@@ -149,8 +164,9 @@ window repeated) and a run given twice to ``--first`` (exit 1).
 Not run
 -------
 
-The full runs of every greedy seed, of both revisions, and the mapping of
-seeds from 17 on. The rule of 12 seeds in a row without a new
+The full runs of every greedy seed but revision A's seed 2 (and of any seed
+still running when this record was written), and the mapping of seeds from
+17 on. The rule of 12 seeds in a row without a new
 window was not reached for either revision. To go on, the seeds of the
 tables above can be run in full in that order, ``signoff run
 signoff/parowan_dme.toml --only drc --seed N`` (and
