@@ -1,5 +1,5 @@
 Port buffers at the pins, and timing models that agree with flat timing
-======================================================================
+=======================================================================
 
 Run 030 found the timing models up to 7.1 ps (revision A) and 3.5 ps
 (revision B) from flat timing in a top of two blocks, and the north

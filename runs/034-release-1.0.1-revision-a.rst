@@ -1,5 +1,5 @@
 Release run of revision A at commit bf5b382 (release 1.0.1)
-==========================================================
+===========================================================
 
 Commit bf5b382 holds the port-buffered layout scripts and the views they
 give (run 032). We cloned it into a clean checkout beside the project's

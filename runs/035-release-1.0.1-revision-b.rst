@@ -1,5 +1,5 @@
 Release run of revision B at commit f951696 (release 1.0.1)
-==========================================================
+===========================================================
 
 Revision B's first release run, in a clean checkout of commit bf5b382 beside
 the locked limits, was ended by the kernel for want of memory while
