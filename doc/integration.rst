@@ -311,11 +311,12 @@ power plus the 2 mW for each SRAM that the requirements assume, and is an
 estimate too. Sign-off's DRC checks a fifth of the die's 10 um windows in
 each run, and the draw depends on the seed and on the layout. On the
 release layouts, the release runs' own draws (92 of revision A's 459
-windows, 81 of revision B's 405) were clean (runs 034 and 035). Sixteen
-further draws were mapped for each revision and together hold 364 (A) and
-323 (B) windows, but no run of another draw finished (run 033), so the other
-windows, among them every window wholly over an SRAM, may still hold
-violations.
+windows, 81 of revision B's 405) were clean (runs 034 and 035), and so
+were seeds 2 and 11 of revision A and seed 2 of revision B, which bring the
+windows checked to 216 of 459 and 147 of 405 (run 033). Sixteen further
+draws were mapped for each revision and together hold 364 (A) and 323 (B)
+windows; the other windows, among them every window wholly over an SRAM,
+may still hold violations.
 
 Differences between the revisions
 ---------------------------------

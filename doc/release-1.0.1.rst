@@ -85,9 +85,9 @@ What is closed
 What is open
 ------------
 
-- DRC is sampled. Revision A is checked on 166 of its 459 windows
-  (the release draw and seed 2) and revision B on 81 of 405 (its release
-  draw), all clean. Seventeen draws of each were mapped and hold 364 and 323
+- DRC is sampled. Revision A is checked on 216 of its 459 windows
+  (the release draw and seeds 2 and 11) and revision B on 147 of 405 (its
+  release draw and seed 2), all clean. Seventeen draws of each were mapped and hold 364 and 323
   windows; greedy sets of 15 seeds would cover them, but those runs did not
   finish beside the release runs, which needed the machine's memory (run
   033). The 24 windows of each die wholly over an SRAM are drawn once at

@@ -111,14 +111,18 @@ revision    seed   result                                       windows checked 
 A           2      drc PASS, 0 violations (85,184 markers in    166 of 459 (36.2%)
                    the 19 rules that stock blocks break too),
                    2,007 s
+A           11     drc PASS, 0 violations (82,351 markers),     216 of 459 (47.1%)
+                   1,465 s
+B           2      drc PASS, 0 violations (78,357 markers),     147 of 405 (36.3%)
+                   3,717 s
 ==========  =====  ===========================================  ======================================
 
 Together with the release sign-off's default draws (run 034 for revision
 A, whose draw equals the mapped default draw, and run 035 for revision B),
-the dies are checked on 166 of 459 windows (36.2%) in revision A and 81 of
-405 (20.0%) in revision B, with no violation. The other greedy seeds (A: 11,
-4, 5, 3, 8, 15, 1, 12, 10, 16, 14, 6, 9, 13; B: 2, 9, 7, 4, 3, 8, 12, 1, 15,
-11, 16, 5, 6, 10, 14) are not run.
+the dies are checked on 216 of 459 windows (47.1%) in revision A and 147 of
+405 (36.3%) in revision B, with no violation. The other greedy seeds (A: 4,
+5, 3, 8, 15, 1, 12, 10, 16, 14, 6, 9, 13; B: 9, 7, 4, 3, 8, 12, 1, 15, 11,
+16, 5, 6, 10, 14) are not run.
 
 Windows no seed drew
 --------------------
@@ -164,9 +168,8 @@ window repeated) and a run given twice to ``--first`` (exit 1).
 Not run
 -------
 
-The full runs of every greedy seed but revision A's seed 2 (and of any seed
-still running when this record was written), and the mapping of seeds from
-17 on. The rule of 12 seeds in a row without a new
+The full runs of every greedy seed but revision A's seeds 2 and 11 and
+revision B's seed 2, and the mapping of seeds from 17 on. The rule of 12 seeds in a row without a new
 window was not reached for either revision. To go on, the seeds of the
 tables above can be run in full in that order, ``signoff run
 signoff/parowan_dme.toml --only drc --seed N`` (and

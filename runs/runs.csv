@@ -34,5 +34,5 @@ run,rtl,lanes,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,utili
 031-placed-top,a11910d views,3,abstract in a placed top (both revisions),,,,0,0,,,,two blocks of each revision's abstract placed; fed from Pad straps on the bump rows and routed on M2 to M7: 592 of 592 block pins reached; 0 router violations; every M9 supply strap fed; self-test fails on 8 bad inputs
 032-port-buffers,d61f65b,3,GDS and views (both revisions),22.1,0,9.0,26,0,,,,layout tool's figures for A (B: setup 17.6; hold 6.9; overflow 37); west pins in the south-west corner; a buffer beside every pin; models within 0.9 ps of flat timing in both modes with hold at most 0.16 ps optimistic; insertion 364.4 / 349.8 ps
 034-release-1.0.1-revision-a,bf5b382,3,release (revision A),28.0,0,9.7,26,0,17872.9,102308,54.43,revision A SIGNOFF PASS 30 passed with proof and own checks; first start killed for memory; IR 1.41%; arrival 353.0 ps
-033-drc-every-window,d61f65b,3,drc draws mapped (both revisions),,,,,0,,,,default and seeds 1-16 mapped per revision: unions 364 of 459 (A) and 323 of 405 (B); greedy sets of 15 seeds each; seed 2 of A run in full with no violation; checked 166 of 459 (A) and 81 of 405 (B)
+033-drc-every-window,d61f65b,3,drc draws mapped (both revisions),,,,,0,,,,default and seeds 1-16 mapped per revision: unions 364 of 459 (A) and 323 of 405 (B); greedy sets of 15 seeds each; seeds 2 and 11 of A and 2 of B run in full with no violation; checked 216 of 459 (A) and 147 of 405 (B)
 035-release-1.0.1-revision-b,f951696,3,release (revision B),25.8,0,9.0,37,0,17797.1,102560,62.14,revision B SIGNOFF PASS 31 passed with proof and own checks after its wire length was recorded; first run at bf5b382 failed only record; IR 1.34%
