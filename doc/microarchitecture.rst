@@ -158,7 +158,10 @@ dme_clock_gate         ``clk``, ``enable``, ``test_mode``, ``gclk``
 =====================  =============================================================
 
 Every SRAM wrapper also has ``clk`` and ``test_mode``, which holds the chip
-enables off. Read data appears in the cycle after the read and holds until the
+enables off. The wrapper gates the macro's clock with the port's enable
+(``ce``, ``read_en`` or ``write_en``), so the macro sees a clock edge only at
+the end of a cycle in which that port is enabled, and on every cycle in test
+mode. Read data appears in the cycle after the read and holds until the
 next read. A single-port SRAM's read data is unknown after a write. A
 candidate store read of a word that is written in the same cycle returns the
 old word. Read data must be registered before any logic that is not local to

@@ -15,7 +15,9 @@ set block [ord::get_db_block]
 # SRAM clock pins off the tree
 # The tree builder would give the SRAMs a macro tree of their own, which
 # clocks them well before their registers. They are taken off here and get
-# branches of their own from the same source net once the tree stands.
+# branches of their own from the same source net once the tree stands. A
+# port behind its own clock gate is taken off at the gate's clock input, so
+# that the gate stays beside its SRAM and the branch drives the gate.
 set macro_clocks {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -27,15 +29,22 @@ foreach inst [$block getInsts] {
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
       continue
     }
-    lappend macro_clocks [list $iterm [[$iterm getNet] getName]]
-    $iterm disconnect
+    set load $iterm
+    foreach other [[$iterm getNet] getITerms] {
+      set gate [$other getInst]
+      if {[$other isOutputSignal] && [string match $macro_gate_pattern [[$gate getMaster] getName]]} {
+        set load [$gate findITerm $macro_gate_clock_pin]
+      }
+    }
+    lappend macro_clocks [list $load [[$load getNet] getName] $iterm]
+    $load disconnect
     incr found
   }
   if {!$found} {
     error "cts.tcl: [$inst getName] has no clock on any of $macro_clock_pins"
   }
 }
-puts "cts: [llength $macro_clocks] SRAM clock pins taken off the tree"
+puts "cts: [llength $macro_clocks] SRAM clock loads taken off the tree"
 
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
@@ -87,8 +96,8 @@ proc clock_arrival {pin} {
   return [expr {($early + $late) / 2}]
 }
 
-proc pins_of {name iterms} {
-  lmap iterm $iterms {get_pins -of_objects [get_cells $name] -filter "name == [[$iterm getMTerm] getName]"}
+proc pins_of {iterms} {
+  lmap iterm $iterms {get_pins -of_objects [get_cells [[$iterm getInst] getName]] -filter "name == [[$iterm getMTerm] getName]"}
 }
 
 # Registers' mean arrival
@@ -108,17 +117,19 @@ puts [format "cts: registers' mean clock arrival %.1f ps, SRAM target %.1f ps" $
 set dbu [$block getDefUnits]
 set macro_pins [dict create]
 foreach entry $macro_clocks {
-  lassign $entry iterm source
-  dict lappend macro_pins $source [[$iterm getInst] getName] $iterm
+  lassign $entry load source iterm
+  dict lappend macro_pins $source [[$iterm getInst] getName] $load $iterm
 }
 dict for {source entries} $macro_pins {
   set net [$block findNet $source]
   set by_macro [dict create]
-  foreach {name iterm} $entries {
-    dict lappend by_macro $name $iterm
+  set macro_terms [dict create]
+  foreach {name load iterm} $entries {
+    dict lappend by_macro $name $load
+    dict lappend macro_terms $name $iterm
   }
   set columns {}
-  dict for {name iterms} $by_macro {
+  dict for {name iterms} $macro_terms {
     lassign [[lindex $iterms 0] getAvgXY] found x y
     set x [expr {double($x) / $dbu}]
     set y [expr {double($y) / $dbu}]
@@ -146,9 +157,8 @@ dict for {source entries} $macro_pins {
     set column_pins {}
     set ys {}
     foreach name $names {
-      set iterms [dict get $by_macro $name]
-      lappend column_pins {*}[pins_of $name $iterms]
-      lassign [[lindex $iterms 0] getAvgXY] found pin_x pin_y
+      lappend column_pins {*}[pins_of [dict get $by_macro $name]]
+      lassign [[lindex [dict get $macro_terms $name] 0] getAvgXY] found pin_x pin_y
       lappend ys [expr {double($pin_y) / $dbu}]
     }
     set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
@@ -165,8 +175,7 @@ dict for {source entries} $macro_pins {
         if {$best ne "" && $distance >= $best_distance} {
           continue
         }
-        set other_name [[$other getInst] getName]
-        if {[clock_arrival [lindex [pins_of $other_name [list $other]] 0]] > $target - $macro_branch_delay} {
+        if {[clock_arrival [lindex [pins_of [list $other]] 0]] > $target - $macro_branch_delay} {
           continue
         }
         set best $trunk
@@ -190,13 +199,14 @@ dict for {source entries} $macro_pins {
       -buffer_name macro_clock_column -net_name macro_clock_column
 
     foreach name $names {
-      set iterms [dict get $by_macro $name]
-      lassign [[lindex $iterms 0] getAvgXY] found pin_x pin_y
+      set loads [dict get $by_macro $name]
+      set macro_pin [lindex [pins_of [dict get $macro_terms $name]] 0]
+      lassign [[lindex $loads 0] getAvgXY] found pin_x pin_y
       set pin_location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]]
-      set head [insert_buffer -buffer_cell $macro_clock_buffer -load_pins [pins_of $name $iterms] \
+      set head [insert_buffer -buffer_cell $macro_clock_buffer -load_pins [pins_of $loads] \
         -location $pin_location -buffer_name macro_clock_buffer -net_name macro_clock]
       estimate_parasitics -placement
-      set arrival [clock_arrival [lindex [pins_of $name $iterms] 0]]
+      set arrival [clock_arrival $macro_pin]
 
       # Delay buffers ahead of the macro's own until it reaches the target
       set added 0
@@ -205,7 +215,7 @@ dict for {source entries} $macro_pins {
           -load_pins [get_pins -of_objects $head -filter "direction == input"] \
           -location $pin_location -buffer_name macro_clock_delay -net_name macro_clock_delay]
         estimate_parasitics -placement
-        set arrival [clock_arrival [lindex [pins_of $name $iterms] 0]]
+        set arrival [clock_arrival $macro_pin]
         incr added
       }
       puts [format "cts: %s through %d delay buffers, clock at %.1f ps" $name $added $arrival]

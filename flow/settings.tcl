@@ -131,6 +131,8 @@ set clock_cluster_size 30
 set clock_cluster_diameter 60
 set clock_max_skew 30
 set macro_clock_pins {clk wclk rclk}
+set macro_gate_pattern ICG*
+set macro_gate_clock_pin CLK
 set macro_column_distance 30
 set macro_branch_delay 100
 set macro_column_buffer BUFx16f_ASAP7_75t_L

@@ -9,8 +9,20 @@ module dme_sram_edge (
   output logic [127:0] rdata
 );
 
-  fakeram_256x128 u_macro (
+  logic macro_clk;
+
+  // Clock gate
+  // The macro draws its clock-pin energy on every edge, whether or not the
+  // macro is enabled, so its clock runs only in the cycles that access it.
+  dme_clock_gate u_clock_gate (
     .clk(clk),
+    .enable(ce),
+    .test_mode(test_mode),
+    .gclk(macro_clk)
+  );
+
+  fakeram_256x128 u_macro (
+    .clk(macro_clk),
     .ce_in(ce && !test_mode),
     .we_in(we),
     .addr_in(addr),
