@@ -162,3 +162,45 @@ Second reading
      - medium
      - Each loaded edge's corner values are compared with the anchors used.
      - ``edges`` (case e)
+
+SRAM clock gates
+----------------
+
+Release 1.1 put a clock gate in front of every SRAM clock pin (specification,
+section Clocking). The change was read in the same way, by a reader who had
+no part in it, with the wrappers, the tree stage and the bench's gate
+checker. Cases worked without a fault: read data held over idle cycles, a
+single-port read after a write, a candidate store's read of a word written
+in the same cycle, the first cycle after reset, test mode and scan shift,
+glitches on the enables, setup and hold of the enables at the gates, the
+new mutant sites, and revision B's rebuilt tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F
+     - With the gate driving the 25 fF macro pin alone (over 80 ps at SS) and
+       the branch taps still chosen for a 100 ps branch, five SRAMs were
+       clocked 20 to 42 ps after their target, at or after the registers'
+       mean, which costs hold at the SRAM inputs.
+     - medium
+     - A buffer after each gate drives the macro pin, the branch delay is
+       150 ps, and the tree stage stops if an SRAM is clocked more than
+       20 ps after its target.
+     - the tree stage's log of every layout (run 037)
+   * - G
+     - The bench's rule that a gate must be idle at some time in a workload
+       run applies to the first eight gate checkers. With 22 gates these are
+       now SRAM gates and lane 0's, so an enable of lane 1's or lane 2's gate
+       stuck high passes the workload run.
+     - low
+     - None in this release, because the testbench is locked. The checker
+       still fails any gate whose clock runs while its enable is low. The
+       rule should name every gate when the bench is next opened.
+     - listed as a bench limitation (README, open items)

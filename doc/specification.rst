@@ -608,16 +608,19 @@ Clocking
 --------
 
 ``clk`` enters on the west edge. The tree is built from clock buffers on M5
-wires, with the SRAM clock pins hung on the register tree, and the insertion
-delay at SS is at most 380 ps to match the neighbors that share the south
-budget. Each lane and the packer have a clock gate (``dme_clock_gate``, an
-ICG cell whose test enable is ``test_mode``), and synthesis adds gates for
-enabled register groups. Every SRAM port has a gate of its own in its
-wrapper, enabled by the port's chip, read or write enable, because the
-macros draw their clock-pin energy on every edge whether or not they are
-enabled. A candidate store has one gate for its read port and one for its
-write port, and each single-port SRAM has one, so there are 18 SRAM gates.
-The tree builder sees each of them as one sink beside its SRAM.
+wires, and the insertion delay at SS is at most 380 ps to match the neighbors
+that share the south budget. Each column of SRAMs gets a branch of its own,
+tapped from the register tree where it runs early enough, so that the SRAMs
+are clocked about 30 ps before the registers' mean. Each lane and the packer
+have a clock gate (``dme_clock_gate``, an ICG cell whose test enable is
+``test_mode``), and synthesis adds gates for enabled register groups.
+
+Every SRAM port has a gate of its own in its wrapper, enabled by the port's
+chip, read or write enable, because the macros draw their clock-pin energy
+on every edge whether or not they are enabled. A candidate store has a gate
+for each of its two ports and a single-port SRAM has one, so there are
+5 x LANES + 3 SRAM gates (18 at three lanes). Each gate stands in its SRAM's
+branch, with a buffer after it that drives the macro pin.
 
 A lane's gate enable is high in reset, in a cycle in which the bus carries a
 beat for the lane, and while the lane holds a triangle in either grid slot,

@@ -205,6 +205,19 @@ dict for {source entries} $macro_pins {
       set pin_location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]]
       set head [insert_buffer -buffer_cell $macro_clock_buffer -load_pins [pins_of $loads] \
         -location $pin_location -buffer_name macro_clock_buffer -net_name macro_clock]
+
+      # A clock gate driving the macro's 25 fF pin alone took over 80 ps and
+      # slowed the pin's edge to about 160 ps, so a buffer after the gate
+      # drives the pin.
+      foreach load $loads iterm [dict get $macro_terms $name] {
+        if {[$load getInst] eq [$iterm getInst]} {
+          continue
+        }
+        lassign [$iterm getAvgXY] found macro_x macro_y
+        insert_buffer -buffer_cell $macro_clock_buffer -load_pins [pins_of [list $iterm]] \
+          -location [list [expr {double($macro_x) / $dbu}] [expr {double($macro_y) / $dbu}]] \
+          -buffer_name macro_clock_pin -net_name macro_clock_pin
+      }
       estimate_parasitics -placement
       set arrival [clock_arrival $macro_pin]
 
@@ -219,6 +232,9 @@ dict for {source entries} $macro_pins {
         incr added
       }
       puts [format "cts: %s through %d delay buffers, clock at %.1f ps" $name $added $arrival]
+      if {$arrival > $target + $macro_clock_step} {
+        error [format "cts.tcl: %s clocked at %.1f ps, after its target of %.1f ps" $name $arrival $target]
+      }
     }
   }
 }

@@ -122,7 +122,8 @@ set port_buffer BUFx4_ASAP7_75t_L
 # BUFx8 came to 379 ps at one register. Each column of SRAMs gets a branch
 # of its own, tapped where the free tree runs at least the branch delay
 # ahead of the SRAM target, so that the macros are clocked just before the
-# registers' mean.
+# registers' mean. The branch delay covers three buffers, the port's clock
+# gate and the buffer after it.
 set clock_wire_layer M5
 set clock_buffers {BUFx16f_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx24_ASAP7_75t_L
@@ -134,7 +135,7 @@ set macro_clock_pins {clk wclk rclk}
 set macro_gate_pattern ICG*
 set macro_gate_clock_pin CLK
 set macro_column_distance 30
-set macro_branch_delay 100
+set macro_branch_delay 150
 set macro_column_buffer BUFx16f_ASAP7_75t_L
 set macro_clock_buffer BUFx12_ASAP7_75t_L
 set macro_clock_delay_buffer BUFx4_ASAP7_75t_L
