@@ -642,7 +642,14 @@ stores stacked in a column (42 + 33.6 + 33.6 = 109.2 um), pins facing the
 lane's logic. Lanes west of the centre use MY and lanes east of it R0, so the
 macro columns sit at the strip edges and no channel lies between two facing
 pin edges. Macros stay in R0 and MY because their pins are on M4 along one
-side.
+side. Global placement starts with each lane's registers held to its strip,
+so that no lane's logic stands on both sides of another lane's column, where
+its wires would have to cross the SRAMs on M6. The lanes' edge staging
+registers, which feed the banks' write select in the channel between the
+banks, are held in a band just above the banks during the timing-driven
+placement. Placed south of the output buffer instead, their write data ran
+west past the south end of the east bank beside the return bus, and the
+global route overflowed there.
 
 Utilization is the standard-cell area (taps, buffers and clock cells
 included, fill and decap excluded) over the core area less the macro area.
@@ -729,7 +736,7 @@ suggest, because the macro area stays the same in both revisions.
 Revision B is an ECO of revision A's routed layout. The lane columns keep
 their places, since they were centred between the south edge and revision
 B's north edge from the start. The centre column was not, so revision B
-moves the edge banks and the output buffer down by 8.64 um (four macro
+moves the edge banks and the output buffer down by 12.96 um (six macro
 rows). That widens the band above them, where the packer's staging
-registers and the north bus run, from 14 um to 22.6 um, and leaves 37 um
-below them for the south port's logic.
+registers, the lanes' edge staging registers and the north bus run, from
+14 um to 27.0 um, and leaves 32.4 um below them for the south port's logic.

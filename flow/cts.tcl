@@ -240,12 +240,11 @@ dict for {source entries} $macro_pins {
 }
 
 # Clock port buffer
-# The tree's root buffer stands near the centre of the registers, well away
-# from the clk pin in the south-west corner. A buffer beside the pin drives
-# that wire, so that the pin sees one cell input, as every other port does
-# (flow/scan_stitch.tcl), and a timing model holds the wire in its arcs
-# instead of lumping it into the pin's load (run 030). Wire repair then
-# splits the wire if it is longer than the buffer can drive.
+# The tree's root stands near the centre of the registers, some 100 um east
+# of the clk pin in lane 0's channel (flow/pins.tcl). A buffer beside the pin
+# drives that wire, so that the pin sees one cell input, as every other port
+# does (flow/scan_stitch.tcl), and a timing model holds the wire in its arcs
+# instead of lumping it into the pin's load (run 030).
 set clk_term [$block findBTerm clk]
 set clk_net [$clk_term getNet]
 set clk_box [$clk_term getBBox]
@@ -270,9 +269,72 @@ foreach iterm [$clock_port_inst getITerms] {
   }
 }
 global_connect
+
+# Top of the tree
+# The tree builder roots the tree near the registers' centre as if the clock
+# arrived there. It starts with a root buffer of the port buffer's own cell,
+# and in one build of revision B also with a buffer that branched at the
+# centre and sent the clock back west to branches that the trunk had already
+# passed. With the pin this close, such buffers only repeat the port buffer's
+# drive. Each buffer that the trunk drives alone is therefore removed, as
+# long as the trunk then reaches its farthest load within
+# clock_trunk_max_length. At this stage that took 14 to 15 ps off the
+# insertion delay where the root buffer alone went, and 42 ps where the
+# branching buffer went too. Wire repair is left off the trunk, because it
+# put a BUFx6f in front of the far branch alone and skewed the tree by 61 ps.
+proc trunk_reach {net x y} {
+  set reach 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found load_x load_y
+      set reach [expr {max($reach, abs($load_x - $x) + abs($load_y - $y))}]
+    }
+  }
+  return $reach
+}
+
+lassign [[$clock_port_inst findITerm Y] getAvgXY] found port_x port_y
+set removed {}
+while {1} {
+  set loads {}
+  foreach iterm [$clock_tree_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] != 1} {
+    break
+  }
+  set inst [[lindex $loads 0] getInst]
+  if {![get_property [get_lib_cells -of_objects [get_cells [$inst getName]]] is_buffer]} {
+    break
+  }
+  set output_net NULL
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set output_net [$iterm getNet]
+    }
+  }
+  if {$output_net eq "NULL" || [trunk_reach $output_net $port_x $port_y] > $clock_trunk_max_length * $dbu} {
+    break
+  }
+  lappend removed "[$inst getName] ([[$inst getMaster] getName])"
+  remove_buffers [get_cells [$inst getName]]
+  set clock_tree_net [$block findNet clk_tree]
+  if {$clock_tree_net eq "NULL"} {
+    error "cts.tcl: the clock trunk lost its net clk_tree"
+  }
+}
 estimate_parasitics -placement
-repair_clock_nets
-puts "cts: clock port buffer $clock_port_buffer at the clk pin"
+set branches 0
+foreach iterm [$clock_tree_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    incr branches
+  }
+}
+puts [format "cts: clock port buffer %s at the clk pin drives %d branches, the farthest %.1f um away; removed %s" \
+  $clock_port_buffer $branches [expr {double([trunk_reach $clock_tree_net $port_x $port_y]) / $dbu}] \
+  [expr {[llength $removed] ? [join $removed ", "] : "none"}]]
 
 # Port budgets follow the tree
 set ::clock_tree_built 1

@@ -176,8 +176,37 @@ foreach term [$block getBTerms] {
 puts "revb_floorplan: $moved north pins moved down by [expr {$shift * $micron}] um"
 
 # Taps on the new rows, cut around the macros as in revision A
+# A row that holds a FIRM cell is not cut (ODB-0386), and its rails then run
+# through the macro. The clock port buffer in lane 0's channel stands in a
+# row that crosses the edge banks' new places, so FIRM cells in rows beside
+# a macro are PLACED while the rows are cut, and FIRM again after.
+set macros {}
+set firm {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros [$inst getBBox]
+  } elseif {[$inst getPlacementStatus] eq "FIRM"} {
+    lappend firm $inst
+  }
+}
+set firm [lmap inst $firm {
+  set box [$inst getBBox]
+  set beside 0
+  foreach macro $macros {
+    if {[$box yMin] < [$macro yMax] + $halo && [$box yMax] > [$macro yMin] - $halo} {
+      set beside 1
+    }
+  }
+  if {!$beside} continue
+  $inst setPlacementStatus PLACED
+  set inst
+}]
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
+foreach inst $firm {
+  $inst setPlacementStatus FIRM
+}
+puts "revb_floorplan: [llength $firm] FIRM cells beside macros kept PLACED while the rows were cut"
 
 write_db $::env(STAGE_DIR)/taps.odb
 write_def $::env(STAGE_DIR)/taps.def

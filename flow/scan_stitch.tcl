@@ -92,8 +92,9 @@ proc buffer_pins {inst} {
 
 # Scan flops in curve order
 # The die is mapped onto the curve, and each clock domain (the net at the
-# flops' clock pins) stays together, ordered by its centre, so that a chain
-# crosses between gated branches of the tree as seldom as it can.
+# flops' clock pins) stays together place by place, ordered by the place's
+# centre, so that a chain crosses between gated branches of the tree as
+# seldom as it can.
 set die [$block getDieArea]
 set curve_order 10
 set cell_size [expr {max([$die dx], [$die dy]) / double(1 << $curve_order) + 1}]
@@ -102,36 +103,60 @@ proc curve_key {x y} {
   hilbert_index [expr {int(($x - [$die xMin]) / $cell_size)}] [expr {int(($y - [$die yMin]) / $cell_size)}] $curve_order
 }
 
-set flops {}
-set domain_x [dict create]
-set domain_y [dict create]
-set domain_count [dict create]
+set domains [dict create]
+set flop_count 0
 foreach inst [$block getInsts] {
   if {![string match $scan_flop_pattern [[$inst getMaster] getName]]} {
     continue
   }
   set domain [[[$inst findITerm CLK] getNet] getName]
   lassign [centre_of $inst] x y
-  lappend flops [list $inst $domain [curve_key $x $y]]
-  dict incr domain_count $domain
-  dict set domain_x $domain [expr {[dict exists $domain_x $domain] ? [dict get $domain_x $domain] + $x : $x}]
-  dict set domain_y $domain [expr {[dict exists $domain_y $domain] ? [dict get $domain_y $domain] + $y : $y}]
+  dict lappend domains $domain [list [curve_key $x $y] $x $y $inst]
+  incr flop_count
 }
-set flop_count [llength $flops]
 if {$flop_count < $scan_chain_count} {
   error "scan_stitch.tcl: $flop_count scan flops for $scan_chain_count chains"
 }
-set domain_key [dict create]
-dict for {domain count} $domain_count {
-  dict set domain_key $domain [curve_key [expr {[dict get $domain_x $domain] / $count}] [expr {[dict get $domain_y $domain] / $count}]]
-}
+
+# Places of a domain
+# A domain can stand in two places far apart, such as a lane's context
+# registers, most of them by the dispatch and a few in the lane's strip. It is
+# cut wherever two of its flops in curve order lie more than 50 um apart, and
+# each place is ordered by its own centre, so that the chain does not cross the
+# die and back for a few flops.
+set place_gap [expr {50.0 * [$block getDefUnits]}]
 set ordered {}
-foreach flop $flops {
-  lassign $flop inst domain key
-  lappend ordered [list [dict get $domain_key $domain] $domain $key $inst]
+set place_count 0
+dict for {domain members} $domains {
+  set places {}
+  set place {}
+  foreach member [lsort -integer -index 0 $members] {
+    lassign $member key x y
+    if {[llength $place] && abs($x - $last_x) + abs($y - $last_y) > $place_gap} {
+      lappend places $place
+      set place {}
+    }
+    lappend place $member
+    lassign [list $x $y] last_x last_y
+  }
+  lappend places $place
+  foreach place $places {
+    set sum_x 0
+    set sum_y 0
+    foreach member $place {
+      incr sum_x [lindex $member 1]
+      incr sum_y [lindex $member 2]
+    }
+    set place_key [curve_key [expr {$sum_x / [llength $place]}] [expr {$sum_y / [llength $place]}]]
+    foreach member $place {
+      lassign $member key x y inst
+      lappend ordered [list $place_key $domain $place_count $key $inst]
+    }
+    incr place_count
+  }
 }
-set ordered [lsort -integer -index 0 [lsort -index 1 [lsort -integer -index 2 $ordered]]]
-puts "scan_stitch: $flop_count flops in [dict size $domain_count] clock domains"
+set ordered [lsort -integer -index 0 [lsort -index 1 [lsort -integer -index 2 [lsort -integer -index 3 $ordered]]]]
+puts "scan_stitch: $flop_count flops in [dict size $domains] clock domains, $place_count places"
 
 # Chains
 # Chains differ in length by one flop at most. SDFH has only QN, so each hop
@@ -150,7 +175,7 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   $output connect $previous
 
   for {set index $first} {$index <= $last} {incr index} {
-    set inst [lindex $ordered $index 3]
+    set inst [lindex $ordered $index 4]
     set si [$inst findITerm SI]
     $si disconnect
     $si connect $previous

@@ -47,13 +47,17 @@ set channel_mouth_depth 3.24
 set pin_hor_layer M4
 set pin_ver_layer M5
 set west_pin_share 0.90
-# West pins stand below the lowest macro within west_macro_reach of the
-# core's west edge, on every sixth M4 track (0.288 um), as long as the
-# other pins.
+# Reset and test pins stand below the lowest macro within west_macro_reach
+# of the core's west edge, on every sixth M4 track (0.288 um), as long as
+# the other pins.
 set west_macro_reach 5.0
 set west_pin_margin 0.5
 set west_pin_tracks 6
 set west_pin_length 0.084
+# The clock tree's root stood at half the core's height in both revisions
+# of release 1.0.1 (81.4 um in A, 73.6 um in B, at the tree stage), so clk
+# enters on the west edge as near that height as the macros allow.
+set clock_root_height_share 0.5
 set pin_min_distance 0.5
 set pin_corner_avoidance 5.0
 
@@ -128,6 +132,10 @@ set clock_wire_layer M5
 set clock_buffers {BUFx16f_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_port_buffer BUFx24_ASAP7_75t_L
+# The port buffer drives the trunk to the tree's first branches alone up to
+# this reach. From lane 0's channel the farthest lay 156 um (A) and 177 um
+# (B) away, with 82 and 87 ps of slew there at SS.
+set clock_trunk_max_length 200
 set clock_cluster_size 30
 set clock_cluster_diameter 60
 set clock_max_skew 30

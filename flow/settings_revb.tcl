@@ -11,5 +11,9 @@ set revision_b_place_density 0.66
 # Floorplan
 # The edge banks and the output buffer move down by this much, in whole
 # macro rows of 2.16 um, to widen the band between them and the new north edge.
+# That band also holds the three lanes' edge staging registers and the edge
+# table's write select, some 1,100 registers. A drop of 8.64 um left it 22.6 um
+# deep, and the global route 17 tracks over the reserve there. At 12.96 um it
+# is 27.0 um deep, and 32.4 um stay below the banks for the south port's logic.
 set centre_masters {fakeram_256x128 fakeram7_64x256}
-set revision_b_centre_drop 8.64
+set revision_b_centre_drop 12.96
