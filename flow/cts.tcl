@@ -46,6 +46,37 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $macro_clocks] SRAM clock loads taken off the tree"
 
+# Clock gate drive
+# The gates that synthesis uses are ICGx2. On the branch that set the
+# insertion delay, through the packer's gate and then one that synthesis
+# added, each ICGx2 took 35 to 50 ps to drive the first buffers of its own
+# subtree, with a 77 ps edge. Every gate on the register tree is therefore
+# swapped for the same gate of a stronger drive, 0.1 um wider, before the
+# tree is built. The SRAM gates drive one buffer each and stay as they are.
+set gate_master [[ord::get_db] findMaster $clock_gate_cell]
+set swapped 0
+foreach inst [$block getInsts] {
+  if {![string match $macro_gate_pattern [[$inst getMaster] getName]] || [$inst getMaster] eq $gate_master} {
+    continue
+  }
+  set output [$inst findITerm GCLK]
+  if {[$output getNet] eq "NULL"} {
+    continue
+  }
+  set drives_macro 0
+  foreach iterm [[$output getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set drives_macro 1
+    }
+  }
+  if {!$drives_macro} {
+    $inst swapMaster $gate_master
+    incr swapped
+  }
+}
+detailed_placement
+puts "cts: $swapped register clock gates swapped to $clock_gate_cell"
+
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
   -max_skew $clock_max_skew

@@ -132,6 +132,7 @@ set clock_wire_layer M5
 set clock_buffers {BUFx16f_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_port_buffer BUFx24_ASAP7_75t_L
+set clock_gate_cell ICGx3_ASAP7_75t_L
 # The port buffer drives the trunk to the tree's first branches alone up to
 # this reach. From lane 0's channel the farthest lay 156 um (A) and 177 um
 # (B) away, with 82 and 87 ps of slew there at SS.
