@@ -12,10 +12,11 @@ pins sit on the west edge, and the east edge has no pins. Signals stay on M1
 to M7 inside the block, and the supply is taken from the block's own M9
 straps.
 
-Every figure below was read from the routed layouts of release 1.0.1 or
-from their hand-off views, unless a section says otherwise. Both layouts
-come from the layout scripts of commit d61f65b, which put a buffer beside
-every pin (run 032).
+Every figure below was read from the routed layouts of release 1.1 or from
+their hand-off views, unless a section says otherwise. Both layouts come
+from the layout scripts of commit c41a1d2, which put a buffer beside every
+pin (run 032), gate every SRAM port's clock and bring ``clk`` in next to the
+tree's root (run 037).
 
 Hand-off views
 --------------
@@ -93,10 +94,10 @@ It is a different register in each revision and mode:
 ========  =====  =============================================================
 revision  mode   reference pin
 ========  =====  =============================================================
-A         func   ``g_lane[2].u_lane.grid_wdata[35]$_DFFE_PP_/CLK``
-A         shift  ``u_dispatch.u_scoreboard.unwritten[101]$_DFFE_PP_/CLK``
-B         func   ``g_lane[1].u_lane.u_fill.saved[17]$_DFFE_PP_/CLK``
-B         shift  ``u_dispatch.u_scoreboard.pending[453]$_DFFE_PP_/CLK``
+A         func   ``g_lane[1].u_lane.u_edges.stage[257]$_DFFE_PP_/CLK``
+A         shift  ``u_dispatch.u_scoreboard.unwritten[458]$_DFFE_PP_/CLK``
+B         func   ``g_lane[1].u_lane.u_drain.d3_store[18]$_DFFE_PP_/CLK``
+B         shift  ``u_dispatch.u_scoreboard.pending[56]$_DFFE_PP_/CLK``
 ========  =====  =============================================================
 
 Timed flat in a top, that name takes the instance's prefix. ``make
@@ -107,14 +108,14 @@ constraints within 2 ps:
 ========  =====  ======  ============  ===============  ===========  ==============
 revision  mode   corner  setup, flow   setup, hand-off  hold, flow   hold, hand-off
 ========  =====  ======  ============  ===============  ===========  ==============
-A         func   SS      22.65 ps      22.65 ps         29.77 ps     29.77 ps
-A         func   FF      159.79 ps     160.14 ps        10.26 ps     10.26 ps
-A         shift  SS      3209.53 ps    3209.93 ps       31.07 ps     31.07 ps
-A         shift  FF      3331.37 ps    3331.66 ps       10.40 ps     10.40 ps
-B         func   SS      18.15 ps      18.15 ps         26.86 ps     26.86 ps
-B         func   FF      149.67 ps     149.25 ps        8.74 ps      8.74 ps
-B         shift  SS      3204.62 ps    3204.74 ps       30.66 ps     30.66 ps
-B         shift  FF      3323.58 ps    3323.49 ps       10.59 ps     10.59 ps
+A         func   SS      20.13 ps      20.13 ps         18.93 ps     18.93 ps
+A         func   FF      168.75 ps     168.91 ps        9.15 ps      9.15 ps
+A         shift  SS      3237.13 ps    3236.69 ps       31.11 ps     31.11 ps
+A         shift  FF      3338.36 ps    3338.28 ps       9.15 ps      9.15 ps
+B         func   SS      23.31 ps      23.31 ps         26.98 ps     26.98 ps
+B         func   FF      169.72 ps     168.17 ps        8.59 ps      8.59 ps
+B         shift  SS      3229.61 ps    3230.63 ps       31.65 ps     31.65 ps
+B         shift  FF      3343.49 ps    3344.16 ps       9.97 ps      9.97 ps
 ========  =====  ======  ============  ===============  ===========  ==============
 
 The setup differences come from the reference pin, which each one-corner
@@ -144,8 +145,11 @@ Revision B:
 
 Every pin keeps its x in revision B, and the west and south pins keep their
 places too. The north pins move down with the north edge by 16.470 um and
-keep their order and pitch. The west pins span 2.700 to 12.780 um, in the
-south-west corner below lane 0's SRAM column, in both revisions. The south
+keep their order and pitch. ``clk`` stands at 67.500 um on the west edge, in
+lane 0's channel between its grid buffer and first candidate store, which is
+the free place on that edge nearest the height of the tree's root. The reset
+and test pins span 2.700 to 12.492 um, in the south-west corner below lane
+0's SRAM column. Both places are the same in both revisions. The south
 and north buses run from bit 0 in the west to bit 127 in the east, and the
 valid and ready pins lie just west of their bus.
 
@@ -187,8 +191,8 @@ the neighbors that share that budget.
 Clock
 -----
 
-``clk`` enters at 2.700 um on the west edge in both revisions, the lowest
-of the west pins, and a BUFx24 beside the pin drives the tree's trunk. The
+``clk`` enters at 67.500 um on the west edge in both revisions, and a BUFx24
+beside the pin drives the tree's trunk straight to the first branches. The
 latencies below were read from the routed layouts with their parasitics,
 one corner per session, from the ``clk`` pin without a driving cell. A
 register's latency is taken midway between its early and late arrival under
@@ -201,31 +205,31 @@ revision  corner  registers (25,001),     SRAM clock      model, min    model, m
                   min / mean / max, ps    pins (12),      tree path     tree path
                                           mean
 ========  ======  ======================  ==============  ============  ============
-A         SS      333.6 / 346.3 / 359.1   308.8 ps        262.6 ps      386.0 ps
-A         TT      256.1 / 266.6 / 276.9   238.6 ps        203.6 ps      298.0 ps
-A         FF      212.2 / 221.5 / 231.8   198.2 ps        169.6 ps      249.2 ps
-B         SS      306.6 / 326.7 / 344.6   286.9 ps        245.6 ps      370.2 ps
-B         TT      238.0 / 253.8 / 269.9   224.4 ps        190.9 ps      290.4 ps
-B         FF      198.4 / 212.6 / 228.2   188.4 ps        159.3 ps      245.9 ps
+A         SS      275.5 / 288.3 / 302.6   252.6 ps        222.2 ps      326.6 ps
+A         TT      210.1 / 221.4 / 232.8   194.8 ps        172.6 ps      251.6 ps
+A         FF      172.3 / 184.2 / 196.2   161.9 ps        144.4 ps      212.0 ps
+B         SS      281.6 / 293.1 / 307.8   260.7 ps        233.8 ps      332.8 ps
+B         TT      212.7 / 225.3 / 240.1   201.1 ps        179.2 ps      258.5 ps
+B         FF      173.0 / 187.3 / 201.9   166.9 ps        146.6 ps      217.3 ps
 ========  ======  ======================  ==============  ============  ============
 
 The top should balance its clock to the mean register arrival of the
-revision it places: about 346, 267 and 222 ps after the pin at SS, TT and
-FF for revision A, and 327, 254 and 213 ps for revision B, whose tree was
-rebuilt on the smaller die. These are 40 to 55 ps more than in release 1.0,
-because the clock now enters in the south-west corner and through the port
-buffer. With the BUFx8 driver of the constraints, the flow's own insertion
-check reads at most 364.4 ps at SS for revision A and 349.8 ps for revision
-B, against the limit of 380 ps.
+revision it places: about 288, 221 and 184 ps after the pin at SS, TT and
+FF for revision A, and 293, 225 and 187 ps for revision B, whose tree was
+rebuilt on the smaller die. These are 58 ps (A) and 34 ps (B) less at SS
+than in release 1.0.1, so a top balanced to release 1.0.1 must be balanced
+again. The SRAM clock pins now sit behind a clock gate each and are clocked
+about 36 ps before the registers' mean. With the BUFx8 driver of the
+constraints, the flow's own insertion check reads at most 307.9 ps at SS for
+revision A and 313.1 ps for revision B, against the limit of 380 ps.
 
 The hold margin left in the block at FF is the smaller of the hold figures
-above: 10.3 ps in mode func and 10.4 ps in mode shift for revision A, and
-8.7 ps in mode func and 10.6 ps in mode shift for revision B, by the flow's
-own parasitics. Flat timing of a block in its top can read hold a few
+above: 9.2 ps in modes func and shift for revision A, and 8.6 ps in mode
+func and 10.0 ps in mode shift for revision B, by the flow's own parasitics. Flat timing of a block in its top can read hold a few
 picoseconds worse than the block alone, so the top should keep the skew
 between its port registers and the block's mean arrival small on the north
 and south ports, where that margin is spent. The timing models read every
-port's hold within 0.16 ps of flat timing on the better side (see Views in
+port's hold within 0.20 ps of flat timing on the better side (see Views in
 a top).
 
 Supply
@@ -264,8 +268,9 @@ top of the block's. The limit of 2% per rail covers the block alone, so the
 top's share must be budgeted apart.
 
 The block's own drop is an estimate (see Estimates). The release runs read
-1.41% (9.9 mV) for revision A (run 034) and 1.34% (9.4 mV) for revision B
-(run 035) with these bumps.
+0.84% (5.9 mV) for revision A (run 038) and 0.88% (6.1 mV) for revision B
+(run 039) with these bumps, less than in release 1.0.1 because the SRAM
+clocks now run only in the cycles that use them.
 
 Keep-outs and layers
 --------------------
@@ -310,13 +315,11 @@ models, is therefore an estimate. The IR drop rests on the SRAMs' Liberty
 power plus the 2 mW for each SRAM that the requirements assume, and is an
 estimate too. Sign-off's DRC checks a fifth of the die's 10 um windows in
 each run, and the draw depends on the seed and on the layout. On the
-release layouts, the release runs' own draws (92 of revision A's 459
-windows, 81 of revision B's 405) were clean (runs 034 and 035), and so
-were seeds 2 and 11 of revision A and seed 2 of revision B, which bring the
-windows checked to 216 of 459 and 147 of 405 (run 033). Sixteen further
-draws were mapped for each revision and together hold 364 (A) and 323 (B)
-windows; the other windows, among them every window wholly over an SRAM,
-may still hold violations.
+release 1.1 layouts, the release runs' own draws (92 of revision A's 459
+windows, 81 of revision B's 405) were clean (runs 038 and 039). Sixteen
+further draws were mapped for each revision and together hold 372 (A) and
+326 (B) windows (run 040); the windows that no run has checked, among them
+nearly every window wholly over an SRAM, may still hold violations.
 
 Differences between the revisions
 ---------------------------------
@@ -328,15 +331,15 @@ outline                        262.656 x 164.160 um      262.656 x 147.690 um
 north pins                     on the north edge         on the new north edge,
                                                          16.470 um lower, same x
 south and west pins            as in the tables          the same places
-edge banks and output buffer   bottom at 47.52 and       8.64 um lower
+edge banks and output buffer   bottom at 47.52 and       12.96 um lower
                                84.24 um
 lane SRAM columns              as placed                 the same places
 netlist                        as routed                 the same logic, resized
                                                          and rebuffered, new tree
-utilization (own script)       54.43%                    62.14%
-mean register clock latency    346.3 ps                  326.7 ps
+utilization (own script)       54.67%                    62.44%
+mean register clock latency    288.3 ps                  293.1 ps
 at SS
-hold margin at FF, func        10.3 ps                   8.7 ps
+hold margin at FF, func        9.2 ps                    8.6 ps
 VDD bump rows                  4                         3
 =============================  ========================  ========================
 
@@ -381,17 +384,18 @@ A timer that reads the block's SPEF under each instance leaves the clock and
 every input without their wires, because those nets are driven from the top.
 The check writes them again at the top level from the same SPEF.
 
-Both revisions pass in both modes at SS, TT and FF (run 032). Largest
-difference of a port's worst slack, model minus flat, over every port and
-corner (a positive figure means that the model is optimistic):
+Both revisions pass in both modes at SS, TT and FF, on the views of commit
+43ed3a3 (run 037). Largest difference of a port's worst slack, model minus
+flat, over every port and corner (a positive figure means that the model is
+optimistic):
 
 ========  =====  ==================  ==================
 revision  mode   setup               hold
 ========  =====  ==================  ==================
-A         func   -0.81 to +0.57 ps   -0.40 to +0.14 ps
-A         shift  -0.81 to +0.15 ps   -0.40 to +0.14 ps
-B         func   -0.82 to +0.41 ps   -0.38 to +0.16 ps
-B         shift  -0.82 to +0.15 ps   -0.38 to +0.16 ps
+A         func   -0.67 to +0.55 ps   -0.23 to +0.11 ps
+A         shift  -0.67 to +0.15 ps   -0.23 to +0.11 ps
+B         func   -0.70 to +0.53 ps   -0.23 to +0.20 ps
+B         shift  -0.70 to +0.15 ps   -0.23 to +0.20 ps
 ========  =====  ==================  ==================
 
 Run 030 found these views up to 7.1 ps apart from flat timing, with the
@@ -414,7 +418,8 @@ them, and brings every block port out to a top pin straight across from it
 each bump row of the sign-off model, and pdngen lands V9 arrays from it on
 every M9 strap of its own net. In both revisions the router reached all 592
 block pins from outside the blocks with no violation, and every M9 strap of
-both blocks was fed (run 031). Because the obstruction covers the pins on
+both blocks was fed (run 031), and again on the views of commit 43ed3a3 (run
+037). Because the obstruction covers the pins on
 every layer, the router enters each pin on its own layer from outside the
 edge (M4 on the west, M5 on the south and north), and the supply can be
 taken only from above M9. ``make check-placed-top-selftest`` shows that the
@@ -424,15 +429,16 @@ layer's least width, and when the supply pins leave M9.
 What was run
 ------------
 
-For these notes ``make handoff`` and ``make check-handoff-selftest`` were run
-on both revisions' routed layouts of release 1.0.1, with the views, their
-checks and the slack tables above as results. ``make check-insertion-delay``,
-``make check-scan`` and their revision B counterparts were run on the same
-layouts, and the release runs of both revisions ended SIGNOFF PASS (runs 034
-and 035). The clock latencies come from the sessions that write the models.
-``make check-views-in-top`` and ``make check-views-in-top-selftest`` were run
-on both revisions' views in both modes, and ``make check-placed-top`` and
-``make check-placed-top-selftest`` on both revisions' abstracts (runs 031 and
-032). The tops of those checks have no cells and no wires of their own that
-were timed, and the placed top was neither timed nor checked for antennas,
-DRC or LVS.
+For these notes ``make handoff``, ``make handoff-views`` and ``make
+pin-table`` were run on both revisions' routed layouts of release 1.1 (commit
+c41a1d2's scripts), with the views, their checks and the slack tables above
+as results, and the release runs rebuilt the same views and ended SIGNOFF
+PASS (runs 038 and 039), ``make check-handoff-selftest``,
+``make check-insertion-delay``, ``make check-scan`` and their revision B
+counterparts included. The clock latencies come from the sessions that
+write the models. ``make check-views-in-top`` and ``make
+check-views-in-top-selftest`` were run on both revisions' views in both
+modes, and ``make check-placed-top`` and ``make check-placed-top-selftest``
+on both revisions' abstracts (run 037). The tops of those checks have no
+cells and no wires of their own that were timed, and the placed top was
+neither timed nor checked for antennas, DRC or LVS.

@@ -178,7 +178,7 @@ hold at FF, flow                 +10.3 ps       +9.1 ps        +8.7 ps        +8
 setup at SS, sign-off            +28.0 ps       +26.8 ps       +25.8 ps       +31.4 ps
 hold at FF, sign-off             +9.7 ps        +8.8 ps        +9.0 ps        +8.3 ps
 insertion delay, own check       364.4 ps       307.9 ps       349.8 ps       313.1 ps
-utilization, own script          54.43%         55.1%          62.14%         62.44%
+utilization, own script          54.43%         54.67%         62.14%         62.44%
 ===============================  =============  =============  =============  =============
 
 The sign-off figures of the new layouts come from a run with ``--only

@@ -36,3 +36,8 @@ run,rtl,lanes,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,utili
 034-release-1.0.1-revision-a,bf5b382,3,release (revision A),28.0,0,9.7,26,0,17872.9,102308,54.43,revision A SIGNOFF PASS 30 passed with proof and own checks; first start killed for memory; IR 1.41%; arrival 353.0 ps
 033-drc-every-window,d61f65b,3,drc draws mapped (both revisions),,,,,0,,,,default and seeds 1-16 mapped per revision: unions 364 of 459 (A) and 323 of 405 (B); greedy sets of 15 seeds each; seeds 2 and 11 of A and 2 of B run in full with no violation; checked 216 of 459 (A) and 147 of 405 (B)
 035-release-1.0.1-revision-b,f951696,3,release (revision B),25.8,0,9.0,37,0,17797.1,102560,62.14,revision B SIGNOFF PASS 31 passed with proof and own checks after its wire length was recorded; first run at bf5b382 failed only record; IR 1.34%
+036-power-breakdown,1f3f868,3,power breakdown of release 1.0.1 (both revisions),,,,,,,,,SRAM clock pins 50.9 of 103.4 mW (A) whatever their enables; clock network 11.0 mW; registers 11.9 mW; standard-cell leakage 0.16 mW
+037-power-clock-entry-route,c41a1d2,3,GDS and views (both revisions),20.1,0,9.1,1,0,17951.7,,54.67,layout tool's figures for A (B: setup 22.8; hold 8.6; overflow 5 first route / 1 after repair); SRAM clock gates: power 70.14 / 69.60 mW against 103.44 / 102.46; clk at 67.5 um; insertion 307.9 / 313.1 ps; sign-off setup +26.8 / +31.4 ps
+038-release-1.1-revision-a,43ed3a3,3,release (revision A),26.8,0,8.8,1,0,17951.7,103485,54.67,revision A SIGNOFF PASS 30 passed with proof and own checks; power 70.1 mW; IR 0.84%; arrival 293.9 ps; insertion 307.9 ps (own check)
+039-release-1.1-revision-b,43ed3a3,3,release (revision B),31.4,0,8.3,5,0,17882.4,103412,62.44,revision B SIGNOFF PASS 31 passed with proof and own checks; frozen against the new A database; power 69.6 mW; IR 0.88%; insertion 313.1 ps (own check); overflow 5 at the first route / 1 after repair
+040-drc-draws-release-1.1,43ed3a3,3,drc draws mapped (both revisions),,,,,0,,,,default and seeds 1-16 mapped on the release 1.1 GDS: unions 372 of 459 (A) and 326 of 405 (B); default plus five greedy seeds reach two thirds (307 and 275)
