@@ -88,10 +88,10 @@ What is closed
 What is still open
 ------------------
 
-- DRC has checked only the release runs' draws on the release 1.1 GDS, 92
-  of 459 windows (A) and 81 of 405 (B). The draws of seeds 1 to 16 are
-  mapped (run 040), and the default draw with five greedy seeds would reach
-  two thirds of each die.
+- DRC has checked 282 of 459 windows (61.4%) of revision A and 257 of 405
+  (63.5%) of revision B on the release GDS, with no violation: the release
+  draws and four greedy seeds each (run 040). Seed 12 of A and seed 11 of B
+  would bring both over two thirds.
 - Revision B's first global route is at the limit of 5 tracks over the
   reserve.
 - The fill reads of the candidate stores, the ungated registers, RVT cells

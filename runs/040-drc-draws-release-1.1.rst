@@ -84,8 +84,31 @@ all                      24         2          21         1
 Full runs
 ---------
 
-No seed beyond the release runs' own draws was run in full on these GDS
-files in this run, so the windows checked are the release draws: 92 of 459
-in revision A (run 038, no violation) and 81 of 405 in revision B (run
-039). The greedy seeds above are the ones to run next, each with its own
-``--out``, four at a time and with no release run beside them.
+Once both release runs had ended, the greedy seeds were run in full on the
+same GDS files in the checkout that built them (checksums checked before
+each run), ``signoff run CONFIG --only drc --seed N -j 3`` with its own
+``--out``, four at a time on three cores each and with nothing else on the
+machine. Each run's draw equals the one mapped above.
+
+========  =====  ==================================  ======  ==========================
+revision  seed   result                              time    windows checked with the
+                                                             release draw
+========  =====  ==================================  ======  ==========================
+A         2      drc PASS, 0 violations (83,480      1,522   163 of 459
+                 markers in 19 rules that stock      s
+                 blocks break too)
+A         11     drc PASS, 0 violations (79,651)     1,473   215 of 459
+A         4      drc PASS, 0 violations (82,558)     1,405   252 of 459
+A         1      drc PASS, 0 violations (80,855)     1,405   282 of 459 (61.4%)
+B         3      drc PASS, 0 violations (75,625)     1,323   145 of 405
+B         6      drc PASS, 0 violations (76,151)     1,365   195 of 405
+B         12     drc PASS, 0 violations (74,958)     1,317   231 of 405
+B         4      drc PASS, 0 violations (76,673)     1,276   257 of 405 (63.5%)
+========  =====  ==================================  ======  ==========================
+
+With the release runs' own draws (runs 038 and 039), 282 of revision A's 459
+windows (61.4%) and 257 of revision B's 405 (63.5%) are checked, with no
+violation. Two thirds needs seed 12 of revision A (25 more windows, 307)
+and seed 11 of revision B (18 more, 275); both were started last and had
+not ended when this record was written. The windows that no mapped draw
+holds (87 in A, 79 in B) are not checked by any run.
