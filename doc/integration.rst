@@ -315,9 +315,9 @@ models, is therefore an estimate. The IR drop rests on the SRAMs' Liberty
 power plus the 2 mW for each SRAM that the requirements assume, and is an
 estimate too. Sign-off's DRC checks a fifth of the die's 10 um windows in
 each run, and the draw depends on the seed and on the layout. On the
-release 1.1 layouts, the release runs' own draws and four further seeds of
-each revision were clean, which checks 282 of revision A's 459 windows and
-257 of revision B's 405 (runs 038 to 040). Seventeen mapped draws of each
+release 1.1 layouts, the release runs' own draws and five further seeds of
+each revision were clean, which checks 307 of revision A's 459 windows and
+275 of revision B's 405 (runs 038 to 040). Seventeen mapped draws of each
 revision hold 372 (A) and 326 (B) windows; the windows that no run has
 checked, among them nearly every window wholly over an SRAM, may still hold
 violations.

@@ -88,10 +88,10 @@ What is closed
 What is still open
 ------------------
 
-- DRC has checked 282 of 459 windows (61.4%) of revision A and 257 of 405
-  (63.5%) of revision B on the release GDS, with no violation: the release
-  draws and four greedy seeds each (run 040). Seed 12 of A and seed 11 of B
-  would bring both over two thirds.
+- DRC has checked 307 of 459 windows (66.9%) of revision A and 275 of 405
+  (67.9%) of revision B on the release GDS, with no violation: the release
+  draws and five greedy seeds each (run 040). The rest of each die is not
+  checked, and 87 (A) and 79 (B) windows are in no mapped draw.
 - Revision B's first global route is at the limit of 5 tracks over the
   reserve.
 - The fill reads of the candidate stores, the ungated registers, RVT cells

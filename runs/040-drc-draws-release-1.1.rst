@@ -99,16 +99,17 @@ A         2      drc PASS, 0 violations (83,480      1,522   163 of 459
                  blocks break too)
 A         11     drc PASS, 0 violations (79,651)     1,473   215 of 459
 A         4      drc PASS, 0 violations (82,558)     1,405   252 of 459
-A         1      drc PASS, 0 violations (80,855)     1,405   282 of 459 (61.4%)
+A         1      drc PASS, 0 violations (80,855)     1,405   282 of 459
+A         12     drc PASS, 0 violations (82,344)     1,372   307 of 459 (66.9%)
 B         3      drc PASS, 0 violations (75,625)     1,323   145 of 405
 B         6      drc PASS, 0 violations (76,151)     1,365   195 of 405
 B         12     drc PASS, 0 violations (74,958)     1,317   231 of 405
-B         4      drc PASS, 0 violations (76,673)     1,276   257 of 405 (63.5%)
+B         4      drc PASS, 0 violations (76,673)     1,276   257 of 405
+B         11     drc PASS, 0 violations (75,487)     1,282   275 of 405 (67.9%)
 ========  =====  ==================================  ======  ==========================
 
-With the release runs' own draws (runs 038 and 039), 282 of revision A's 459
-windows (61.4%) and 257 of revision B's 405 (63.5%) are checked, with no
-violation. Two thirds needs seed 12 of revision A (25 more windows, 307)
-and seed 11 of revision B (18 more, 275); both were started last and had
-not ended when this record was written. The windows that no mapped draw
-holds (87 in A, 79 in B) are not checked by any run.
+With the release runs' own draws (runs 038 and 039), 307 of revision A's 459
+windows (66.9%) and 275 of revision B's 405 (67.9%) are checked, with no
+violation, which is over two thirds of each die. Seeds 12 (A) and 11 (B)
+ran last, two at a time. The windows that no mapped draw holds (87 in A,
+79 in B) are not checked by any run.

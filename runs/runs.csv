@@ -40,4 +40,4 @@ run,rtl,lanes,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,utili
 037-power-clock-entry-route,c41a1d2,3,GDS and views (both revisions),20.1,0,9.1,1,0,17951.7,,54.67,layout tool's figures for A (B: setup 22.8; hold 8.6; overflow 5 first route / 1 after repair); SRAM clock gates: power 70.14 / 69.60 mW against 103.44 / 102.46; clk at 67.5 um; insertion 307.9 / 313.1 ps; sign-off setup +26.8 / +31.4 ps
 038-release-1.1-revision-a,43ed3a3,3,release (revision A),26.8,0,8.8,1,0,17951.7,103485,54.67,revision A SIGNOFF PASS 30 passed with proof and own checks; power 70.1 mW; IR 0.84%; arrival 293.9 ps; insertion 307.9 ps (own check)
 039-release-1.1-revision-b,43ed3a3,3,release (revision B),31.4,0,8.3,5,0,17882.4,103412,62.44,revision B SIGNOFF PASS 31 passed with proof and own checks; frozen against the new A database; power 69.6 mW; IR 0.88%; insertion 313.1 ps (own check); overflow 5 at the first route / 1 after repair
-040-drc-draws-release-1.1,43ed3a3,3,drc draws mapped (both revisions),,,,,0,,,,default and seeds 1-16 mapped on the release 1.1 GDS: unions 372 of 459 (A) and 326 of 405 (B); seeds 2 11 4 1 (A) and 3 6 12 4 (B) run in full with no violation: checked 282 of 459 and 257 of 405
+040-drc-draws-release-1.1,43ed3a3,3,drc draws mapped (both revisions),,,,,0,,,,default and seeds 1-16 mapped on the release 1.1 GDS: unions 372 of 459 (A) and 326 of 405 (B); seeds 2 11 4 1 12 (A) and 3 6 12 4 11 (B) run in full with no violation: checked 307 of 459 and 275 of 405
