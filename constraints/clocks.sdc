@@ -3,7 +3,7 @@
 if {$SIGNOFF_MODE eq "shift"} {
   set clock_period 10000.0
 } else {
-  set clock_period 952.0
+  set clock_period [dict get $grade period]
 }
 
 create_clock -name clk -period $clock_period [get_ports clk]

@@ -3,7 +3,7 @@
 if {$SIGNOFF_MODE eq "shift"} {
   set north_budget [expr {0.45 * $clock_period}]
 } else {
-  set north_budget 430.0
+  set north_budget [dict get $grade north]
 }
 
 set_input_delay {*}$outside -max $north_budget [get_ports n_ready]

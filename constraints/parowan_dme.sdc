@@ -10,6 +10,25 @@ if {![info exists SIGNOFF_MODE]} {
 if {$SIGNOFF_MODE ni {func shift}} {
   error "parowan_dme.sdc: unknown mode $SIGNOFF_MODE"
 }
+
+# Speed grade
+# Revision A and B run at 1.05 GHz. The 1.15 GHz grade of revision A keeps
+# the neighbours' shares of the period: south 65%, north 45% and west 50%.
+if {![info exists SPEED_GRADE]} {
+  if {[info exists ::env(SPEED_GRADE)]} {
+    set SPEED_GRADE $::env(SPEED_GRADE)
+  } else {
+    set SPEED_GRADE 1050
+  }
+}
+set speed_grades {
+  1050 {period 952.0 south 620.0 north 430.0 west 475.0}
+  1150 {period 869.0 south 565.0 north 393.0 west 434.0}
+}
+if {![dict exists $speed_grades $SPEED_GRADE]} {
+  error "parowan_dme.sdc: unknown speed grade $SPEED_GRADE"
+}
+set grade [dict get $speed_grades $SPEED_GRADE]
 set constraint_dir [file dirname [file normalize [info script]]]
 
 source [file join $constraint_dir clocks.sdc]

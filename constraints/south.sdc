@@ -3,7 +3,7 @@
 if {$SIGNOFF_MODE eq "shift"} {
   set south_budget [expr {0.65 * $clock_period}]
 } else {
-  set south_budget 620.0
+  set south_budget [dict get $grade south]
 }
 
 set_input_delay {*}$outside -max $south_budget [get_ports {s_data[*] s_valid}]

@@ -3,7 +3,7 @@
 if {$SIGNOFF_MODE eq "shift"} {
   set west_budget [expr {0.50 * $clock_period}]
 } else {
-  set west_budget 475.0
+  set west_budget [dict get $grade west]
 }
 
 set_input_delay {*}$outside -max $west_budget [get_ports {rst_n test_mode scan_en scan_in[*]}]
