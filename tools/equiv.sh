@@ -31,6 +31,16 @@ fi
 if [ -n "${EQUIV_UNSET:-}" ]; then
   echo "unset_registers: $EQUIV_UNSET" >> "$run_dir/equiv.yaml"
 fi
+# Liberty of the cell flavours beyond synthesis's own, which layout may swap
+# in: EQUIV_EXTRA_LIBERTY
+if [ -n "${EQUIV_EXTRA_LIBERTY:-}" ]; then
+  extra=$(for file in $EQUIV_EXTRA_LIBERTY; do printf ", '%s'" "$file"; done)
+  sed -i "s|^\(liberty_files: \[.*\)\]$|\1$extra]|" "$run_dir/equiv.yaml"
+  grep -q "^liberty_files: .*$(basename "${EQUIV_EXTRA_LIBERTY##* }")'\]$" "$run_dir/equiv.yaml" || {
+    echo "equiv.sh: the extra Liberty files were not added to the job"
+    exit 5
+  }
+fi
 if [ -n "${EQUIV_BUDGET_S:-}" ]; then
   sed -i "s/^budget_wall_s: .*/budget_wall_s: $EQUIV_BUDGET_S/" "$run_dir/equiv.yaml"
 fi
