@@ -4,7 +4,14 @@ FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 # LANES follows the top's default, so the RTL holds the one value
 LANES ?= $(shell sed -n 's/.*parameter int LANES = \([0-9]*\).*/\1/p' rtl/parowan_dme.sv)
-BUILD ?= build
+# Speed grade
+# Revisions A and B run at 1.05 GHz. SPEED_GRADE=1150 builds revision A's
+# 1.15 GHz grade by the same rules, in a build folder of its own.
+SPEED_GRADE ?= 1050
+GRADE_BUILD := $(if $(filter 1050,$(SPEED_GRADE)),build,build/grade_$(SPEED_GRADE))
+BUILD ?= $(GRADE_BUILD)
+SIGNOFF_CONFIG := signoff/$(if $(filter 1050,$(SPEED_GRADE)),parowan_dme,parowan_dme_$(SPEED_GRADE)).toml
+LIMITS_FILE := $(SIGNOFF_CONFIG:.toml=.limits.toml)
 SYNTH_DIR := $(BUILD)/synth
 FLOW_DIR := $(BUILD)/flow
 NETLIST := $(SYNTH_DIR)/parowan_dme.v
@@ -13,9 +20,10 @@ include tools/tools.mk
 
 RTL_FILES ?= $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv rtl/parowan_dme.sv,$(sort $(wildcard rtl/*.sv))) rtl/parowan_dme.sv
 SDC_FILES := $(sort $(wildcard constraints/*.sdc))
-SETTINGS := flow/settings.tcl flow/libraries.tcl flow/corners.tcl flow/pin_buffers.tcl
+SETTINGS := flow/settings.tcl flow/cells.tcl flow/libraries.tcl flow/corners.tcl flow/pin_buffers.tcl \
+  $(wildcard flow/settings_$(SPEED_GRADE).tcl)
 
-export PLATFORM_DIR LANES
+export PLATFORM_DIR LANES SPEED_GRADE
 export SYNTH_DIR NETLIST
 export STAGE_DIR := $(FLOW_DIR)
 export SDC_FILE := constraints/parowan_dme.sdc
@@ -26,7 +34,8 @@ STAGES := floorplan macros pins taps power scan global_place scan_stitch detail_
 
 .PHONY: all synth $(STAGES) place route gds report early equiv equiv-free-x signoff signoff-run check-floorplan check-scan \
   check-layers check-insertion-delay check-slvt check-utilization check-reset-x check-reset-x-selftest \
-  check-selftest signoff-a signoff-b release release-a release-b bump-sources picture picture-routed picture-congestion worst-paths worst-paths-selftest \
+  check-grade-floorplan check-grade-selftest release-1150 signoff-1150 \
+  check-selftest signoff-a signoff-b release release-a release-b bump-sources picture picture-routed picture-congestion worst-paths worst-paths-selftest path-classes \
   clean ci FORCE
 all: report
 
@@ -40,14 +49,19 @@ define stamp
 endef
 
 # Synthesis
+# Every grade starts from the netlist synthesized for 1.05 GHz, which layout
+# repair then speeds up. Synthesized for 1.15 GHz, the netlist came out 1.5%
+# larger, and the first placement's centre column overflowed (GPL-0301).
+SYNTH_GRADE := 1050
+
 $(SYNTH_DIR)/synth.stamp: FORCE
-	$(call stamp,$(RTL_FILES) $(SDC_FILES) $(SYNTH_TOOL_FILES),LANES=$(LANES) $(RTL_FILES))
+	$(call stamp,$(RTL_FILES) $(SDC_FILES) $(SYNTH_TOOL_FILES),LANES=$(LANES) SPEED_GRADE=$(SYNTH_GRADE) $(RTL_FILES))
 
 # The netlist comes last, so that a failed reference leaves it out of date.
 $(NETLIST): $(SYNTH_DIR)/synth.stamp
 	rm -f $(SYNTH_DIR)/run.json
 	$(REFERENCE) > $(SYNTH_DIR)/reference.log 2>&1 || { tail -20 $(SYNTH_DIR)/reference.log; exit 1; }
-	RTL_FILES="$(RTL_FILES)" $(SYNTH) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	SPEED_GRADE=$(SYNTH_GRADE) RTL_FILES="$(RTL_FILES)" $(SYNTH) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -h . $(SYNTH_DIR)/wns.rpt
 
 synth: $(NETLIST)
@@ -70,7 +84,7 @@ final_input := $(FLOW_DIR)/eco.odb
 
 define layout_stage
 $(FLOW_DIR)/$(1).stamp: FORCE $$($(1)_input)
-	$$(call stamp,flow/$(1).tcl $(SETTINGS) $(SDC_FILES) $(TOOL_FILES) $$($(1)_input),$(1))
+	$$(call stamp,flow/$(1).tcl $(SETTINGS) $(SDC_FILES) $(TOOL_FILES) $$($(1)_input),$(1) $(SPEED_GRADE))
 
 $(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).stamp
 	$$(LAYOUT) flow/$(1).tcl > $(FLOW_DIR)/$(1).log 2>&1 || { tail -20 $(FLOW_DIR)/$(1).log; exit 1; }
@@ -83,7 +97,7 @@ place: detail_place
 
 # Timing and area at placement
 $(FLOW_DIR)/report.stamp: FORCE $(FLOW_DIR)/detail_place.odb
-	$(call stamp,flow/report.tcl $(SETTINGS) $(SDC_FILES) $(TOOL_FILES) $(FLOW_DIR)/detail_place.odb,report)
+	$(call stamp,flow/report.tcl $(SETTINGS) $(SDC_FILES) $(TOOL_FILES) $(FLOW_DIR)/detail_place.odb,report $(SPEED_GRADE))
 
 $(FLOW_DIR)/reports/summary.txt: $(FLOW_DIR)/report.stamp
 	$(LAYOUT) flow/report.tcl > $(FLOW_DIR)/report.log 2>&1 || { tail -20 $(FLOW_DIR)/report.log; exit 1; }
@@ -97,15 +111,23 @@ route: final
 
 # GDS of the final layout
 MACRO_MASTERS := $(shell sed -n 's/^set macro_masters {\(.*\)}/\1/p' flow/settings.tcl)
+CELL_FLAVOURS := $(shell sed -n 's/^set cell_flavours {\(.*\)}/\1/p' $(filter flow/settings%,$(SETTINGS)) | tail -1)
+CELL_LEFS := $(foreach flavour,$(CELL_FLAVOURS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
 
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb flow/gds.py
 	klayout -zz -r flow/gds.py -rd platform_dir=$(PLATFORM_DIR) -rd def_file=$(FLOW_DIR)/final.def \
-	  -rd gds_file=$@ -rd macros="$(MACRO_MASTERS)" > $(FLOW_DIR)/gds.log 2>&1 || { tail -20 $(FLOW_DIR)/gds.log; exit 1; }
+	  -rd gds_file=$@ -rd macros="$(MACRO_MASTERS)" -rd flavours="$(CELL_FLAVOURS)" > $(FLOW_DIR)/gds.log 2>&1 || { tail -20 $(FLOW_DIR)/gds.log; exit 1; }
 	tail -1 $(FLOW_DIR)/gds.log
 
 gds: $(FLOW_DIR)/final.gds
 
 # Final netlist against the RTL, in mode func
+# The layout may swap in cells of flavours that synthesis does not use.
+EQUIV_EXTRA_LIBERTY := $(foreach flavour,$(filter-out L,$(CELL_FLAVOURS)),$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_, \
+  AO_$(flavour)VT_SS_nldm_211120.lib.gz INVBUF_$(flavour)VT_SS_nldm_220122.lib.gz OA_$(flavour)VT_SS_nldm_211120.lib.gz \
+  SIMPLE_$(flavour)VT_SS_nldm_211120.lib.gz SEQ_$(flavour)VT_SS_nldm_220123.lib))
+export EQUIV_EXTRA_LIBERTY
+
 equiv: $(FLOW_DIR)/final.odb
 	$(EQUIV) $(SYNTH_DIR) $(FLOW_DIR)/final.v $(BUILD)/equiv
 
@@ -116,7 +138,7 @@ equiv-free-x: $(FLOW_DIR)/final.odb
 # Scan chains of the final netlist, traced and shifted
 check-scan: $(FLOW_DIR)/final.odb
 	python3 scripts/check_scan_chains.py --netlist $(FLOW_DIR)/final.v --chains 16 \
-	  --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(addprefix $(PLATFORM_DIR)/lef/,$(addsuffix .lef,$(MACRO_MASTERS)))
+	  --lef $(CELL_LEFS) $(addprefix $(PLATFORM_DIR)/lef/,$(addsuffix .lef,$(MACRO_MASTERS)))
 
 # Insertion delay at the slow corner, from the final parasitics
 INSERTION_LIMIT_PS ?= 380
@@ -127,17 +149,27 @@ check-insertion-delay: $(FLOW_DIR)/final.odb
 
 # Constraints and taps on the placed design
 early: $(FLOW_DIR)/detail_place.odb
-	signoff run signoff/parowan_dme.toml --early $(FLOW_DIR)/detail_place.def
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/detail_place.def
 
 # Floorplan and scan targets on the placed design
 check-floorplan: $(FLOW_DIR)/detail_place.odb
 	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/detail_place.def --settings flow/settings.tcl \
-	  --limits signoff/parowan_dme.limits.toml --platform $(PLATFORM_DIR)
+	  --limits $(LIMITS_FILE) --platform $(PLATFORM_DIR) --flavours $(CELL_FLAVOURS)
+
+# Outline, rows, pins and macros of a speed grade against revision A's, whose
+# stages up to the taps are built in revision A's own folder
+check-grade-floorplan: $(FLOW_DIR)/final.odb
+	$(MAKE) SPEED_GRADE=1050 BUILD=build taps
+	python3 scripts/check_same_floorplan.py --def $(FLOW_DIR)/final.def --reference build/flow/taps.def
+
+# The same check on a copy with the clock pin moved and one with an SRAM moved
+check-grade-selftest: check-grade-floorplan
+	GRADE_DEF=$(FLOW_DIR)/final.def REFERENCE_DEF=build/flow/taps.def bash tests/check_grade_selftest.sh
 
 # Signal and power layers of the routed design
 check-layers: $(FLOW_DIR)/final.odb
 	python3 scripts/check_floorplan.py --routed --def $(FLOW_DIR)/final.def --settings flow/settings.tcl \
-	  --limits signoff/parowan_dme.limits.toml --platform $(PLATFORM_DIR)
+	  --limits $(LIMITS_FILE) --platform $(PLATFORM_DIR) --flavours $(CELL_FLAVOURS)
 
 # SLVT share of the final cells
 SLVT_LIMIT_PCT ?= 25
@@ -162,7 +194,8 @@ check-reset-x-selftest:
 
 # Every own layout check on bad inputs made from the final layout
 check-selftest: $(FLOW_DIR)/final.odb
-	FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) bash tests/check_selftest.sh
+	FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) CELL_FLAVOURS="$(CELL_FLAVOURS)" LIMITS_FILE=$(LIMITS_FILE) \
+	  bash tests/check_selftest.sh
 
 # Whole sign-off of both revisions
 # Every check runs, and the target fails when any of them fails. The two
@@ -175,15 +208,17 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_CHECKS_A = signoff-run check-floorplan check-layers check-scan check-insertion-delay check-slvt \
   check-utilization check-reset-x check-reset-x-selftest check-selftest check-handoff-selftest equiv
 SIGNOFF_CHECKS_B = revb-signoff-run revb-equiv $(REVB_CHECKS)
+SIGNOFF_CHECKS_GRADE = signoff-run check-floorplan check-layers check-scan check-insertion-delay check-slvt \
+  check-grade-floorplan check-grade-selftest check-reset-x check-reset-x-selftest check-selftest check-handoff-selftest equiv
 
-ifneq ($(filter signoff signoff-a signoff-b signoff-run revb-signoff-run release release-a release-b,$(MAKECMDGOALS)),)
-ifneq ($(BUILD),build)
-$(error the sign-off configuration reads its files from build/, so BUILD must be build)
+ifneq ($(filter signoff signoff-a signoff-b signoff-1150 signoff-run revb-signoff-run release release-a release-b release-1150,$(MAKECMDGOALS)),)
+ifneq ($(BUILD),$(GRADE_BUILD))
+$(error the sign-off configuration reads its files from $(GRADE_BUILD)/, so BUILD must be $(GRADE_BUILD))
 endif
 endif
 
 signoff-run: $(FLOW_DIR)/final.gds
-	signoff run signoff/parowan_dme.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 signoff: gds revb-gds
 	$(MAKE) -k $(SIGNOFF_CHECKS_A) $(SIGNOFF_CHECKS_B)
@@ -194,11 +229,16 @@ signoff-a: gds
 signoff-b: revb-gds
 	$(MAKE) -k $(SIGNOFF_CHECKS_B)
 
+# The speed grade, in its own folder
+signoff-1150:
+	$(MAKE) SPEED_GRADE=1150 gds
+	$(MAKE) -k SPEED_GRADE=1150 $(SIGNOFF_CHECKS_GRADE)
+
 # The release bars on both revisions, or on one
 release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release
 
-release-a release-b: release-%:
+release-a release-b release-1150: release-%:
 	$(MAKE) signoff-$* SIGNOFF_FLAGS=--release
 
 # Bump feed points of the final layout, written into the sign-off configuration
@@ -259,6 +299,17 @@ worst-paths: $(ROUTED_DIR)/final.odb
 	done
 	python3 scripts/worst_paths.py --reports $(PATHS_DIR) --output $(PATHS_DIR)/worst_paths.rst \
 	  $(if $(SIGNOFF_REPORT),--signoff-report $(SIGNOFF_REPORT))
+
+# Worst setup path of each class of the design at SS, with its cell and wire
+# delay and its SLVT cells, in both modes
+path-classes: $(ROUTED_DIR)/final.odb
+	@mkdir -p $(PATHS_DIR)
+	@for mode in func shift; do \
+	  DB_FILE=$(ROUTED_DIR)/final.odb SPEF_FILE=$(PATHS_SPEF) SIGNOFF_MODE=$$mode CORNER=SS PATH_COUNT=30 \
+	    RESULT_FILE=$(PATHS_DIR)/classes_$${mode}_SS.tsv $(LAYOUT) scripts/path_classes.tcl \
+	    > $(PATHS_DIR)/classes_$${mode}_SS.log 2>&1 || { tail -20 $(PATHS_DIR)/classes_$${mode}_SS.log; exit 1; }; \
+	  echo "path_classes: mode $$mode"; grep "^path_classes:" $(PATHS_DIR)/classes_$${mode}_SS.log; \
+	done
 
 # The mapping on a copy of the path tables whose worst setup path ends at a
 # register that the RTL lacks, which it must refuse

@@ -1,5 +1,6 @@
 # GDS from the final DEF, with the cells' own layouts
 # Run by KLayout: klayout -zz -r flow/gds.py -rd platform_dir=P -rd def_file=D -rd gds_file=G -rd macros="M1 M2"
+# -rd flavours="L SL"
 
 import os
 import sys
@@ -12,10 +13,13 @@ technology.load(os.path.join(platform, "KLayout", "asap7.lyt"))
 options = technology.load_layout_options
 
 # LEF paths are given whole, so the layout's folder does not matter.
-lefs = [os.path.join(platform, "lef", "asap7_tech_1x_201209.lef"),
-        os.path.join(platform, "lef", "asap7sc7p5t_28_L_1x_220121a.lef")]
+lefs = [os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")]
+lefs += [os.path.join(platform, "lef", f"asap7sc7p5t_28_{flavour}_1x_220121a.lef") for flavour in flavours.split()]
 lefs += [os.path.join(platform, "lef", f"{name}.lef") for name in macros.split()]
-cell_gds = [os.path.join(platform, "gds", "asap7sc7p5t_28_L_220121a.gds")]
+cell_gds = [os.path.join(platform, "gds", f"asap7sc7p5t_28_{flavour}_220121a.gds") for flavour in flavours.split()]
+if not cell_gds:
+    print("gds: no cell flavours given")
+    sys.exit(1)
 for path in lefs + cell_gds + [def_file]:
     if not os.path.isfile(path):
         print(f"gds: missing {path}")

@@ -3,12 +3,19 @@
 # layout, into a folder of their own. make handoff builds both; a recursive
 # make with REVISION set builds one.
 
+# A speed grade's build holds that grade's views alone.
+ifeq ($(SPEED_GRADE),1050)
 HANDOFF_REVISIONS := revision_a revision_b
-REVISION ?= revision_a
+else
+HANDOFF_REVISIONS := grade_$(SPEED_GRADE)
+endif
+REVISION ?= $(firstword $(HANDOFF_REVISIONS))
 HANDOFF_FROM_revision_a := $(FLOW_DIR)
 HANDOFF_FROM_revision_b := $(REVB_DIR)
+HANDOFF_FROM_grade_1150 := $(FLOW_DIR)
 HANDOFF_TITLE_revision_a := revision A
 HANDOFF_TITLE_revision_b := revision B
+HANDOFF_TITLE_grade_1150 := revision A, 1.15 GHz grade
 HANDOFF_FROM := $(HANDOFF_FROM_$(REVISION))
 HANDOFF_DIR := $(BUILD)/handoff/$(REVISION)
 export HANDOFF_TITLE := $(HANDOFF_TITLE_$(REVISION))
@@ -126,7 +133,7 @@ check-handoff-selftest: $(HANDOFF_WORK)/lef.check $(HANDOFF_WORK)/sdc.check $(HA
 	HANDOFF_DIR=$(HANDOFF_DIR) STA="$(STA)" bash tests/check_handoff_selftest.sh
 
 # Sign-off compares the committed small views with the built ones.
-signoff-run: handoff-revision_a
+signoff-run: handoff-$(firstword $(HANDOFF_REVISIONS))
 
 # The views in a top
 # Two blocks share a clock in a top that is timed at each corner twice: with

@@ -1,18 +1,14 @@
 # Shared steps of the hand-off views
 
-# Liberty of the LVT cells at one corner (SS, TT or FF), then the SRAMs,
-# whose typical views serve every corner; with a name, into that corner of a
+source flow/cells.tcl
+
+# Liberty of the cells at one corner (SS, TT or FF), then the SRAMs, whose
+# typical views serve every corner; with a name, into that corner of a
 # session that defines several
 proc read_corner_liberty {tag {corner ""}} {
-  global platform_dir macro_masters
   set into [expr {$corner eq "" ? {} : [list -corner $corner]}]
-  foreach kind [list AO_LVT_${tag}_nldm_211120.lib.gz INVBUF_LVT_${tag}_nldm_220122.lib.gz \
-                     OA_LVT_${tag}_nldm_211120.lib.gz SIMPLE_LVT_${tag}_nldm_211120.lib.gz \
-                     SEQ_LVT_${tag}_nldm_220123.lib] {
-    read_liberty {*}$into $platform_dir/lib/NLDM/asap7sc7p5t_$kind
-  }
-  foreach macro $macro_masters {
-    read_liberty {*}$into $platform_dir/lib/NLDM/$macro.lib
+  foreach file [cell_liberty_files $tag] {
+    read_liberty {*}$into $file
   }
 }
 

@@ -1,8 +1,10 @@
 # Picture of the placed or the routed design
 
 source flow/settings.tcl
-read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
-read_lef $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef
+source flow/cells.tcl
+foreach file [cell_lef_files] {
+  read_lef $file
+}
 foreach macro $macro_masters {
   read_lef $platform_dir/lef/$macro.lef
 }

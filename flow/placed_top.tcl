@@ -2,8 +2,10 @@
 
 source flow/settings.tcl
 set work $::env(PLACED_TOP_WORK)
-read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
-read_lef $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef
+source flow/cells.tcl
+foreach file [cell_lef_files] {
+  read_lef $file
+}
 read_lef $::env(BLOCK_LEF)
 read_verilog $work/top.v
 link_design parowan_dme_pair

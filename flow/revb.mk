@@ -43,7 +43,7 @@ revb: revb-final
 # GDS of the final layout
 $(REVB_DIR)/final.gds: $(REVB_DIR)/final.odb flow/gds.py
 	klayout -zz -r flow/gds.py -rd platform_dir=$(PLATFORM_DIR) -rd def_file=$(REVB_DIR)/final.def \
-	  -rd gds_file=$@ -rd macros="$(MACRO_MASTERS)" > $(REVB_DIR)/gds.log 2>&1 || { tail -20 $(REVB_DIR)/gds.log; exit 1; }
+	  -rd gds_file=$@ -rd macros="$(MACRO_MASTERS)" -rd flavours="$(CELL_FLAVOURS)" > $(REVB_DIR)/gds.log 2>&1 || { tail -20 $(REVB_DIR)/gds.log; exit 1; }
 	tail -1 $(REVB_DIR)/gds.log
 
 revb-gds: $(REVB_DIR)/final.gds
@@ -93,7 +93,7 @@ check-revb-layers: $(REVB_DIR)/final.odb
 # Scan chains of the final netlist, traced and shifted
 check-revb-scan: $(REVB_DIR)/final.odb
 	python3 scripts/check_scan_chains.py --netlist $(REVB_DIR)/final.v --chains 16 \
-	  --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(addprefix $(PLATFORM_DIR)/lef/,$(addsuffix .lef,$(MACRO_MASTERS)))
+	  --lef $(CELL_LEFS) $(addprefix $(PLATFORM_DIR)/lef/,$(addsuffix .lef,$(MACRO_MASTERS)))
 
 # Insertion delay at the slow corner, from the final parasitics
 check-revb-insertion-delay: $(REVB_DIR)/final.odb

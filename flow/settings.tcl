@@ -1,7 +1,9 @@
 # Layout settings by stage
 
 # Libraries
+# Revisions A and B use LVT cells alone.
 set platform_dir $::env(PLATFORM_DIR)
+set cell_flavours {L}
 set site_name asap7sc7p5t
 set tap_master TAPCELL_ASAP7_75t_L
 set macro_masters {fakeram_256x64 fakeregfile_128x64 fakeram_256x128 fakeram7_64x256}
@@ -172,3 +174,9 @@ set eco_hold_margin 3
 
 # Timing report
 set report_path_count 20
+
+# Speed grade
+# A faster grade of revision A changes only what its own file sets.
+if {[info exists ::env(SPEED_GRADE)] && $::env(SPEED_GRADE) ne "1050"} {
+  source flow/settings_$::env(SPEED_GRADE).tcl
+}

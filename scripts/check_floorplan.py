@@ -16,7 +16,7 @@ INVERTING = re.compile(r"^(INV|CKINV)")
 PHYSICAL_ONLY = re.compile(r"^(FILLER|DECAP)")
 ORIENTATIONS = {"N": "R0", "FN": "MY", "S": "R180", "FS": "MX", "W": "R90", "E": "R270", "FW": "MX90", "FE": "MY90"}
 WEST_PORTS = re.compile(r"^(clk|rst_n|test_mode|scan_.*)$")
-CELL_LEF = "asap7sc7p5t_28_L_1x_220121a.lef"
+CELL_LEF = "asap7sc7p5t_28_{}_1x_220121a.lef"
 TECH_LEF = "asap7_tech_1x_201209.lef"
 
 # Scan chain bounds
@@ -529,6 +529,7 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--limits", required=True)
     parser.add_argument("--platform", required=True)
+    parser.add_argument("--flavours", nargs="+", default=["L"], help="cell flavours in use (L, R, SL)")
     parser.add_argument("--routed", action="store_true", help="the DEF is routed: check the layers of every wire and via")
     parser.add_argument("--revision-b", action="store_true",
                         help="the DEF is revision B's own layout, whose core is the one that the macros must keep to")
@@ -538,7 +539,7 @@ def main():
     limits = tomllib.loads(Path(args.limits).read_text())
     platform = Path(args.platform)
     macro_masters = settings["macro_masters"].split()
-    lefs = [platform / "lef" / CELL_LEF] + [platform / "lef" / f"{name}.lef" for name in macro_masters]
+    lefs = [platform / "lef" / CELL_LEF.format(flavour) for flavour in args.flavours] + [platform / "lef" / f"{name}.lef" for name in macro_masters]
     for lef in lefs + [platform / "lef" / TECH_LEF]:
         if not lef.is_file():
             raise Failure(f"missing LEF {lef}")

@@ -57,6 +57,16 @@ step "revision B lock and design" signoff_step build/ci/revb_lock.log \
   run signoff/parowan_dme_revb.toml --only lock,design --out build/ci/revb_lock
 step "revision B pins on its first ECO stage" make check-revb-pins
 
+# The 1.15 GHz grade, up to placement; its whole run is make release-1150.
+step "speed grade 1150 lock and design" signoff_step build/ci/grade_lock.log \
+  run signoff/parowan_dme_1150.toml --only lock,design --out build/ci/grade_lock
+step "speed grade 1150 placement" make SPEED_GRADE=1150 place report
+step "speed grade 1150 placed timing" python3 scripts/check_placed_timing.py --period-ps 869 \
+  build/grade_1150/flow/reports/summary.txt
+step "speed grade 1150 floorplan and scan targets" make SPEED_GRADE=1150 check-floorplan
+step "speed grade 1150 sign-off early, placed DEF" signoff_step build/ci/grade_early.log \
+  run signoff/parowan_dme_1150.toml --early build/grade_1150/flow/detail_place.def -j "$cores" --out build/ci/grade_early
+
 # Rows of signoff/pending pass as open; any other failure fails the step.
 step "sign-off of the routed layout" signoff_step build/ci/layout.log \
   run signoff/parowan_dme.toml --only sdc,constrained,exceptions,macros,grid,routing,slack,electrical,clocks \

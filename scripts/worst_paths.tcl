@@ -12,13 +12,9 @@ set prefix $::env(REPORT_PREFIX)
 # One corner a session
 # With both corners loaded, a single SPEF read leaves the fast corner's hold
 # a few picoseconds off, so each corner is timed alone, as sign-off does.
-foreach kind [list AO_LVT_${corner}_nldm_211120.lib.gz INVBUF_LVT_${corner}_nldm_220122.lib.gz \
-                   OA_LVT_${corner}_nldm_211120.lib.gz SIMPLE_LVT_${corner}_nldm_211120.lib.gz \
-                   SEQ_LVT_${corner}_nldm_220123.lib] {
-  read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_$kind
-}
-foreach macro $macro_masters {
-  read_liberty $platform_dir/lib/NLDM/$macro.lib
+source flow/cells.tcl
+foreach file [cell_liberty_files $corner] {
+  read_liberty $file
 }
 read_db $::env(DB_FILE)
 

@@ -17,9 +17,10 @@ done
 flow_dir=$(cd "$flow_dir" && pwd)
 
 # Checks as the Makefile runs them
+flavours=(${CELL_FLAVOURS:-L})
 floorplan() {
-  python3 scripts/check_floorplan.py --settings flow/settings.tcl --limits signoff/parowan_dme.limits.toml \
-    --platform "$PLATFORM_DIR" "$@"
+  python3 scripts/check_floorplan.py --settings flow/settings.tcl --limits "${LIMITS_FILE:-signoff/parowan_dme.limits.toml}" \
+    --platform "$PLATFORM_DIR" --flavours "${flavours[@]}" "$@"
 }
 utilization() {
   python3 scripts/check_utilization.py --settings flow/settings.tcl --platform "$PLATFORM_DIR" "$@"
@@ -28,7 +29,10 @@ vt_mix() {
   python3 scripts/check_vt_mix.py --settings flow/settings.tcl --platform "$PLATFORM_DIR" --slvt-max-pct 25 "$@"
 }
 scan_chains() {
-  local lefs=("$PLATFORM_DIR/lef/asap7sc7p5t_28_L_1x_220121a.lef")
+  local lefs=()
+  for flavour in "${flavours[@]}"; do
+    lefs+=("$PLATFORM_DIR/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef")
+  done
   for macro in $(sed -n 's/^set macro_masters {\(.*\)}/\1/p' flow/settings.tcl); do
     lefs+=("$PLATFORM_DIR/lef/$macro.lef")
   done
