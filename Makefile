@@ -157,14 +157,16 @@ check-floorplan: $(FLOW_DIR)/detail_place.odb
 	  --limits $(LIMITS_FILE) --platform $(PLATFORM_DIR) --flavours $(CELL_FLAVOURS)
 
 # Outline, rows, pins and macros of a speed grade against revision A's, whose
-# stages up to the taps are built in revision A's own folder
+# stages up to the taps are built again in a folder of the grade's build
+REVISION_A_FLOORPLAN := $(BUILD)/revision_a/flow/taps.def
+
 check-grade-floorplan: $(FLOW_DIR)/final.odb
-	$(MAKE) SPEED_GRADE=1050 BUILD=build taps
-	python3 scripts/check_same_floorplan.py --def $(FLOW_DIR)/final.def --reference build/flow/taps.def
+	$(MAKE) SPEED_GRADE=1050 BUILD=$(BUILD)/revision_a taps
+	python3 scripts/check_same_floorplan.py --def $(FLOW_DIR)/final.def --reference $(REVISION_A_FLOORPLAN)
 
 # The same check on a copy with the clock pin moved and one with an SRAM moved
 check-grade-selftest: check-grade-floorplan
-	GRADE_DEF=$(FLOW_DIR)/final.def REFERENCE_DEF=build/flow/taps.def bash tests/check_grade_selftest.sh
+	GRADE_DEF=$(FLOW_DIR)/final.def REFERENCE_DEF=$(REVISION_A_FLOORPLAN) bash tests/check_grade_selftest.sh
 
 # Signal and power layers of the routed design
 check-layers: $(FLOW_DIR)/final.odb
@@ -300,15 +302,16 @@ worst-paths: $(ROUTED_DIR)/final.odb
 	python3 scripts/worst_paths.py --reports $(PATHS_DIR) --output $(PATHS_DIR)/worst_paths.rst \
 	  $(if $(SIGNOFF_REPORT),--signoff-report $(SIGNOFF_REPORT))
 
-# Worst setup path of each class of the design at SS, with its cell and wire
-# delay and its SLVT cells, in both modes
+# Worst path of each class of the design, with its cell and wire delay and
+# its SLVT cells: setup at SS and hold at FF, in both modes
 path-classes: $(ROUTED_DIR)/final.odb
 	@mkdir -p $(PATHS_DIR)
-	@for mode in func shift; do \
-	  DB_FILE=$(ROUTED_DIR)/final.odb SPEF_FILE=$(PATHS_SPEF) SIGNOFF_MODE=$$mode CORNER=SS PATH_COUNT=30 \
-	    RESULT_FILE=$(PATHS_DIR)/classes_$${mode}_SS.tsv $(LAYOUT) scripts/path_classes.tcl \
-	    > $(PATHS_DIR)/classes_$${mode}_SS.log 2>&1 || { tail -20 $(PATHS_DIR)/classes_$${mode}_SS.log; exit 1; }; \
-	  echo "path_classes: mode $$mode"; grep "^path_classes:" $(PATHS_DIR)/classes_$${mode}_SS.log; \
+	@for session in func_setup_SS shift_setup_SS func_hold_FF shift_hold_FF; do \
+	  set -- $$(echo $$session | tr _ ' '); \
+	  DB_FILE=$(ROUTED_DIR)/final.odb SPEF_FILE=$(PATHS_SPEF) SIGNOFF_MODE=$$1 CHECK=$$2 CORNER=$$3 PATH_COUNT=30 \
+	    RESULT_FILE=$(PATHS_DIR)/classes_$$session.tsv $(LAYOUT) scripts/path_classes.tcl \
+	    > $(PATHS_DIR)/classes_$$session.log 2>&1 || { tail -20 $(PATHS_DIR)/classes_$$session.log; exit 1; }; \
+	  echo "path_classes: mode $$1, $$2 at $$3"; grep "^path_classes:" $(PATHS_DIR)/classes_$$session.log; \
 	done
 
 # The mapping on a copy of the path tables whose worst setup path ends at a

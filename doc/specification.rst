@@ -604,6 +604,25 @@ a buffer after its flop. The north side leaves 492 ps each way. Uncertainty
 is 30 ps for setup and 8 ps for hold at every corner, with 5% derates on cells
 and nets.
 
+Revision A also comes in a 1.15 GHz grade, for the builder's faster part.
+Its period is 869 ps at SS, and the neighbors keep their shares of it:
+
+====================  ==========================  ==============================
+interface             budget (func), 1.15 GHz     budget (shift)
+====================  ==========================  ==============================
+south, ``s_*``        565 ps input and output     65% of 10 ns
+north, ``n_*``        393 ps input and output     45%
+west, ``rst_n``,      434 ps                      50%
+``test_mode``,
+``scan_*``
+====================  ==========================  ==============================
+
+The south side then leaves 869 - 565 - 30 = 274 ps inside the block, and
+the north side 446 ps. The grade has revision A's RTL, outline, pins, macro
+places and cycle behavior. Only the cells differ: paths that miss 869 ps in
+LVT get SLVT cells, at most a quarter of all cells, and the clock gates stay
+LVT. The insertion delay limit is 380 ps, as for revision A.
+
 Clocking
 --------
 

@@ -26,3 +26,15 @@ proc cell_liberty_files {tag} {
   }
   return $files
 }
+
+# Setup repair of the paths that still fail, by swaps to the fast flavour
+proc repair_with_fast_cells {args} {
+  global dont_use_cells fast_cells fast_cells_barred
+  if {![llength $fast_cells]} {
+    return
+  }
+  unset_dont_use $fast_cells
+  set_dont_use [concat $dont_use_cells $fast_cells_barred]
+  repair_timing -setup -sequence vt_swap {*}$args
+  set_dont_use $fast_cells
+}

@@ -8,7 +8,7 @@ read_sdc constraints/parowan_dme.sdc
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
-set_dont_use $dont_use_cells
+set_dont_use [concat $dont_use_cells $fast_cells]
 
 set block [ord::get_db_block]
 
@@ -376,6 +376,7 @@ puts "cts: before repair, setup [worst_slack -max] ps, hold [worst_slack -min] p
 
 # Repair, setup at the slow corner and hold at the fast one
 repair_timing -setup -skip_pin_swap
+repair_with_fast_cells
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement

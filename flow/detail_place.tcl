@@ -6,7 +6,7 @@ read_db $::env(STAGE_DIR)/scan_stitch.odb
 read_sdc constraints/parowan_dme.sdc
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
-set_dont_use $dont_use_cells
+set_dont_use [concat $dont_use_cells $fast_cells]
 
 estimate_parasitics -placement
 repair_design

@@ -7,7 +7,7 @@ set ::clock_tree_built 1
 read_sdc constraints/parowan_dme.sdc
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
-set_dont_use $dont_use_cells
+set_dont_use [concat $dont_use_cells $fast_cells]
 file mkdir $::env(STAGE_DIR)/reports
 
 proc extracted_timing {spef} {
@@ -26,6 +26,7 @@ remove_fillers
 global_route -start_incremental
 repair_design
 repair_timing -setup -skip_pin_swap -setup_margin $eco_setup_margin
+repair_with_fast_cells -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 detailed_placement
 check_placement

@@ -7,7 +7,7 @@ set ::clock_tree_built 1
 read_sdc constraints/parowan_dme.sdc
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
-set_dont_use $dont_use_cells
+set_dont_use [concat $dont_use_cells $fast_cells]
 file mkdir $::env(STAGE_DIR)/reports
 
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $global_route_adjustment
@@ -19,6 +19,7 @@ puts "global_route: before repair, setup [worst_slack -max] ps, hold [worst_slac
 global_route -start_incremental
 repair_design
 repair_timing -setup -skip_pin_swap
+repair_with_fast_cells
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement

@@ -106,6 +106,12 @@ set scan_flop_map {DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L DFFHQNx2_ASAP7_75t_L 
 # Scan flops and clock gates may change size, never kind.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFF* DHL* DLL* SDFL* ICGx*DC_*}
 
+# Fast cells
+# A speed grade names its fast flavour here. Repair then works in the other
+# flavours, and only the paths that still fail afterwards get fast cells.
+set fast_cells {}
+set fast_cells_barred {}
+
 # Global placement
 set place_density 0.62
 set place_seed 1

@@ -1,11 +1,13 @@
-# Worst setup path of each class of the design, with its cell and wire delay,
-# on the routed layout at one corner and mode, in a session of its own
-# Environment: PLATFORM_DIR, DB_FILE, SPEF_FILE, SIGNOFF_MODE, CORNER,
-# PATH_COUNT, RESULT_FILE; SPEED_GRADE for the constraints.
+# Worst setup or hold path of each class of the design, with its cell and
+# wire delay, on the routed layout at one corner and mode, in a session of
+# its own
+# Environment: PLATFORM_DIR, DB_FILE, SPEF_FILE, SIGNOFF_MODE, CORNER, CHECK
+# (setup or hold), PATH_COUNT, RESULT_FILE; SPEED_GRADE for the constraints.
 
 set platform_dir $::env(PLATFORM_DIR)
 source flow/settings.tcl
 set corner $::env(CORNER)
+set delay [dict get {setup max hold min} $::env(CHECK)]
 source flow/cells.tcl
 foreach file [cell_liberty_files $corner] {
   read_liberty $file
@@ -33,26 +35,35 @@ set classes [list \
   grid_write_data [list -to [flop_pins {g_lane*.u_lane.grid_wdata*} D]] \
   fill_requant [list -to [concat [flop_pins {g_lane*.u_lane.u_fill.g_commit*.u_requant.*} D]]] \
   drain_requant [list -to [flop_pins {g_lane*.u_lane.u_drain.g_lane*.u_requant.*} D]] \
+  south_to_dispatch [list -from [get_cells {u_ingest.*}] -to [flop_pins {u_dispatch.*} D]] \
+  dispatch_to_lanes [list -from [get_cells {u_dispatch.*}] -to [flop_pins {g_lane*.u_lane.*} D]] \
   edge_table_to_lanes [list -from [get_cells {u_edge_table.*}] -to [get_cells {g_lane*.u_lane.*}]] \
   quantize [list -to [flop_pins {g_lane*.u_lane.u_pass.g_format*.u_quantizer.*} D]] \
   packer [list -from [get_cells {u_packer.*}] -to [flop_pins {u_packer.*} D]] \
   clock_gate_enable [list -to [get_pins -of_objects [get_cells -filter {ref_name =~ ICG*}] -filter {name == ENA}]] \
+  sram_gate_enable [list -to [get_pins -of_objects [get_cells {*.u_clock_gate.u_icg *.u_read_gate.u_icg *.u_write_gate.u_icg}] -filter {name == ENA}]] \
+  scan_links [list -to [get_pins -of_objects [get_cells -filter {ref_name =~ SDFH*}] -filter {name == SI}]] \
   sram_input [list -to [get_pins -of_objects $macros -filter {direction == input}]] \
   sram_output [list -from $macros] \
 ]
 
 # Cell and wire delay along a path: a step between two pins of one cell is
 # the cell's, any other step the wire's. The cell's share includes driving
-# the wire's capacitance.
+# the wire's capacitance. The SLVT count takes every instance on the path,
+# the launch and capture registers included.
 proc path_delays {path_end} {
   set cell 0.0
   set wire 0.0
   set count 0
-  set fast 0
+  set instances [dict create]
   set previous {}
   foreach point [$path_end points] {
     set pin [$point pin]
     set arrival [sta::time_sta_ui [$point arrival]]
+    if {![$pin is_top_level_port]} {
+      set instance [get_cells -of_objects $pin]
+      dict set instances [get_full_name $instance] [get_property $instance ref_name]
+    }
     if {$previous ne {}} {
       lassign $previous last_pin last_arrival
       set step [expr {$arrival - $last_arrival}]
@@ -60,15 +71,13 @@ proc path_delays {path_end} {
           [get_full_name [get_cells -of_objects $pin]] eq [get_full_name [get_cells -of_objects $last_pin]]} {
         set cell [expr {$cell + $step}]
         incr count
-        if {[string match *_SL [get_property [get_cells -of_objects $pin] ref_name]]} {
-          incr fast
-        }
       } else {
         set wire [expr {$wire + $step}]
       }
     }
     set previous [list $pin $arrival]
   }
+  set fast [llength [lsearch -all -glob [dict values $instances] *_SL]]
   return [list $cell $wire $count $fast]
 }
 
@@ -102,7 +111,7 @@ foreach {class options} $classes {
   if {[lsearch -exact $options {}] >= 0} {
     error "path_classes.tcl: class $class matches no pin"
   }
-  set ends [find_timing_paths -path_delay max {*}$options -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack]
+  set ends [find_timing_paths -path_delay $delay {*}$options -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack]
   if {![llength $ends]} {
     error "path_classes.tcl: no path in class $class"
   }
@@ -117,13 +126,28 @@ foreach {class options} $classes {
 }
 
 # The worst endpoints of the whole design
-set ends [find_timing_paths -path_delay max -group_path_count $::env(PATH_COUNT) -endpoint_path_count 1 -sort_by_slack]
+set ends [find_timing_paths -path_delay $delay -group_path_count $::env(PATH_COUNT) -endpoint_path_count 1 -sort_by_slack]
 set rank 0
 foreach path_end $ends {
   write_path worst [incr rank] $path_end -
 }
-set all [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
-puts [format "path_classes: worst setup %.1f ps, %d ends failing" [worst_slack -max] [llength $all]]
+
+# Worst path through an SLVT cell, among the 5,000 worst ends
+set through 0
+set rank 0
+foreach path_end [find_timing_paths -path_delay $delay -group_path_count 5000 -endpoint_path_count 1 -sort_by_slack] {
+  if {[lindex [path_delays $path_end] 3] > 0} {
+    incr through
+    if {$rank == 0} {
+      write_path through_slvt [incr rank] $path_end -
+      puts [format "path_classes: %-24s %8.1f ps" through_slvt [sta::time_sta_ui [$path_end slack]]]
+    }
+  }
+}
+puts "path_classes: $through of the 5,000 worst ends have an SLVT cell on their worst path"
+
+set all [find_timing_paths -path_delay $delay -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
+puts [format "path_classes: worst %s %.1f ps, %d ends failing" $::env(CHECK) [worst_slack -$delay] [llength $all]]
 close $result
 
 # Every failing end, for counts by register
