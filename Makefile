@@ -12,6 +12,7 @@ GRADE_BUILD := $(if $(filter 1050,$(SPEED_GRADE)),build,build/grade_$(SPEED_GRAD
 BUILD ?= $(GRADE_BUILD)
 SIGNOFF_CONFIG := signoff/$(if $(filter 1050,$(SPEED_GRADE)),parowan_dme,parowan_dme_$(SPEED_GRADE)).toml
 LIMITS_FILE := $(SIGNOFF_CONFIG:.toml=.limits.toml)
+GRADE_FLAG := $(if $(filter 1050,$(SPEED_GRADE)),,--speed-grade)
 SYNTH_DIR := $(BUILD)/synth
 FLOW_DIR := $(BUILD)/flow
 NETLIST := $(SYNTH_DIR)/parowan_dme.v
@@ -154,7 +155,7 @@ early: $(FLOW_DIR)/detail_place.odb
 # Floorplan and scan targets on the placed design
 check-floorplan: $(FLOW_DIR)/detail_place.odb
 	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/detail_place.def --settings flow/settings.tcl \
-	  --limits $(LIMITS_FILE) --platform $(PLATFORM_DIR) --flavours $(CELL_FLAVOURS)
+	  --limits $(LIMITS_FILE) --platform $(PLATFORM_DIR) --flavours $(CELL_FLAVOURS) $(GRADE_FLAG)
 
 # Outline, rows, pins and macros of a speed grade against revision A's, whose
 # stages up to the taps are built again in a folder of the grade's build
@@ -171,7 +172,7 @@ check-grade-selftest: check-grade-floorplan
 # Signal and power layers of the routed design
 check-layers: $(FLOW_DIR)/final.odb
 	python3 scripts/check_floorplan.py --routed --def $(FLOW_DIR)/final.def --settings flow/settings.tcl \
-	  --limits $(LIMITS_FILE) --platform $(PLATFORM_DIR) --flavours $(CELL_FLAVOURS)
+	  --limits $(LIMITS_FILE) --platform $(PLATFORM_DIR) --flavours $(CELL_FLAVOURS) $(GRADE_FLAG)
 
 # SLVT share of the final cells
 SLVT_LIMIT_PCT ?= 25
@@ -196,7 +197,7 @@ check-reset-x-selftest:
 
 # Every own layout check on bad inputs made from the final layout
 check-selftest: $(FLOW_DIR)/final.odb
-	FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) CELL_FLAVOURS="$(CELL_FLAVOURS)" LIMITS_FILE=$(LIMITS_FILE) \
+	FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) CELL_FLAVOURS="$(CELL_FLAVOURS)" LIMITS_FILE=$(LIMITS_FILE) GRADE_FLAG=$(GRADE_FLAG) \
 	  bash tests/check_selftest.sh
 
 # Whole sign-off of both revisions

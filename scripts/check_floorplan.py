@@ -530,6 +530,7 @@ def main():
     parser.add_argument("--limits", required=True)
     parser.add_argument("--platform", required=True)
     parser.add_argument("--flavours", nargs="+", default=["L"], help="cell flavours in use (L, R, SL)")
+    parser.add_argument("--speed-grade", action="store_true", help="the DEF is a speed grade of revision A, never re-outlined")
     parser.add_argument("--routed", action="store_true", help="the DEF is routed: check the layers of every wire and via")
     parser.add_argument("--revision-b", action="store_true",
                         help="the DEF is revision B's own layout, whose core is the one that the macros must keep to")
@@ -597,7 +598,9 @@ def main():
         print(f"revision B utilization {100 * revision_b:.2f}% (core {core_area_b:.0f} um2, top at {um(top_b):.3f} um)")
         if not low <= utilization <= high:
             failures.append(f"utilization {100 * utilization:.2f}% lies outside {100 * low:.0f}% to {100 * high:.0f}%")
-        if revision_b > float(settings["revision_b_utilization_max"]):
+        if args.speed_grade:
+            print("revision B's utilization is not held: a speed grade keeps revision A's outline and has no revision B")
+        elif revision_b > float(settings["revision_b_utilization_max"]):
             failures.append(f"revision B would be {100 * revision_b:.2f}% full, over {100 * float(settings['revision_b_utilization_max']):.0f}%")
 
     # Macros

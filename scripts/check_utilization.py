@@ -44,6 +44,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--platform", required=True)
+    parser.add_argument("--flavours", nargs="+", default=["L"], help="cell flavours in use (L, R, SL)")
     parser.add_argument("--revb-target", type=float, help="revision B utilization in percent that the DEF must meet")
     parser.add_argument("--revision-b", action="store_true",
                         help="the DEF is revision B's own layout, whose core gives its utilization")
@@ -53,7 +54,7 @@ def main():
     settings = read_settings(args.settings)
     macro_masters = settings["macro_masters"].split()
     platform = Path(args.platform)
-    lefs = [platform / "lef" / CELL_LEF] + [platform / "lef" / f"{name}.lef" for name in macro_masters]
+    lefs = [platform / "lef" / CELL_LEF.format(flavour) for flavour in args.flavours] + [platform / "lef" / f"{name}.lef" for name in macro_masters]
     for lef in lefs:
         if not lef.is_file():
             raise Failure(f"missing LEF {lef}")

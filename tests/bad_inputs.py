@@ -33,8 +33,8 @@ class Sections:
         return self.before + ";".join(self.entries) + self.after
 
 
-def layout_of(path, platform, settings):
-    masters = read_lef([platform / "lef" / CELL_LEF] + [platform / "lef" / f"{name}.lef" for name in settings["macro_masters"].split()])
+def layout_of(path, platform, settings, flavours):
+    masters = read_lef([platform / "lef" / CELL_LEF.format(flavour) for flavour in flavours] + [platform / "lef" / f"{name}.lef" for name in settings["macro_masters"].split()])
     return masters, read_def(path)
 
 
@@ -68,7 +68,7 @@ def def_rotate_macro(text, args):
 
 
 def def_macro_north(text, args):
-    masters, design = layout_of(args.input, args.platform, args.settings_values)
+    masters, design = layout_of(args.input, args.platform, args.settings_values, args.flavours.split())
     core, _, row_height = grid_of(design)
     components = Sections(text, "COMPONENTS")
     name = max((n for n, c in design["components"].items() if MACRO.match(c["master"])), key=lambda n: design["components"][n]["y"])
@@ -115,7 +115,7 @@ def def_cut_scan(text, args):
 def def_splice_chains(text, args):
     # Two swaps of scan inputs between chains 0 and 1 keep every flop on a
     # chain and every chain on its own ports, but give chain 0 most of both.
-    masters, design = layout_of(args.input, args.platform, args.settings_values)
+    masters, design = layout_of(args.input, args.platform, args.settings_values, args.flavours.split())
     chains, pin_of = chains_of(design, masters, args.settings_values)
     first, second = chains[0], chains[1]
     nets = Sections(text, "NETS")
@@ -129,7 +129,7 @@ def def_splice_chains(text, args):
 
 def def_shuffle_flops(text, args):
     # One flop in twenty trades places with a flop half the list away.
-    _, design = layout_of(args.input, args.platform, args.settings_values)
+    _, design = layout_of(args.input, args.platform, args.settings_values, args.flavours.split())
     flops = sorted(name for name, c in design["components"].items() if c["master"].startswith("SDFH"))
     components = Sections(text, "COMPONENTS")
     half = len(flops) // 2
@@ -327,6 +327,7 @@ def main():
     parser.add_argument("input", type=Path)
     parser.add_argument("output", type=Path)
     parser.add_argument("--platform", type=Path)
+    parser.add_argument("--flavours", default="L", help="cell flavours in use, in one argument (\"L SL\")")
     parser.add_argument("--settings", type=Path, default=Path(__file__).resolve().parent.parent / "flow" / "settings.tcl")
     parser.add_argument("--percent", type=float, default=12.0)
     parser.add_argument("--net", default="clk")

@@ -20,10 +20,10 @@ flow_dir=$(cd "$flow_dir" && pwd)
 flavours=(${CELL_FLAVOURS:-L})
 floorplan() {
   python3 scripts/check_floorplan.py --settings flow/settings.tcl --limits "${LIMITS_FILE:-signoff/parowan_dme.limits.toml}" \
-    --platform "$PLATFORM_DIR" --flavours "${flavours[@]}" "$@"
+    --platform "$PLATFORM_DIR" --flavours "${flavours[@]}" ${GRADE_FLAG:-} "$@"
 }
 utilization() {
-  python3 scripts/check_utilization.py --settings flow/settings.tcl --platform "$PLATFORM_DIR" "$@"
+  python3 scripts/check_utilization.py --settings flow/settings.tcl --platform "$PLATFORM_DIR" --flavours "${flavours[@]}" "$@"
 }
 vt_mix() {
   python3 scripts/check_vt_mix.py --settings flow/settings.tcl --platform "$PLATFORM_DIR" --slvt-max-pct 25 "$@"
@@ -43,7 +43,7 @@ scan_chains() {
 bad() {
   local recipe=$1 input=$2 output=$3
   shift 3
-  python3 tests/bad_inputs.py --platform "$PLATFORM_DIR" "$recipe" "$input" "$work/$output" "$@" \
+  python3 tests/bad_inputs.py --platform "$PLATFORM_DIR" --flavours "${flavours[*]}" "$recipe" "$input" "$work/$output" "$@" \
     > "$work/$output.make.log" 2>&1
 }
 
