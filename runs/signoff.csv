@@ -27,3 +27,17 @@ parowan_dme-revb,setup_slack_ns,0.031369
 parowan_dme-revb,synth_cells,93206
 parowan_dme-revb,timed_endpoints,106412
 parowan_dme-revb,wire_length_um,819969
+parowan_dme_1150,bench_triangle_cycles,422.1
+parowan_dme_1150,bench_triangle_cycles_shared,431.9
+parowan_dme_1150,cell_area_um2,18174.3
+parowan_dme_1150,core_area_um2,41292.4
+parowan_dme_1150,die_area_um2,43117.6
+parowan_dme_1150,excepted_endpoints,0
+parowan_dme_1150,exceptions,2
+parowan_dme_1150,hold_slack_ns,0.008609
+parowan_dme_1150,period_ns,0.869
+parowan_dme_1150,power_mw,75.2436
+parowan_dme_1150,setup_slack_ns,0.013853
+parowan_dme_1150,synth_cells,93206
+parowan_dme_1150,timed_endpoints,106412
+parowan_dme_1150,wire_length_um,842205
