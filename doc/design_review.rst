@@ -204,3 +204,89 @@ new mutant sites, and revision B's rebuilt tree.
        still fails any gate whose clock runs while its enable is low. The
        rule should name every gate when the bench is next opened.
      - listed as a bench limitation (README, open items)
+
+Speed grade 1150
+----------------
+
+Release 1.2 adds a 1.15 GHz grade of revision A (specification, section
+Interface timing): revision A's netlist and floorplan, laid out for 869 ps
+with SLVT cells on the paths that still fail after each LVT repair. The grade
+was reviewed against the cases below on its final layout, with the layout
+tool's timer one mode and corner a session (``make SPEED_GRADE=1150
+path-classes``) and sign-off's timing. Cases worked without a fault: the
+south capture at 65% of the shorter period and its fan-out to the three
+lanes, hold at FF with SLVT cells on short paths, the SRAM clock gates'
+enables at 869 ps, and scan shift with the grade's cells. The first layout of
+the grade gave findings H to J.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - \-
+     - The south budget leaves 869 - 565 - 30 = 274 ps inside the block, and
+       the hold buffers that the 0 ps minimum input delay needs stand on the
+       same path. The capture flops then feed the dispatch, which feeds three
+       lanes.
+     - none
+     - None needed. ``s_data`` into ``u_ingest.capture_data`` is the grade's
+       worst setup path at +19.0 ps (191.5 ps of cells, 0.6 ps of wire) with
+       hold +36.7 ps at FF; ingest into dispatch +129.3 / +16.4 ps and
+       dispatch into the lanes +136.0 / +19.9 ps (setup at SS / hold at FF).
+     - run 042, its path classes and sign-off's timing; the release run
+   * - \-
+     - SLVT flops have a faster clock-to-output, so a scan link (QN straight
+       into SI) or a short path could miss hold at FF.
+     - none
+     - None needed. The worst hold at FF is +9.0 ps in both modes, a scan
+       link whose launch flop is SLVT; 19 of the 5,000 worst hold ends have
+       an SLVT cell on their path. The 3,766 hold buffers are all LVT, and
+       the clock gates stay LVT.
+     - run 042, its path classes; sign-off hold at FF
+   * - \-
+     - Each SRAM gate is clocked ahead of the registers that drive its
+       enable, so at 869 ps an enable launched late could miss the gate.
+     - none
+     - None needed. The 18 SRAM gates stay ICGx2 LVT; their enables have
+       +103.4 ps of setup at SS and +87.1 ps of hold at FF.
+     - run 042, its path classes
+   * - \-
+     - Mode shift with SLVT scan flops and SLVT cells on scan-port paths.
+     - none
+     - None needed. Setup at SS +3,215 ps, hold at FF +9.0 ps, and the 16
+       chains trace and shift (``make SPEED_GRADE=1150 check-scan``, 25,001
+       flops). As in revision A, ``scan_en`` is a constant in both modes, so
+       its tree is not timed.
+     - run 042; ``check-scan`` of the release run
+   * - H
+     - In the first layout the repair's step that sizes all cells together
+       swapped 9,140 cells to SLVT, most of them on paths that met, and 745
+       clock gates after the tree had been balanced.
+     - medium
+     - Every repair stays in LVT. After each setup repair of the tree,
+       global-route and ECO stages, a swap repair frees SLVT for the paths
+       that still fail, clock gates aside (commit f68a0d4). 3,386 cells
+       (3.20%) are SLVT, and no clock gate.
+     - run 042
+   * - I
+     - The layout tool's own IR estimate of the grade reads 2.03% (VDD) and
+       2.12% (VSS), over the 2% limit, against 1.86% and 2.00% for revision A.
+     - low
+     - None in the layout. Sign-off's IR check, which feeds the real bump
+       points, is the limit's measure and reads the grade well under 2%.
+     - the grade's release run
+   * - J
+     - The class report's south fan-out class could only reach scan inputs,
+       and its SLVT count left out the launch and capture registers. The
+       grade's floorplan check built revision A's stages in revision A's
+       own build folder, beside any other make there.
+     - low
+     - The fan-out is split into ingest to dispatch and dispatch to lanes on
+       D pins, the count takes every instance of a path, and the floorplan
+       check builds revision A's stages in the grade's own folder.
+     - commits f68a0d4 and a0ad81b

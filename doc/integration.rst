@@ -351,6 +351,64 @@ A top that may take either revision keeps the space for revision A's
 outline, and fits its clock tree to the revision it places, since the
 latencies differ by about 9 to 20 ps.
 
+The 1.15 GHz grade
+------------------
+
+The builder's faster part takes revision A in a 1.15 GHz grade, with its
+own views in ``views/grade_1150`` (the same files as above). It has revision
+A's outline, pins, macro places, supply and bumps, and the same logic: only
+cells differ, since paths that missed 869 ps in LVT got SLVT cells, 3,386 of
+105,743 (3.20%). A top places it exactly where it would place revision A.
+The figures in this section are from the grade's routed layout (runs 042 and
+043).
+
+==============================  ==============  ===========  =================================
+ports                           func            shift        the neighbor must
+==============================  ==============  ===========  =================================
+``s_data``, ``s_valid`` in,     565 ps max,     65%          as for revision A, within 565 ps
+``s_ready`` out                 0 ps min
+``n_data``, ``n_valid`` out,    393 ps max,     45%          as for revision A, within 393 ps
+``n_ready`` in                  0 ps min
+``rst_n``, ``test_mode``,       434 ps max,     50%          as for revision A, within 434 ps
+``scan_*``                      0 ps min
+==============================  ==============  ===========  =================================
+
+The SDC files keep ``g_lane[0].u_lane.u_fill.slot_count[6]$_DFFE_PP_/CLK``
+(mode func) and ``g_lane[1].u_lane.load_state[10]$_DFFE_PP_/CLK`` (mode
+shift) as their reference pins, and read within 0.90 ps of the flow's
+constraints: setup 11.12 ps at SS and hold 8.96 ps at FF in mode func, hold
+10.17 ps at FF in mode shift.
+
+========  ======  ======================  ==============  ============  ============
+grade     corner  registers (25,001),     SRAM clock      model, min    model, max
+                  min / mean / max, ps    pins (12),      tree path     tree path
+                                          mean
+========  ======  ======================  ==============  ============  ============
+1150      SS      296.1 / 313.0 / 329.5   281.4 ps        255.9 ps      353.2 ps
+1150      TT      224.9 / 239.5 / 255.1   215.8 ps        195.5 ps      273.5 ps
+1150      FF      185.1 / 198.4 / 213.8   178.2 ps        160.9 ps      229.1 ps
+========  ======  ======================  ==============  ============  ============
+
+The clock arrives about 25 ps later than in revision A at SS (313.0 against
+288.3 ps mean), because the tree was built on a placement that LVT repair
+had sized for the shorter period. A top that takes the grade balances its
+clock to these figures. The flow's insertion check reads at most 334.8 ps
+at SS, against the limit of 380 ps.
+
+=============================  ========================  ========================
+item                           revision A                1.15 GHz grade
+=============================  ========================  ========================
+period at SS                   952 ps                    869 ps
+cells                          LVT only                  3.20% SLVT, clock gates
+                                                         and hold buffers LVT
+mean register clock latency    288.3 ps                  313.0 ps
+at SS
+hold margin at FF, func        9.2 ps                    9.0 ps
+power at the bench's           70.1 mW                   75.2 mW
+workload, TT
+outline, pins, macros, bumps   as in the tables          the same
+=============================  ========================  ========================
+
 Views in a top
 --------------
 

@@ -41,3 +41,6 @@ run,rtl,lanes,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,utili
 038-release-1.1-revision-a,43ed3a3,3,release (revision A),26.8,0,8.8,1,0,17951.7,103485,54.67,revision A SIGNOFF PASS 30 passed with proof and own checks; power 70.1 mW; IR 0.84%; arrival 293.9 ps; insertion 307.9 ps (own check)
 039-release-1.1-revision-b,43ed3a3,3,release (revision B),31.4,0,8.3,5,0,17882.4,103412,62.44,revision B SIGNOFF PASS 31 passed with proof and own checks; frozen against the new A database; power 69.6 mW; IR 0.88%; insertion 313.1 ps (own check); overflow 5 at the first route / 1 after repair
 040-drc-draws-release-1.1,43ed3a3,3,drc draws mapped (both revisions),,,,,0,,,,default and seeds 1-16 mapped on the release 1.1 GDS: unions 372 of 459 (A) and 326 of 405 (B); seeds 2 11 4 1 12 (A) and 3 6 12 4 11 (B) run in full with no violation: checked 307 of 459 and 275 of 405
+041-worst-paths-1150,43ed3a3,3,release 1.1 revision A timed at 0.869 ns,-62.9,,9.1,,,,,,"layout tool, final parasitics; 2,321 ends failing, all in the lanes and the dispatch scoreboard; 20 to 30 cells a path, at most 19 ps of wire; ports, packer, edge table and SRAM pins meet"
+042-grade-1150-layout,f68a0d4,3,GDS (1.15 GHz grade),9.7,0,9.0,3,0,18336.3,111299,55.34,"layout tool's figures; sign-off slack group +13.9 / +8.6 ps; SLVT 3,386 (3.20%) by swaps on failing paths only; first attempt (c2d464b): +29.8 ps with 9,140 SLVT incl. 745 clock gates; swap margin 10 ps: 8.63% SLVT and 7 tracks over the reserve"
+043-grade-1150-checks-views,f68a0d4,3,record run and own checks (1.15 GHz grade),13.9,0,8.6,3,0,18174.3,,55.34,"sign-off record run: every group passed; power 75.24 mW; insertion 334.8 ps (own check); views within 0.70 ps of flat timing; placed top 592 of 592 pins"
