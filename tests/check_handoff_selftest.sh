@@ -50,8 +50,9 @@ sed '/^  PIN n_ready$/,/^  END n_ready$/d' "$handoff_dir/parowan_dme.lef" > "$wo
 expect lef_pin_missing 1 "pin n_ready missing" lef "$work/no_n_ready.lef"
 
 # Constraints, in mode func at SS
-sed 's/^create_clock -name clk -period 952\.0*/create_clock -name clk -period 942.0/' \
-  "$handoff_dir/parowan_dme_func.sdc" > "$work/short_period.sdc"
+# The period, whatever the grade's, 10 ps shorter
+awk '/^create_clock -name clk -period / { $5 = sprintf("%.1f", $5 - 10); changed = 1 } { print } END { exit !changed }' \
+  "$handoff_dir/parowan_dme_func.sdc" > "$work/short_period.sdc" || echo "no create_clock line" > "$work/short_period.sdc"
 expect sdc_short_period 1 "func SS setup: .*, over 2.0 ps" sdc "$work/short_period.sdc"
 sed '0,/\[get_ports {s_valid}\]$/s//[get_ports {s_valud}]/' "$handoff_dir/parowan_dme_func.sdc" > "$work/unknown_port.sdc"
 expect sdc_unknown_port 1 "func SS: read with" sdc "$work/unknown_port.sdc"
