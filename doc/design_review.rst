@@ -277,9 +277,10 @@ the grade gave findings H to J.
      - The layout tool's own IR estimate of the grade reads 2.03% (VDD) and
        2.12% (VSS), over the 2% limit, against 1.86% and 2.00% for revision A.
      - low
-     - None in the layout. Sign-off's IR check, which feeds the real bump
-       points, is the limit's measure and reads the grade well under 2%.
-     - the grade's release run
+     - None in the layout. Sign-off's IR check, which feeds the grid at the
+       bump points, is the limit's measure and reads 0.87% (6.06 mV, at lane
+       1's grid SRAM), against 0.84% for revision A.
+     - ``signoff run --only grid,ir`` on the grade's layout; the release run
    * - J
      - The class report's south fan-out class could only reach scan inputs,
        and its SLVT count left out the launch and capture registers. The
