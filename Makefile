@@ -249,11 +249,13 @@ bump-sources: $(FLOW_DIR)/final.odb
 	python3 scripts/bump_sources.py --reports $(FLOW_DIR)/reports --config signoff/parowan_dme.toml
 
 # Picture of the placed design
-doc/layout_placed.png: $(FLOW_DIR)/detail_place.odb flow/picture.tcl
+PICTURE_SUFFIX := $(if $(filter 1050,$(SPEED_GRADE)),,_$(SPEED_GRADE))
+
+doc/layout_placed$(PICTURE_SUFFIX).png: $(FLOW_DIR)/detail_place.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(FLOW_DIR)/detail_place.def IMAGE_FILE=$@ \
 	  $(PINNED) openroad -no_init -exit flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1 || { tail -20 $(FLOW_DIR)/picture.log; exit 1; }
 
-picture: doc/layout_placed.png
+picture: doc/layout_placed$(PICTURE_SUFFIX).png
 
 # The routed layout that the pictures below and the path report read
 # A finished flow folder of another build can be named, and is read as it stands.
