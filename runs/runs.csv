@@ -44,3 +44,5 @@ run,rtl,lanes,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,utili
 041-worst-paths-1150,43ed3a3,3,release 1.1 revision A timed at 0.869 ns,-62.9,,9.1,,,,,,"layout tool, final parasitics; 2,321 ends failing, all in the lanes and the dispatch scoreboard; 20 to 30 cells a path, at most 19 ps of wire; ports, packer, edge table and SRAM pins meet"
 042-grade-1150-layout,f68a0d4,3,GDS (1.15 GHz grade),9.7,0,9.0,3,0,18336.3,111299,55.34,"layout tool's figures; sign-off slack group +13.9 / +8.6 ps; SLVT 3,386 (3.20%) by swaps on failing paths only; first attempt (c2d464b): +29.8 ps with 9,140 SLVT incl. 745 clock gates; swap margin 10 ps: 8.63% SLVT and 7 tracks over the reserve"
 043-grade-1150-checks-views,f68a0d4,3,record run and own checks (1.15 GHz grade),13.9,0,8.6,3,0,18174.3,,55.34,"sign-off record run: every group passed; power 75.24 mW; insertion 334.8 ps (own check); views within 0.70 ps of flat timing; placed top 592 of 592 pins"
+044-release-1.2-grade-1150,124135a,3,release (1.15 GHz grade),13.9,0,8.6,3,0,18174.3,105743,55.34,"make release-1150 from a clean checkout: SIGNOFF PASS 30 passed, with proof and own checks; GDS f99b1549 as run 042; power 75.24 mW; IR 0.866%; clock arrival 319.1 ps; insertion 334.8 ps (own check); SLVT 3.20%"
+045-drc-draws-grade-1150,124135a,3,drc draws mapped (1.15 GHz grade),,,,,0,,,,"default and seeds 1-16 mapped on the grade's GDS: union 370 of 459; seeds 2 11 12 1 4 9 run in full with no violation; with the release draw 323 of 459 (70.4%) checked"
