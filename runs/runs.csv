@@ -46,3 +46,4 @@ run,rtl,lanes,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,utili
 043-grade-1150-checks-views,f68a0d4,3,record run and own checks (1.15 GHz grade),13.9,0,8.6,3,0,18174.3,,55.34,"sign-off record run: every group passed; power 75.24 mW; insertion 334.8 ps (own check); views within 0.70 ps of flat timing; placed top 592 of 592 pins"
 044-release-1.2-grade-1150,124135a,3,release (1.15 GHz grade),13.9,0,8.6,3,0,18174.3,105743,55.34,"make release-1150 from a clean checkout: SIGNOFF PASS 30 passed, with proof and own checks; GDS f99b1549 as run 042; power 75.24 mW; IR 0.866%; clock arrival 319.1 ps; insertion 334.8 ps (own check); SLVT 3.20%"
 045-drc-draws-grade-1150,124135a,3,drc draws mapped (1.15 GHz grade),,,,,0,,,,"default and seeds 1-16 mapped on the grade's GDS: union 370 of 459; seeds 2 11 12 1 4 9 run in full with no violation; with the release draw 323 of 459 (70.4%) checked"
+046-release-1.2-revision-a,124135a,3,release (revision A),26.8,0,8.8,1,0,17951.7,103485,54.67,"make release-a from the clean checkout of run 044: SIGNOFF PASS 30 passed with proof and own checks; GDS 331b9747 as release 1.1; revision B not run again (run 039 stands, GDS 9e2e9293 rebuilt in run 042)"
