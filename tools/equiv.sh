@@ -56,6 +56,20 @@ if ! grep -q "^ *wire *\[15:0\] scan_out;" "$run_dir/in/netlist.v"; then
   exit 5
 fi
 
+# Instances renamed for the proof, one 'old new' pair a line: EQUIV_RENAME.
+# Registers pair by name, and a spare flop that an ECO uses takes the name of
+# the register it holds.
+if [ -n "${EQUIV_RENAME:-}" ]; then
+  while read -r old new; do
+    case "$old" in ''|'#'*) continue ;; esac
+    OLD="$old" NEW="$new" perl -pi -e 's/^(\s*\w+\s+)\Q$ENV{OLD}\E\s*\(/$1\\$ENV{NEW} (/' "$run_dir/in/netlist.v"
+    grep -qF "\\$new (" "$run_dir/in/netlist.v" || {
+      echo "equiv.sh: $old was not renamed to $new"
+      exit 5
+    }
+  done < "$EQUIV_RENAME"
+fi
+
 cd "$run_dir"
 status=0
 eqcheck --config equiv.yaml > eqcheck.out 2>&1 || status=$?

@@ -33,3 +33,6 @@ EQUIV_FREE_X = EQUIV_GOLDEN_X=free EQUIV_RESET="rst_n: 0" EQUIV_THREADS=$(TOOL_T
 
 TOOL_FILES := tools/tools.mk tools/synth.tcl
 SYNTH_TOOL_FILES := $(TOOL_FILES) tools/equiv.yaml
+
+# An ECO's logic, mapped onto the spare cells' kinds
+SYNTH_DELTA = $(PINNED) $(SYNTH_TOOL) tools/synth_delta.tcl
