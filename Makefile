@@ -30,12 +30,13 @@ export STAGE_DIR := $(FLOW_DIR)
 export SDC_FILE := constraints/parowan_dme.sdc
 export SYNTH_THREADS := $(TOOL_THREADS)
 
-STAGES := floorplan macros pins taps power scan global_place scan_stitch detail_place \
+STAGES := floorplan macros pins taps power scan global_place spares scan_stitch detail_place \
   cts global_route detail_route eco final
 
 .PHONY: all synth $(STAGES) place route gds report early equiv equiv-free-x signoff signoff-run check-floorplan check-scan \
   check-layers check-insertion-delay check-slvt check-utilization check-reset-x check-reset-x-selftest \
-  check-grade-floorplan check-grade-selftest release-1150 signoff-1150 \
+  check-grade-floorplan check-grade-selftest release-1150 signoff-1150 check-spares check-spares-selftest \
+  signoff-a1 release-a1 \
   check-selftest signoff-a signoff-b release release-a release-b bump-sources picture picture-routed picture-congestion worst-paths worst-paths-selftest path-classes \
   clean ci FORCE
 all: report
@@ -75,7 +76,8 @@ taps_input := $(FLOW_DIR)/pins.odb
 power_input := $(FLOW_DIR)/taps.odb
 scan_input := $(FLOW_DIR)/power.odb
 global_place_input := $(FLOW_DIR)/scan.odb
-scan_stitch_input := $(FLOW_DIR)/global_place.odb
+spares_input := $(FLOW_DIR)/global_place.odb
+scan_stitch_input := $(FLOW_DIR)/spares.odb
 detail_place_input := $(FLOW_DIR)/scan_stitch.odb
 cts_input := $(FLOW_DIR)/detail_place.odb
 global_route_input := $(FLOW_DIR)/cts.odb
@@ -186,6 +188,17 @@ check-utilization: $(FLOW_DIR)/final.odb
 	python3 scripts/check_utilization.py --def $(FLOW_DIR)/final.def --settings flow/settings.tcl \
 	  --platform $(PLATFORM_DIR) --revb-target $(REVB_UTILIZATION_PCT)
 
+# Spare cells of the final layout: count and area by kind, spacing and ties
+check-spares: $(FLOW_DIR)/final.odb
+	python3 scripts/check_spares.py --def $(FLOW_DIR)/final.def --settings flow/settings.tcl \
+	  --platform $(PLATFORM_DIR) --flavours $(CELL_FLAVOURS) --report $(FLOW_DIR)/reports/spares.txt
+
+# The spare check on copies with a region's spares removed, an input left
+# open and the area over its ceiling, which it must fail
+check-spares-selftest: $(FLOW_DIR)/final.odb
+	FINAL_DEF=$(FLOW_DIR)/final.def PLATFORM_DIR=$(PLATFORM_DIR) CELL_FLAVOURS="$(CELL_FLAVOURS)" \
+	  SELFTEST_DIR=$(BUILD)/spares_selftest bash tests/check_spares_selftest.sh
+
 # Control outputs after a minimum reset, in four states
 check-reset-x:
 	python3 scripts/check_reset_x.py --work $(BUILD)/reset_x
@@ -200,21 +213,24 @@ check-selftest: $(FLOW_DIR)/final.odb
 	FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) CELL_FLAVOURS="$(CELL_FLAVOURS)" LIMITS_FILE=$(LIMITS_FILE) GRADE_FLAG=$(GRADE_FLAG) \
 	  bash tests/check_selftest.sh
 
-# Whole sign-off of both revisions
-# Every check runs, and the target fails when any of them fails. The two
-# sign-off runs go one after the other, since each takes several cores and
-# much memory. SIGNOFF_FLAGS may add --release or --record to both runs.
-# signoff-a and signoff-b do one revision each, so that two checkouts can
-# share the work.
+# Whole sign-off of every configuration
+# Every check runs, and the target fails when any of them fails. The sign-off
+# runs go one after the other, since each takes several cores and much
+# memory. SIGNOFF_FLAGS may add --release or --record to every run.
+# signoff-a, signoff-b, signoff-a1 and signoff-1150 do one configuration
+# each, so that the runs can go in separate checkouts and sessions.
 SIGNOFF_CORES ?= 4
 SIGNOFF_FLAGS ?=
 SIGNOFF_CHECKS_A = signoff-run check-floorplan check-layers check-scan check-insertion-delay check-slvt \
-  check-utilization check-reset-x check-reset-x-selftest check-selftest check-handoff-selftest equiv
+  check-utilization check-spares check-spares-selftest check-reset-x check-reset-x-selftest check-selftest \
+  check-handoff-selftest equiv
 SIGNOFF_CHECKS_B = revb-signoff-run revb-equiv $(REVB_CHECKS)
 SIGNOFF_CHECKS_GRADE = signoff-run check-floorplan check-layers check-scan check-insertion-delay check-slvt \
-  check-grade-floorplan check-grade-selftest check-reset-x check-reset-x-selftest check-selftest check-handoff-selftest equiv
+  check-spares check-grade-floorplan check-grade-selftest check-reset-x check-reset-x-selftest check-selftest \
+  check-handoff-selftest equiv
 
-ifneq ($(filter signoff signoff-a signoff-b signoff-1150 signoff-run revb-signoff-run release release-a release-b release-1150,$(MAKECMDGOALS)),)
+ifneq ($(filter signoff signoff-a signoff-b signoff-a1 signoff-1150 signoff-run revb-signoff-run reva1-signoff-run \
+  release release-a release-b release-a1 release-1150,$(MAKECMDGOALS)),)
 ifneq ($(BUILD),$(GRADE_BUILD))
 $(error the sign-off configuration reads its files from $(GRADE_BUILD)/, so BUILD must be $(GRADE_BUILD))
 endif
@@ -223,8 +239,12 @@ endif
 signoff-run: $(FLOW_DIR)/final.gds
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
-signoff: gds revb-gds
-	$(MAKE) -k $(SIGNOFF_CHECKS_A) $(SIGNOFF_CHECKS_B)
+# Revision A1 is built on revision A's final layout, so that comes first.
+signoff: gds revb-gds reva1-gds
+	status=0; \
+	  $(MAKE) -k $(SIGNOFF_CHECKS_A) $(SIGNOFF_CHECKS_B) $(SIGNOFF_CHECKS_A1) || status=1; \
+	  $(MAKE) signoff-1150 || status=1; \
+	  exit $$status
 
 signoff-a: gds
 	$(MAKE) -k $(SIGNOFF_CHECKS_A)
@@ -232,16 +252,19 @@ signoff-a: gds
 signoff-b: revb-gds
 	$(MAKE) -k $(SIGNOFF_CHECKS_B)
 
+signoff-a1: reva1-gds
+	$(MAKE) -k $(SIGNOFF_CHECKS_A1)
+
 # The speed grade, in its own folder
 signoff-1150:
 	$(MAKE) SPEED_GRADE=1150 gds
 	$(MAKE) -k SPEED_GRADE=1150 $(SIGNOFF_CHECKS_GRADE)
 
-# The release bars on both revisions, or on one
+# The release bars on every configuration, or on one
 release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release
 
-release-a release-b release-1150: release-%:
+release-a release-b release-a1 release-1150: release-%:
 	$(MAKE) signoff-$* SIGNOFF_FLAGS=--release
 
 # Bump feed points of the final layout, written into the sign-off configuration

@@ -759,3 +759,72 @@ moves the edge banks and the output buffer down by 12.96 um (six macro
 rows). That widens the band above them, where the packer's staging
 registers, the lanes' edge staging registers and the north bus run, from
 14 um to 27.0 um, and leaves 32.4 um below them for the south port's logic.
+
+Spare cells
+-----------
+
+Every base layout (revisions A and B and the 1.15 GHz grade) holds spare
+cells, so that a later change of function can be made in metal alone. A set
+holds one cell of each kind that a small fix needs, with its own two tie
+cells:
+
+=====  ===================  ===========  ==========================================
+kind   cell                 area (um2)   inputs tied to
+=====  ===================  ===========  ==========================================
+nand2  NAND2x1              0.0875       TIELO
+nor2   NOR2x1               0.0875       TIEHI
+inv    INVx1                0.0437       TIELO
+buf    BUFx2                0.0729       TIELO
+aoi21  AOI21x1              0.1166       TIELO
+oai21  OAI21x1              0.1166       TIEHI
+xor2   XOR2x1               0.1750       TIELO
+flop   SDFHx1               0.3645       D to TIELO; clock, scan enable and chain
+tielo  TIELOx1              0.0437
+tiehi  TIEHIx1              0.0437
+set                         1.1517
+=====  ===================  ===========  ==========================================
+
+Gate outputs are left open, and the gates and their tie cells are kept from
+every repair and from removal. The flop is the design's own scan register,
+an ordinary sink of ``clk`` with SE on ``scan_en``, stitched into a chain like
+every other flop, so a fix that uses it needs no clock or scan change. It is
+not kept from repair, because the tree builder refuses a kept sink, and
+repair may size it. Holding both ties in every set lets a fix give an unused
+input of a used spare either level. A fix can also use a spare for another
+function by joining its inputs: an AOI21 or OAI21 serves as a NAND2, NOR2 or
+inverter, and a NAND2 or NOR2 as an inverter.
+
+Every row site outside the macros lies within 25 um, in a straight line, of a
+spare of each kind. A set is 2.6 um wide, so its cells stand up to 1.4 um
+from its centre, and legalization moves them by about a micron more. The sets
+are therefore placed so that every site lies within 22 um of a set's centre.
+A hexagonal cover of revision A's free core (41,292 - 8,157 = 33,135 um2) at
+that radius would need 26 sets. The macro columns cut the core into strips
+10 to 60 um wide, which a circle covers only in part, and the cover built
+from sampled sites takes 43 sets. Where control logic is dense, a fix finds
+the most of its inputs, so the control registers of the ingest, the dispatch,
+the packer and each lane get a set of their own at their centre. The packer's
+write register, where every header field is formed, gets four sets, because
+a field of a few bits takes about 25 gates and one flop a bit, and a set holds
+one flop.
+
+==================================  ======  ==============
+sets                                count   area (um2)
+==================================  ======  ==============
+cover of the free core              43      49.5
+control registers                   6       6.9
+packer write register               4       4.6
+total                               53      61.0
+==================================  ======  ==============
+
+The spares count in the utilization. Revision A's routed cells of release
+1.1 put revision B at 62.72%, which leaves 28,880 x 0.63 - 18,114 = 81 um2 for
+revision B's 63%, so the spares take three quarters of it.
+
+The sets are placed after global placement and before scan stitching
+(``flow/spares.tcl``), each at the emptiest bins near its point and at least
+5 um from the global-route hot spots of release 1.2. Revision B starts from
+revision A's routed database and keeps its sets: a set that the cut
+displaces goes whole to the nearest free place of the new core, and each set
+is gathered again at its cells' centre after the incremental placement. The
+1.15 GHz grade places its own sets by the same script.

@@ -79,7 +79,7 @@ puts "cts: $swapped register clock gates swapped to $clock_gate_cell"
 
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
-  -max_skew $clock_max_skew
+  -max_skew $clock_max_skew -max_slew $clock_sink_slew
 
 # SRAM clock branches
 # The SRAMs run on the free clock, whose nets also feed the lane clock gates.

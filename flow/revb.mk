@@ -5,7 +5,7 @@ REVB_SETTINGS := flow/settings_revb.tcl $(SETTINGS)
 
 .PHONY: revb revb-floorplan revb-power revb-place revb-cts revb-global-route revb-detail-route revb-eco \
   revb-final revb-gds revb-report revb-early revb-equiv check-revb check-revb-pins check-revb-utilization check-revb-layers \
-  check-revb-scan check-revb-insertion-delay check-revb-slvt check-revb-selftest revb-checks revb-signoff-run revb-bump-sources \
+  check-revb-scan check-revb-insertion-delay check-revb-slvt check-revb-spares check-revb-selftest revb-checks revb-signoff-run revb-bump-sources \
   revb-picture revb-clean
 
 # Stages, each from the one before
@@ -106,10 +106,15 @@ check-revb-slvt: $(REVB_DIR)/final.odb
 	python3 scripts/check_vt_mix.py --def $(REVB_DIR)/final.def --settings flow/settings.tcl \
 	  --platform $(PLATFORM_DIR) --slvt-max-pct $(SLVT_LIMIT_PCT)
 
+# Spare cells inherited from revision A, within revision B's outline
+check-revb-spares: $(REVB_DIR)/final.odb
+	python3 scripts/check_spares.py --def $(REVB_DIR)/final.def --settings flow/settings.tcl \
+	  --platform $(PLATFORM_DIR) --flavours $(CELL_FLAVOURS) --report $(REVB_DIR)/reports/spares.txt
+
 # Every own check of the final layout
 # Each check runs, and the target fails when any of them fails.
 REVB_CHECKS := check-revb check-revb-utilization check-revb-layers check-revb-scan check-revb-insertion-delay \
-  check-revb-slvt check-revb-selftest
+  check-revb-slvt check-revb-spares check-revb-selftest
 
 revb-checks: $(REVB_DIR)/final.gds
 	$(MAKE) -k $(REVB_CHECKS)

@@ -47,10 +47,115 @@ if {![llength $clock_buffers]} {
 remove_buffers [get_cells $clock_buffers]
 puts "revb_place: [llength $clock_buffers] clock tree buffers removed"
 
+# Spare sets
+# Revision A placed its sets to cover revision B's sites as well, so every
+# set keeps its place. A set that the cut left unplaced, in the ceded rows
+# or under the centre column's new places, goes whole to the nearest free
+# place of the new core. The sets move with the incremental placement, which
+# would scatter their cells, and are put back where they stood afterwards.
+set core [$block getCoreArea]
+set halo [expr {round($macro_halo * [$block getDefUnits])}]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+      [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  }
+}
+set spare_sets [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_([0-9]+)_} [$inst getName] -> set_index]} {
+    dict lappend spare_sets $set_index $inst
+  }
+}
+if {![dict size $spare_sets]} {
+  error "revb_place.tcl: revision A's database holds no spare cells"
+}
+set step [expr {round($spare_bin * [$block getDefUnits])}]
+
+# Moves a set, in its own arrangement, to the free place nearest to x y
+proc gather_set {set_index members x y} {
+  upvar #0 core core macro_boxes macro_boxes step step
+  set lx [::tcl::mathfunc::min {*}[lmap inst $members {lindex [$inst getLocation] 0}]]
+  set ly [::tcl::mathfunc::min {*}[lmap inst $members {lindex [$inst getLocation] 1}]]
+  set width [expr {[::tcl::mathfunc::max {*}[lmap inst $members {[$inst getBBox] xMax}]] - $lx}]
+  set height [expr {[::tcl::mathfunc::max {*}[lmap inst $members {[$inst getBBox] yMax}]] - $ly}]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - $width)}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - $height)}]
+  for {set ring 0} {$ring < 40} {incr ring} {
+    set best {}
+    for {set i -$ring} {$i <= $ring} {incr i} {
+      for {set j -$ring} {$j <= $ring} {incr j} {
+        if {max(abs($i), abs($j)) != $ring} continue
+        set place_x [expr {$x + $i * $step}]
+        set place_y [expr {$y + $j * $step}]
+        if {$place_x < [$core xMin] || $place_y < [$core yMin] || $place_x + $width > [$core xMax] || $place_y + $height > [$core yMax]} continue
+        set clear 1
+        foreach box $macro_boxes {
+          lassign $box box_lx box_ly box_ux box_uy
+          if {$place_x < $box_ux && $place_x + $width > $box_lx && $place_y < $box_uy && $place_y + $height > $box_ly} {
+            set clear 0
+          }
+        }
+        set distance [expr {hypot($place_x - $x, $place_y - $y)}]
+        if {$clear && ($best eq "" || $distance < [lindex $best 0])} {
+          set best [list $distance $place_x $place_y]
+        }
+      }
+    }
+    if {$best ne ""} {
+      lassign $best distance place_x place_y
+      foreach inst $members {
+        lassign [$inst getLocation] inst_x inst_y
+        $inst setLocation [expr {$inst_x - $lx + $place_x}] [expr {$inst_y - $ly + $place_y}]
+        $inst setPlacementStatus PLACED
+      }
+      return $distance
+    }
+  }
+  error "revb_place.tcl: no room for spare set $set_index"
+}
+
+# Sets that the cut displaced
+set moved_sets 0
+set arrangement [dict create]
+dict for {set_index members} $spare_sets {
+  set lx [::tcl::mathfunc::min {*}[lmap inst $members {lindex [$inst getLocation] 0}]]
+  set ly [::tcl::mathfunc::min {*}[lmap inst $members {lindex [$inst getLocation] 1}]]
+  dict set arrangement $set_index [lmap inst $members {
+    lassign [$inst getLocation] x y
+    list $inst [expr {$x - $lx}] [expr {$y - $ly}]
+  }]
+  if {[llength [lmap inst $members {expr {[$inst isPlaced] ? [continue] : $inst}}]]} {
+    set distance [gather_set $set_index $members $lx [expr {min($ly, [$core yMax])}]]
+    lassign [[lindex $members 0] getLocation] x y
+    puts [format "revb_place: spare set %s moved to %.2f %.2f um" $set_index \
+      [expr {double($x) / [$block getDefUnits]}] [expr {double($y) / [$block getDefUnits]}]]
+    incr moved_sets
+  }
+}
+puts "revb_place: [dict size $spare_sets] spare sets, $moved_sets displaced by the cut"
+set origins [dict create]
+dict for {set_index members} $spare_sets {
+  dict set origins $set_index [list [::tcl::mathfunc::min {*}[lmap inst $members {lindex [$inst getLocation] 0}]] \
+    [::tcl::mathfunc::min {*}[lmap inst $members {lindex [$inst getLocation] 1}]]]
+}
+
 # Global placement from revision A's places
 # Cells of the ceded rows start among their neighbours, and the rest spread
 # out from where they stood until the density target is met.
 global_placement -incremental -timing_driven -density $revision_b_place_density -random_seed $place_seed
+
+# Sets back at their places, in revision A's arrangement
+dict for {set_index members} $spare_sets {
+  lassign [dict get $origins $set_index] origin_x origin_y
+  foreach entry [dict get $arrangement $set_index] {
+    lassign $entry inst offset_x offset_y
+    $inst setLocation [expr {$origin_x + $offset_x}] [expr {$origin_y + $offset_y}]
+  }
+  gather_set $set_index $members $origin_x $origin_y
+}
 
 # Electrical and setup repair, then legalisation, as in revision A
 estimate_parasitics -placement

@@ -3,7 +3,7 @@
 source flow/settings.tcl
 source flow/libraries.tcl
 source flow/pin_buffers.tcl
-read_db $::env(STAGE_DIR)/global_place.odb
+read_db $::env(STAGE_DIR)/spares.odb
 
 set block [ord::get_db_block]
 set db [ord::get_db]

@@ -50,8 +50,9 @@ step "insertion delay" make check-insertion-delay
 step "routed layers and chains" make check-layers
 step "SLVT share" make check-slvt
 step "revision B utilization" make check-utilization
+step "spare cells" make check-spares
 step "control outputs after reset" make check-reset-x
-step "own checks on bad inputs" make check-reset-x-selftest check-selftest
+step "own checks on bad inputs" make check-reset-x-selftest check-selftest check-spares-selftest
 
 step "revision B lock and design" signoff_step build/ci/revb_lock.log \
   run signoff/parowan_dme_revb.toml --only lock,design --out build/ci/revb_lock

@@ -8,7 +8,8 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "scripts"))
 
-from check_floorplan import CELL_LEF, connectivity, grid_of, read_def, read_lef, read_settings, trace_chains, unescape  # noqa: E402
+from check_floorplan import CELL_LEF, areas_of, connectivity, grid_of, read_def, read_lef, read_settings, trace_chains, unescape  # noqa: E402
+from check_spares import SPARE_NAME, free_spans, natural, spare_settings  # noqa: E402
 
 MACRO = re.compile(r"^fake(ram|regfile)")
 
@@ -30,7 +31,10 @@ class Sections:
                 self.index[unescape(found.group(1))] = number
 
     def text(self):
-        return self.before + ";".join(self.entries) + self.after
+        return self.before + ";".join(entry for entry in self.entries if entry is not None) + self.after
+
+    def add_to_count(self, delta):
+        self.before = re.sub(r"(\d+)(\s*;)\Z", lambda m: f"{int(m.group(1)) + delta}{m.group(2)}", self.before)
 
 
 def layout_of(path, platform, settings, flavours):
@@ -44,22 +48,151 @@ def chains_of(design, masters, settings):
     return [chain["flops"] for chain in chains], pin_of
 
 
-def move_pin(nets, inst, pin, source, target):
-    """Moves the connection (inst pin) from net source to net target."""
-    pattern = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
-    entry = nets.entries[nets.index[source]]
+def drop_pin(nets, inst, pin, net):
+    """Takes the connection (inst pin) off the net and gives back its text."""
+    entry = nets.entries[nets.index[net]]
     head_end = entry.find("+")
     head = entry if head_end < 0 else entry[:head_end]
-    for match in pattern.finditer(head):
+    for match in re.finditer(r"\(\s*(\S+)\s+(\S+)\s*\)", head):
         if unescape(match.group(1)) == inst and match.group(2) == pin:
-            nets.entries[nets.index[source]] = entry[:match.start()] + entry[match.end():]
-            token = match.group(0)
-            break
-    else:
-        sys.exit(f"bad_inputs: ({inst} {pin}) is not on net {source}")
-    entry = nets.entries[nets.index[target]]
+            nets.entries[nets.index[net]] = entry[:match.start()] + entry[match.end():]
+            return match.group(0)
+    sys.exit(f"bad_inputs: ({inst} {pin}) is not on net {net}")
+
+
+def add_pin(nets, token, net):
+    entry = nets.entries[nets.index[net]]
     name_end = re.search(r"-\s+\S+", entry).end()
-    nets.entries[nets.index[target]] = entry[:name_end] + " " + token + entry[name_end:]
+    nets.entries[nets.index[net]] = entry[:name_end] + " " + token + entry[name_end:]
+
+
+def move_pin(nets, inst, pin, source, target):
+    """Moves the connection (inst pin) from net source to net target."""
+    add_pin(nets, drop_pin(nets, inst, pin, source), target)
+
+
+def spare_layout(args):
+    masters, design = layout_of(args.input, args.platform, args.settings_values, args.flavours.split())
+    spare = spare_settings(args.settings)
+    names = sorted((name for name in design["components"] if SPARE_NAME.match(name)), key=natural)
+    if not names:
+        sys.exit("bad_inputs: no spare cells")
+    return masters, design, spare, names
+
+
+def def_drop_spares(text, args):
+    # Every spare whose centre lies in a square around the free row site
+    # nearest the core's centre goes. The square's half side is over the
+    # spacing limit, so that site is then too far from every kind.
+    masters, design, spare, names = spare_layout(args)
+    units = design["units"]
+    core, _, row_height = grid_of(design)
+    _, _, macros, _, _ = areas_of(design, masters, args.settings_values["macro_masters"].split())
+    middle = ((core[0] + core[2]) / 2, (core[1] + core[3]) / 2)
+    sites = []
+    for x0, row_y, step, free in free_spans(design["rows"], row_height, macros):
+        for first, last in free:
+            index = min(last, max(first, round((middle[0] - x0) / step - 0.5)))
+            sites.append((x0 + step * (index + 0.5), row_y))
+    centre = min(sites, key=lambda site: (site[0] - middle[0]) ** 2 + (site[1] - middle[1]) ** 2)
+    half = (args.size if args.size else 2.4 * spare["spacing"]) * units / 2
+
+    def inside(name):
+        component = design["components"][name]
+        width, height = (size * units for size in masters[component["master"]]["size"])
+        return abs(component["x"] + width / 2 - centre[0]) <= half and abs(component["y"] + height / 2 - centre[1]) <= half
+    dropped = [name for name in names if design["components"][name]["x"] is not None and inside(name)]
+    if not dropped:
+        sys.exit("bad_inputs: no spare near the core's centre")
+    print(f"bad_inputs: {len(dropped)} spares dropped within {2 * half / units:g} um of ({centre[0] / units:.3f}, {centre[1] / units:.3f}) um")
+
+    components = Sections(text, "COMPONENTS")
+    for name in dropped:
+        components.entries[components.index[name]] = None
+    components.add_to_count(-len(dropped))
+    text = components.text()
+
+    # A dropped flop's chain is closed around it: what its QN drove moves to its SI net.
+    nets = Sections(text, "NETS")
+    members = {net: list(pins) for net, pins in design["nets"].items()}
+    pin_of = {pin: net for net, pins in members.items() for pin in pins}
+    touched = set()
+    for name in dropped:
+        master = masters[design["components"][name]["master"]]
+        scan_in, scan_out = pin_of.get((name, "SI")), pin_of.get((name, "QN"))
+        if "SI" in master["pins"] and scan_in and scan_out and scan_in != scan_out:
+            for inst, pin in [member for member in members[scan_out] if member[0] != name]:
+                token = drop_pin(nets, inst, pin, scan_out)
+                add_pin(nets, token, scan_in)
+                members[scan_out].remove((inst, pin))
+                members[scan_in].append((inst, pin))
+                pin_of[(inst, pin)] = scan_in
+        for pin in master["pins"]:
+            net = pin_of.pop((name, pin), None)
+            if net is not None:
+                drop_pin(nets, name, pin, net)
+                members[net].remove((name, pin))
+                touched.add(net)
+    empty = sorted(net for net in touched if not members[net])
+    for net in empty:
+        nets.entries[nets.index[net]] = None
+    nets.add_to_count(-len(empty))
+    return nets.text()
+
+
+def def_float_spare_input(text, args):
+    masters, design, spare, names = spare_layout(args)
+    gates = [name for name in names if SPARE_NAME.match(name).group(2) == args.kind]
+    if args.kind not in spare["gates"] or not gates:
+        sys.exit(f"bad_inputs: no spare {args.kind}")
+    name = gates[0]
+    pin = next(pin for pin, way in masters[design["components"][name]["master"]]["pins"].items() if way == "INPUT")
+    net = next(net for net, pins in design["nets"].items() if (name, pin) in pins)
+    nets = Sections(text, "NETS")
+    drop_pin(nets, name, pin, net)
+    print(f"bad_inputs: floated {name}/{pin}, taken off net {net}")
+    return nets.text()
+
+
+def def_copy_spare_sets(text, args):
+    # Whole sets are copied two rows up from their originals, inputs on the
+    # originals' nets and outputs open, until the area passes the ceiling.
+    masters, design, spare, names = spare_layout(args)
+    core, _, row_height = grid_of(design)
+    sets = {}
+    for name in names:
+        sets.setdefault(SPARE_NAME.match(name).group(1), []).append(name)
+    order = sorted(sets, key=natural)
+
+    def area(name):
+        width, height = masters[design["components"][name]["master"]]["size"]
+        return width * height
+    total = sum(area(name) for name in names)
+    pin_of = {pin: net for net, pins in design["nets"].items() for pin in pins}
+    components = []
+    nets = Sections(text, "NETS")
+    copies = 0
+    while total <= spare["area_max"]:
+        original = order[copies % len(order)]
+        for name in sets[original]:
+            component = design["components"][name]
+            kind = SPARE_NAME.match(name).group(2)
+            copy = f"spare_copy{copies}_{kind}"
+            y = component["y"] + 2 * row_height
+            if y + row_height > core[3]:
+                y = component["y"] - 2 * row_height
+            components.append(f"    - {copy} {component['master']} + PLACED ( {component['x']} {y} ) {component['orient']} ;")
+            for pin, way in masters[component["master"]]["pins"].items():
+                if way == "INPUT" and (name, pin) in pin_of:
+                    add_pin(nets, f"( {copy} {pin} )", pin_of[(name, pin)])
+            total += area(name)
+        copies += 1
+    print(f"bad_inputs: {copies} sets copied, spares {total:.2f} um2 against {spare['area_max']:g} um2")
+    text = nets.text()
+    sections = Sections(text, "COMPONENTS")
+    sections.entries[-1] = "\n" + "\n".join(components) + sections.entries[-1]
+    sections.add_to_count(len(components))
+    return sections.text()
 
 
 def def_rotate_macro(text, args):
@@ -309,6 +442,9 @@ RECIPES = {
     "def-unroute": def_unroute,
     "def-power-wire-m4": def_power_wire_m4,
     "def-widen": def_widen,
+    "def-drop-spares": def_drop_spares,
+    "def-float-spare-input": def_float_spare_input,
+    "def-copy-spare-sets": def_copy_spare_sets,
     "verilog-slvt": verilog_slvt,
     "verilog-cut-scan": verilog_cut_scan,
     "spef-slow-clock": spef_slow_clock,
@@ -339,6 +475,8 @@ def main():
     parser.add_argument("--shift", type=float, default=20.0, help="ps")
     parser.add_argument("--dx", type=int, default=0, help="database units")
     parser.add_argument("--dy", type=int, default=0, help="database units")
+    parser.add_argument("--kind", default="nand2", help="spare kind")
+    parser.add_argument("--size", type=float, help="um, side of the square whose spares are dropped")
     args = parser.parse_args()
     args.settings_values = read_settings(args.settings)
     text = args.input.read_text()
