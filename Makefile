@@ -356,6 +356,7 @@ worst-paths-selftest: worst-paths
 	  fi
 
 include flow/revb.mk
+include flow/reva1.mk
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(BUILD)/equiv $(PATHS_DIR) $(PICTURE_DIR)

@@ -1,20 +1,22 @@
 # Hand-off views of the routed layout
 # Each revision's views are built by the same rules from its own final
-# layout, into a folder of their own. make handoff builds both; a recursive
-# make with REVISION set builds one.
+# layout, into a folder of their own. make handoff builds all three; a
+# recursive make with REVISION set builds one.
 
 # A speed grade's build holds that grade's views alone.
 ifeq ($(SPEED_GRADE),1050)
-HANDOFF_REVISIONS := revision_a revision_b
+HANDOFF_REVISIONS := revision_a revision_b revision_a1
 else
 HANDOFF_REVISIONS := grade_$(SPEED_GRADE)
 endif
 REVISION ?= $(firstword $(HANDOFF_REVISIONS))
 HANDOFF_FROM_revision_a := $(FLOW_DIR)
 HANDOFF_FROM_revision_b := $(REVB_DIR)
+HANDOFF_FROM_revision_a1 := $(REVA1_DIR)
 HANDOFF_FROM_grade_1150 := $(FLOW_DIR)
 HANDOFF_TITLE_revision_a := revision A
 HANDOFF_TITLE_revision_b := revision B
+HANDOFF_TITLE_revision_a1 := revision A1
 HANDOFF_TITLE_grade_1150 := revision A, 1.15 GHz grade
 HANDOFF_FROM := $(HANDOFF_FROM_$(REVISION))
 HANDOFF_DIR := $(BUILD)/handoff/$(REVISION)

@@ -58,6 +58,17 @@ step "revision B lock and design" signoff_step build/ci/revb_lock.log \
   run signoff/parowan_dme_revb.toml --only lock,design --out build/ci/revb_lock
 step "revision B pins on its first ECO stage" make check-revb-pins
 
+# Revision A1, the metal-only ECO on revision A's final layout; its whole run
+# is make release-a1.
+step "revision A1 patched sources and synthesis" make reva1-synth
+step "revision A1 lock, design and bench" signoff_step build/ci/reva1_function.log \
+  run signoff/parowan_dme-reva1.toml --only lock,design,bench -j "$cores" --out build/ci/reva1_function
+step "revision A1 ECO, routing and GDS" make reva1-gds
+step "revision A1 equivalence with the patched RTL" make reva1-equiv
+step "revision A1 spare cells" make check-reva1-spares
+step "revision A1 metal only" signoff_step build/ci/reva1_frozen.log \
+  run signoff/parowan_dme-reva1.toml --only frozen -j "$cores" --out build/ci/reva1_frozen
+
 # The 1.15 GHz grade, up to placement; its whole run is make release-1150.
 step "speed grade 1150 lock and design" signoff_step build/ci/grade_lock.log \
   run signoff/parowan_dme_1150.toml --only lock,design --out build/ci/grade_lock
