@@ -795,36 +795,46 @@ function by joining its inputs: an AOI21 or OAI21 serves as a NAND2, NOR2 or
 inverter, and a NAND2 or NOR2 as an inverter.
 
 Every row site outside the macros lies within 25 um, in a straight line, of a
-spare of each kind. A set is 2.6 um wide, so its cells stand up to 1.4 um
-from its centre, and legalization moves them by about a micron more. The sets
-are therefore placed so that every site lies within 22 um of a set's centre.
+spare of each kind. Each set stands on two whole rows at a legal site, clear of
+the tap cells, and is fixed there, so that legalization moves the logic around
+it and not the set. Its cells then stand at most 1.25 um from the set's
+centre, and the sets are placed so that every sampled site lies within
+23.75 um of a set's centre. Sites are sampled every 2 um along every eighth
+row, along the first and last rows, and at both ends of every row, where the
+farthest sites lie. Revision B keeps revision A's sets in place, so revision
+B's own sites are sampled too, below its core top and beside its centre
+column's new places, and only sets that revision B keeps reach them.
+
 A hexagonal cover of revision A's free core (41,292 - 8,157 = 33,135 um2) at
-that radius would need 26 sets. The macro columns cut the core into strips
-10 to 60 um wide, which a circle covers only in part, and the cover built
-from sampled sites takes 43 sets. Where control logic is dense, a fix finds
-the most of its inputs, so the control registers of the ingest, the dispatch,
-the packer and each lane get a set of their own at their centre. The packer's
-write register, where every header field is formed, gets four sets, because
-a field of a few bits takes about 25 gates and one flop a bit, and a set holds
-one flop.
+23.75 um would need 23 sets. The macro columns cut the core into strips
+10 to 60 um wide, which a circle covers only in part, and revision B's freed
+and ceded rows add sites of their own. The cover is built greedily, each set
+at the candidate place that reaches the most sites still beyond reach, and a
+set that later sets made redundant is dropped again. The packer's write
+register, where every header field is formed, gets four sets of its own,
+because a field of a few bits takes about 25 gates and one flop a bit, and a
+set holds one flop. The control registers of the other units get no sets of
+their own, because the cover reaches each of them within 25 um and the area
+budget below has no room for more.
 
 ==================================  ======  ==============
 sets                                count   area (um2)
 ==================================  ======  ==============
-cover of the free core              43      49.5
-control registers                   6       6.9
 packer write register               4       4.6
-total                               53      61.0
+cover of revisions A and B          @COVER@      @COVERAREA@
+total                               @TOTAL@      @TOTALAREA@
 ==================================  ======  ==============
 
 The spares count in the utilization. Revision A's routed cells of release
 1.1 put revision B at 62.72%, which leaves 28,880 x 0.63 - 18,114 = 81 um2 for
-revision B's 63%, so the spares take three quarters of it.
+revision B's 63%. The spares take @SHARE@ of it, and the rest is all that the
+layout's own variation may add before the projection of revision B on
+revision A's layout goes over 63%.
 
 The sets are placed after global placement and before scan stitching
 (``flow/spares.tcl``), each at the emptiest bins near its point and at least
 5 um from the global-route hot spots of release 1.2. Revision B starts from
-revision A's routed database and keeps its sets: a set that the cut
-displaces goes whole to the nearest free place of the new core, and each set
-is gathered again at its cells' centre after the incremental placement. The
-1.15 GHz grade places its own sets by the same script.
+revision A's routed database and keeps its sets in place. A set that the cut
+displaces, or that one of revision B's new tap cells overlaps, goes whole to
+the nearest free place of the new core. The 1.15 GHz grade places its own sets
+by the same script, for its own sites alone.

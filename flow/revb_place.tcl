@@ -48,11 +48,11 @@ remove_buffers [get_cells $clock_buffers]
 puts "revb_place: [llength $clock_buffers] clock tree buffers removed"
 
 # Spare sets
-# Revision A placed its sets to cover revision B's sites as well, so every
-# set keeps its place. A set that the cut left unplaced, in the ceded rows
-# or under the centre column's new places, goes whole to the nearest free
-# place of the new core. The sets move with the incremental placement, which
-# would scatter their cells, and are put back where they stood afterwards.
+# Revision A placed its sets to cover revision B's sites as well, and fixed
+# them in place, so they keep their places here. A set that the cut left
+# unplaced, in the ceded rows or under the centre column's new places, goes
+# whole to the nearest free place of the new core and is fixed there, and
+# so does a set that one of the new tap cells overlaps.
 set core [$block getCoreArea]
 set halo [expr {round($macro_halo * [$block getDefUnits])}]
 set macro_boxes {}
@@ -73,10 +73,22 @@ if {![dict size $spare_sets]} {
   error "revb_place.tcl: revision A's database holds no spare cells"
 }
 set step [expr {round($spare_bin * [$block getDefUnits])}]
+set row_height [[lindex [$block getRows] 0] getBBox]
+set row_height [$row_height dy]
+set row_orient [dict create]
+foreach row [$block getRows] {
+  dict set row_orient [[$row getBBox] yMin] [$row getOrient]
+}
+set fixed_by_row [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst isFixed] && ![[$inst getMaster] isBlock] && ![string match spare_* [$inst getName]]} {
+    dict lappend fixed_by_row [[$inst getBBox] yMin] [$inst getBBox]
+  }
+}
 
 # Moves a set, in its own arrangement, to the free place nearest to x y
 proc gather_set {set_index members x y} {
-  upvar #0 core core macro_boxes macro_boxes step step
+  upvar #0 core core macro_boxes macro_boxes step step fixed_by_row fixed_by_row row_height row_height row_orient row_orient
   set lx [::tcl::mathfunc::min {*}[lmap inst $members {lindex [$inst getLocation] 0}]]
   set ly [::tcl::mathfunc::min {*}[lmap inst $members {lindex [$inst getLocation] 1}]]
   set width [expr {[::tcl::mathfunc::max {*}[lmap inst $members {[$inst getBBox] xMax}]] - $lx}]
@@ -98,6 +110,15 @@ proc gather_set {set_index members x y} {
             set clear 0
           }
         }
+        for {set row_y $place_y} {$row_y < $place_y + $height} {incr row_y $row_height} {
+          if {[dict exists $fixed_by_row $row_y]} {
+            foreach box [dict get $fixed_by_row $row_y] {
+              if {$place_x < [$box xMax] && $place_x + $width > [$box xMin]} {
+                set clear 0
+              }
+            }
+          }
+        }
         set distance [expr {hypot($place_x - $x, $place_y - $y)}]
         if {$clear && ($best eq "" || $distance < [lindex $best 0])} {
           set best [list $distance $place_x $place_y]
@@ -108,8 +129,10 @@ proc gather_set {set_index members x y} {
       lassign $best distance place_x place_y
       foreach inst $members {
         lassign [$inst getLocation] inst_x inst_y
-        $inst setLocation [expr {$inst_x - $lx + $place_x}] [expr {$inst_y - $ly + $place_y}]
-        $inst setPlacementStatus PLACED
+        set new_y [expr {$inst_y - $ly + $place_y}]
+        $inst setOrient [dict get $row_orient $new_y]
+        $inst setLocation [expr {$inst_x - $lx + $place_x}] $new_y
+        $inst setPlacementStatus FIRM
       }
       return $distance
     }
@@ -117,45 +140,25 @@ proc gather_set {set_index members x y} {
   error "revb_place.tcl: no room for spare set $set_index"
 }
 
-# Sets that the cut displaced
+# Sets that the cut displaced, or that a new tap cell overlaps
 set moved_sets 0
-set arrangement [dict create]
 dict for {set_index members} $spare_sets {
   set lx [::tcl::mathfunc::min {*}[lmap inst $members {lindex [$inst getLocation] 0}]]
   set ly [::tcl::mathfunc::min {*}[lmap inst $members {lindex [$inst getLocation] 1}]]
-  dict set arrangement $set_index [lmap inst $members {
-    lassign [$inst getLocation] x y
-    list $inst [expr {$x - $lx}] [expr {$y - $ly}]
-  }]
-  if {[llength [lmap inst $members {expr {[$inst isPlaced] ? [continue] : $inst}}]]} {
-    set distance [gather_set $set_index $members $lx [expr {min($ly, [$core yMax])}]]
-    lassign [[lindex $members 0] getLocation] x y
+  set distance [gather_set $set_index $members $lx [expr {min($ly, [$core yMax])}]]
+  lassign [[lindex $members 0] getLocation] x y
+  if {$x != $lx || $y != $ly} {
     puts [format "revb_place: spare set %s moved to %.2f %.2f um" $set_index \
       [expr {double($x) / [$block getDefUnits]}] [expr {double($y) / [$block getDefUnits]}]]
     incr moved_sets
   }
 }
-puts "revb_place: [dict size $spare_sets] spare sets, $moved_sets displaced by the cut"
-set origins [dict create]
-dict for {set_index members} $spare_sets {
-  dict set origins $set_index [list [::tcl::mathfunc::min {*}[lmap inst $members {lindex [$inst getLocation] 0}]] \
-    [::tcl::mathfunc::min {*}[lmap inst $members {lindex [$inst getLocation] 1}]]]
-}
+puts "revb_place: [dict size $spare_sets] spare sets, $moved_sets moved"
 
 # Global placement from revision A's places
 # Cells of the ceded rows start among their neighbours, and the rest spread
 # out from where they stood until the density target is met.
 global_placement -incremental -timing_driven -density $revision_b_place_density -random_seed $place_seed
-
-# Sets back at their places, in revision A's arrangement
-dict for {set_index members} $spare_sets {
-  lassign [dict get $origins $set_index] origin_x origin_y
-  foreach entry [dict get $arrangement $set_index] {
-    lassign $entry inst offset_x offset_y
-    $inst setLocation [expr {$origin_x + $offset_x}] [expr {$origin_y + $offset_y}]
-  }
-  gather_set $set_index $members $origin_x $origin_y
-}
 
 # Electrical and setup repair, then legalisation, as in revision A
 estimate_parasitics -placement

@@ -118,12 +118,12 @@ set place_seed 1
 
 # Spare cells
 # A set holds one cell of each kind with its two tie cells, 1.15 um2. The
-# specification, section Spare cells, derives the pitch and the count.
+# specification, section Spare cells, derives the reach and the count.
 set spare_kinds {nand2 NAND2x1_ASAP7_75t_L nor2 NOR2x1_ASAP7_75t_L inv INVx1_ASAP7_75t_L buf BUFx2_ASAP7_75t_L
   aoi21 AOI21x1_ASAP7_75t_L oai21 OAI21x1_ASAP7_75t_L xor2 XOR2x1_ASAP7_75t_L flop SDFHx1_ASAP7_75t_L}
 set spare_ties {tielo TIELOx1_ASAP7_75t_L tiehi TIEHIx1_ASAP7_75t_L}
 set spare_spacing 25.0
-set spare_spacing_margin 4.0
+set spare_spacing_margin 1.25
 set spare_area_max 80.0
 set spare_bin 2.16
 set spare_search_radius 5.0
@@ -134,16 +134,10 @@ set spare_sample_rows 8
 set spare_hot_spots {{116.6 95.5} {90.9 22.5} {90.9 28.2} {92.6 29.9} {116.6 84.6} {113.7 90.3}
   {161.0 58.4} {120.6 100.0} {165.0 59.0} {75.0 29.9} {158.7 56.7}}
 set spare_hot_radius 5.0
-# Control registers of each unit, which get sets of their own, and the
-# packer's write register, where every header field is formed
+# The packer's write register, where every header field is formed, gets sets
+# of its own.
 set spare_control_units {
-  ingest 1 {^u_ingest\.}
-  dispatch 1 {^u_dispatch\.(?!bus_data)}
-  packer 1 {^u_packer\.(?!wr_word_q|assembly_q|prefetch_word_q|n_data|place_|block_hdr_q)}
   packer_write 4 {^u_packer\.wr_word_q}
-  lane_0 1 {^g_lane\\?\[0\\?\]\.u_lane\.(?!u_)}
-  lane_1 1 {^g_lane\\?\[1\\?\]\.u_lane\.(?!u_)}
-  lane_2 1 {^g_lane\\?\[2\\?\]\.u_lane\.(?!u_)}
 }
 
 # Scan chains

@@ -99,6 +99,70 @@ foreach row $rows_of_set {
 }
 set set_height [expr {2 * $row_height}]
 
+# Legal places
+# Each set goes on two whole rows at a site, clear of the tap cells, and is
+# fixed there, so that legalization moves the logic around it and not the
+# set. Places are made legal before coverage is counted, so the reach needs
+# to leave room only for the set's own half width.
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set rows_by_y [dict create]
+foreach row [$block getRows] {
+  dict lappend rows_by_y [[$row getBBox] yMin] $row
+}
+set fixed_by_y [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst isFixed] && ![[$inst getMaster] isBlock]} {
+    dict lappend fixed_by_y [[$inst getBBox] yMin] [$inst getBBox]
+  }
+}
+proc row_at {x y width} {
+  upvar #0 rows_by_y rows_by_y
+  if {[dict exists $rows_by_y $y]} {
+    foreach row [dict get $rows_by_y $y] {
+      set box [$row getBBox]
+      if {[$box xMin] <= $x && [$box xMax] >= $x + $width} {
+        return $row
+      }
+    }
+  }
+  return NULL
+}
+proc legal_place {x y} {
+  upvar #0 core core row_height row_height site_width site_width set_width set_width fixed_by_y fixed_by_y
+  set base_y [expr {[$core yMin] + round(double($y - [$core yMin]) / $row_height) * $row_height}]
+  foreach step {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7 8 -8 9 -9 10 -10 11 -11 12 -12 13 -13 14 -14 15 -15} {
+    foreach row_step {0 1 -1} {
+      set row_y [expr {$base_y + $row_step * $row_height}]
+      set lower [row_at [expr {$x + $step * $site_width}] $row_y $set_width]
+      if {$lower eq "NULL"} {
+        continue
+      }
+      set origin [[$lower getBBox] xMin]
+      set place_x [expr {$origin + round(double($x + $step * $site_width - $origin) / $site_width) * $site_width}]
+      set lower [row_at $place_x $row_y $set_width]
+      set upper [row_at $place_x [expr {$row_y + $row_height}] $set_width]
+      if {$lower eq "NULL" || $upper eq "NULL"} {
+        continue
+      }
+      set clear 1
+      foreach fixed_y [list $row_y [expr {$row_y + $row_height}]] {
+        if {![dict exists $fixed_by_y $fixed_y]} {
+          continue
+        }
+        foreach box [dict get $fixed_by_y $fixed_y] {
+          if {$place_x < [$box xMax] && $place_x + $set_width > [$box xMin]} {
+            set clear 0
+          }
+        }
+      }
+      if {$clear} {
+        return [list $place_x $row_y [$lower getOrient] [$upper getOrient]]
+      }
+    }
+  }
+  return {}
+}
+
 # Best place near a point
 # Bins within the search radius are tried, the emptiest first and the nearest
 # among equals.
@@ -126,7 +190,7 @@ proc find_place {x y radius} {
   if {$best eq ""} {
     return {}
   }
-  lrange $best 2 3
+  lrange [legal_place {*}[lrange $best 2 3]] 0 1
 }
 
 set points {}
@@ -180,18 +244,20 @@ set reach [expr {($spare_spacing - $spare_spacing_margin) * $units}]
 set samples {}
 set sample_step [expr {round($spare_sample_step * $units)}]
 # Rows are cut around the macros, so every n-th row is taken by its place,
-# not by its order.
+# not by its order. The farthest sites lie at the edges, so both ends of
+# every row and the whole of the first and last rows are sampled too.
+set top_row [expr {[$core yMax] - $row_height}]
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {(([$box yMin] - [$core yMin]) / $row_height) % $spare_sample_rows} {
-    continue
-  }
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  for {set x [$box xMin]} {$x <= [$box xMax]} {incr x $sample_step} {
-    if {![in_macro $x $y]} {
+  set whole [expr {(([$box yMin] - [$core yMin]) / $row_height) % $spare_sample_rows == 0
+                   || [$box yMin] == [$core yMin] || [$box yMin] == $top_row}]
+  if {$whole} {
+    for {set x [$box xMin]} {$x <= [$box xMax]} {incr x $sample_step} {
       lappend samples [list $x $y a]
     }
   }
+  lappend samples [list [$box xMin] $y a] [list [$box xMax] $y a]
 }
 
 # Revision B's sites
@@ -219,17 +285,30 @@ if {$revision_b_sites} {
     }
   }
   set rows_b 0
-  for {set y [expr {[$core yMin] + $row_height / 2}]} {$y < $b_core_top} {incr y [expr {$spare_sample_rows * $row_height}]} {
-    for {set x [$core xMin]} {$x <= [$core xMax]} {incr x $sample_step} {
+  set b_top_row [expr {$b_core_top - $row_height / 2}]
+  for {set y [expr {[$core yMin] + $row_height / 2}]} {$y < $b_core_top} {incr y $row_height} {
+    set xs [list [$core xMin] [$core xMax]]
+    foreach box $b_macro_boxes {
+      lassign $box lx ly ux uy
+      if {$y >= $ly && $y <= $uy} {
+        lappend xs $lx $ux
+      }
+    }
+    if {(($y - [$core yMin]) / $row_height) % $spare_sample_rows == 0 || $y == $b_top_row} {
+      for {set x [$core xMin]} {$x <= [$core xMax]} {incr x $sample_step} {
+        lappend xs $x
+      }
+    }
+    foreach x $xs {
       set inside 0
       foreach box $b_macro_boxes {
         lassign $box lx ly ux uy
-        if {$x >= $lx && $x <= $ux && $y >= $ly && $y <= $uy} {
+        if {$x > $lx && $x < $ux && $y >= $ly && $y <= $uy} {
           set inside 1
           break
         }
       }
-      if {!$inside} {
+      if {!$inside && $x >= [$core xMin] && $x <= [$core xMax]} {
         lappend samples [list $x $y b]
         incr rows_b
       }
@@ -286,7 +365,10 @@ set candidates {}
 for {set x [$core xMin]} {$x < [$core xMax]} {incr x $step} {
   for {set y [$core yMin]} {$y < [$core yMax]} {incr y $step} {
     if {[usable $x $y]} {
-      lappend candidates [list $x $y]
+      set legal [legal_place $x $y]
+      if {$legal ne ""} {
+        lappend candidates [lrange $legal 0 1]
+      }
     }
   }
 }
@@ -340,15 +422,24 @@ set area 0
 set index 0
 foreach place $places {
   lassign $place origin x y
+  set legal [legal_place $x $y]
+  if {$legal eq ""} {
+    error [format "spares.tcl: no legal place for a set near %.2f %.2f um" [expr {$x / double($units)}] [expr {$y / double($units)}]]
+  }
+  lassign $legal x y lower_orient upper_orient
+  foreach row_y [list $y [expr {$y + $row_height}]] {
+    dict lappend fixed_by_y $row_y [odb::Rect $x $row_y [expr {$x + $set_width}] [expr {$row_y + $row_height}]]
+  }
   set cells [dict create]
   set row_y $y
-  foreach row $rows_of_set {
+  foreach row $rows_of_set orient [list $lower_orient $upper_orient] {
     set cell_x $x
     foreach kind $row {
       set master [$db findMaster [dict get $masters $kind]]
       set inst [odb::dbInst_create $block $master spare_${index}_$kind]
+      $inst setOrient $orient
       $inst setLocation $cell_x $row_y
-      $inst setPlacementStatus PLACED
+      $inst setPlacementStatus FIRM
       dict set cells $kind $inst
       incr cell_x [$master getWidth]
       set area [expr {$area + [$master getWidth] * double([$master getHeight])}]

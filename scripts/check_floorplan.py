@@ -593,9 +593,17 @@ def main():
     if args.revision_b:
         print(f"revision B's own core, macros below {um(top_b):.3f} um (check_utilization.py holds its utilization)")
     else:
-        revision_b = cell_area / (core_area_b - macro_area)
+        # Revision B takes out every tap cell and inserts its own on its
+        # rows, so the taps of the rows that it cedes are not its cells.
+        ceded_taps = 0.0
+        tap_size = masters[settings["tap_master"]]["size"]
+        for component in design["components"].values():
+            if component["master"] == settings["tap_master"] and component["y"] is not None and component["y"] >= top_b:
+                ceded_taps += tap_size[0] * tap_size[1]
+        revision_b = (cell_area - ceded_taps) / (core_area_b - macro_area)
         low, high = (float(value) for value in settings["utilization_limits"].split())
-        print(f"revision B utilization {100 * revision_b:.2f}% (core {core_area_b:.0f} um2, top at {um(top_b):.3f} um)")
+        print(f"revision B utilization {100 * revision_b:.2f}% (core {core_area_b:.0f} um2, top at {um(top_b):.3f} um, "
+              f"{ceded_taps:.1f} um2 of taps in the ceded rows left out)")
         if not low <= utilization <= high:
             failures.append(f"utilization {100 * utilization:.2f}% lies outside {100 * low:.0f}% to {100 * high:.0f}%")
         if args.speed_grade:
