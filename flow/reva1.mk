@@ -90,7 +90,7 @@ $(eval $(call reva1_stage,eco_connect,$(REVA1_DIR)/plan.tcl $(FLOW_DIR)/final.od
 
 # The route stage writes a DEF of the changed nets' routes alone.
 $(REVA1_DIR)/route.stamp: FORCE $(REVA1_DIR)/eco_connect.odb
-	$(call stamp,flow/reva1_route.tcl $(SETTINGS) $(TOOL_FILES) $(REVA1_DIR)/eco_connect.def,reva1 route)
+	$(call stamp,flow/reva1_route.tcl flow/settings_reva1.tcl $(SETTINGS) $(TOOL_FILES) $(REVA1_DIR)/eco_connect.def,reva1 route)
 
 $(REVA1_DIR)/route.def: $(REVA1_DIR)/route.stamp
 	STAGE_DIR=$(REVA1_DIR) $(LAYOUT) flow/reva1_route.tcl > $(REVA1_DIR)/route.log 2>&1 || { tail -20 $(REVA1_DIR)/route.log; exit 1; }

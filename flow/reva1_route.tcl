@@ -1,6 +1,6 @@
 # Revision A1: routes of the changed nets, with every other wire held where it lies
 
-source flow/settings.tcl
+source flow/settings_reva1.tcl
 source flow/libraries.tcl
 read_def $::env(STAGE_DIR)/eco_connect.def
 
@@ -49,10 +49,10 @@ foreach net [$block getNets] {
 }
 puts "reva1_route: $held nets held, [dict size $changed] to route"
 
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $global_route_adjustment
+set_routing_layers -signal $min_routing_layer-$eco_top_routing_layer -clock $min_clock_layer-$eco_top_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$eco_top_routing_layer $global_route_adjustment
 global_route -congestion_iterations $global_route_iterations -verbose
 detailed_route -output_drc $::env(STAGE_DIR)/route_drc.rpt \
-  -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer
+  -bottom_routing_layer $min_routing_layer -top_routing_layer $eco_top_routing_layer
 
 write_def $::env(STAGE_DIR)/route.def

@@ -88,11 +88,12 @@ built = "build/handoff/revision_a1/MANIFEST.sha256"
 
 # Revision A1 changes only wires and vias of revision A's final layout: the
 # change's gates are spare cells that revision A already holds, connected in
-# metal. The routes stay below M8, so M8 and M9 are held as masks.
+# metal. The changed nets route on M2 to M5, so every mask from V5 up is
+# held; M1 and V1 change where the new wires land on cell pins.
 [frozen]
 start = "build/flow/final.def"
 keep = ["base_layers", "pins", "outline", "pin_order", "clock_tree"]
-layers = ["M8", "M9"]
+layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
 
 # Bumps
 # Written by scripts/bump_sources.py from the final layout's bump points
