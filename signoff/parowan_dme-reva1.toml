@@ -88,12 +88,13 @@ built = "build/handoff/revision_a1/MANIFEST.sha256"
 
 # Revision A1 changes only wires and vias of revision A's final layout: the
 # change's gates are spare cells that revision A already holds, connected in
-# metal. The changed nets route on M2 to M5, so every mask from V5 up is
-# held; M1 and V1 change where the new wires land on cell pins.
+# metal. The changed nets route on M2 to M5. M1 and V1 change where the new
+# wires land on cell pins, and V5 and M6 at one via stack of a count flop's
+# scan net, whose old route goes with it; every mask from V6 up is held.
 [frozen]
 start = "build/flow/final.def"
 keep = ["base_layers", "pins", "outline", "pin_order", "clock_tree"]
-layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+layers = ["V6", "M7", "V7", "M8", "V8", "M9"]
 
 # Bumps
 # Written by scripts/bump_sources.py from the final layout's bump points
