@@ -291,3 +291,141 @@ the grade gave findings H to J.
        D pins, the count takes every instance of a path, and the floorplan
        check builds revision A's stages in the grade's own folder.
      - commits f68a0d4 and a0ad81b
+
+Spare cells and revision A1
+---------------------------
+
+Release 1.3 places spare cells in every base layout (revisions A and B and
+the 1.15 GHz grade) and adds revision A1, a metal-only ECO of revision A that
+puts a block sequence number in bits 47:44 of every north block header
+(specification, section Spare cells, and A1's own specification in
+``eco/reva1/docs.patch``). The plan of the release was read for faults at
+limits, errors and budgets before work began, which gave findings 13 to 17.
+The cases in the rows marked with a dash were worked against the RTL patch,
+the spare plan and the layouts of run 047, and none showed a fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 13
+     - A level-5 triangle (tag T1) and then a packet of a bad type (tag T2):
+       the error block leaves first and carries 0, and T1's block carries 1.
+       The model is untimed and the order on the port is free, so its
+       expected words can hold neither number, and the bench, which
+       compares all 256 header bits of a block matched by tag, fails.
+     - high
+     - A1's patched copy of the bench leaves bits 47:44 out of the model
+       compare and checks them against its own count of blocks taken since
+       reset, restarting at each reset. It reads its cases from
+       ``build/reva1/cases``, and ``tb/`` stays as it is.
+     - A1's bench (``eco/reva1/bench.patch``): its twelve runs pass on the
+       patched RTL and all twelve fail on revision A's RTL; the case
+       ``sequence`` has 84 blocks, 24 of them error blocks, two wraps, a
+       reset between blocks, a reset inside a block and one inside a
+       header, under random ``n_ready`` (run 048)
+   * - 14
+     - A spare scan flop with SE and SI tied fails the floorplan check (SE
+       does not come from ``scan_en``) and the chain check, one left off the
+       chains fails as a scan flop on no chain, one with a tied clock stops
+       the insertion-delay script, and a dont_touch flop stops the tree
+       builder.
+     - high
+     - Spare flops are ordinary sinks of ``clk``, stitched into the chains
+       like any flop, with only D tied. They are inserted after global
+       placement and before scan stitching and are not dont_touch.
+     - ``check-floorplan``, ``check-scan`` and ``check-insertion-delay`` of
+       each base layout (run 047); ``[frozen]`` clock_tree of A1, 0 changes
+       (run 048)
+   * - 15
+     - Spares at 1% of the cell area: run 038 projects revision B at
+       62.72%, and 1% more cells gives 63.35%, over revision B's 63% and the
+       projection check on revision A's layout. Inserting spares again in
+       revision B would double them and fail ``[frozen]`` logic.
+     - medium
+     - The count follows from the spacing: 53 sets of 1.15 um2, 61.0 um2.
+       Revision B inherits revision A's sets, which revision A placed for
+       revision B's sites too, and moves only those that its cut displaces;
+       it adds and removes none. The projection leaves out the tap cells of
+       the rows that revision B cedes, which revision B replaces with its
+       own.
+     - ``check-spares``, ``check-layers`` (revision B projected at 62.96%)
+       and ``check-revb-utilization`` (62.64%), run 047
+   * - 16
+     - The base layouts were to be released before the ECO had tried the
+       spares. If the ECO then found them short, every base GDS would change
+       and those release runs would be lost.
+     - medium
+     - The ECO was tried on each candidate base before any release run. The
+       first try found the spares near the packer's write register 26 to
+       43 um away and the change's setup at -144 ps, so the write register
+       got four sets of its own (run 047). Each configuration keeps its own
+       release target.
+     - runs 047 and 048
+   * - 17
+     - A plain incremental route also moves neighbouring wires and clock
+       trunks, so the changed windows spread, and rerouted clock trunks move
+       hold on paths that no cell may now fix.
+     - medium
+     - The changed nets are routed in a scratch session in which every other
+       net is special, with its wires as special wires, and their routes are
+       spliced into the connected layout (``flow/reva1_route.tcl``,
+       ``scripts/splice_routes.py``). The changed windows are listed from
+       the DEFs (``scripts/changed_windows.py``).
+     - ``[frozen]`` of A1: no cell added, removed, resized or moved, and
+       the masks from V6 up unchanged; the routes stay on M2 to M5 (run 048)
+   * - \-
+     - The count takes four spare flops, each of which must keep its clock
+       and scan connections while its D and QN take on the count.
+     - none
+     - None needed. The count runs on ``clk``, as the spare flops do, so the
+       ECO moves D from the set's TIELOx1 to the next-state gate and adds
+       the count's gates as loads of QN, whose net is also the chain's. No
+       clock or scan net changes.
+     - ``[frozen]`` clock_tree and ``check-reva1-scan`` (run 048)
+   * - \-
+     - Hold on the new short paths, where a metal-only ECO has no hold
+       buffer to add: a count flop's QN through one gate to its own D, and
+       QN through the merge's gates to ``wr_word_q[47:44]``.
+     - none
+     - None needed. The shortest new path, ``spare_7_flop`` through its own
+       set's AOI21 to its D, holds +31.5 ps at FF; the merge into
+       ``wr_word_q[47]`` holds +21.2 ps. Setup on the same ends is at least
+       +250 ps at SS.
+     - the layout tool's timer on A1's final layout (run 048); sign-off's
+       slack check
+   * - \-
+     - The merge ends at the D pins of ``wr_word_q[47:44]`` beside the output
+       buffer's pin edge, a channel that runs 018 and 037 found congested.
+     - none
+     - None needed. The four sets of the write register stand 12 to 19 um north of
+       those pins, and the route of the 51 changed nets, with every other
+       wire held, ended with no violation on M2 to M5.
+     - the route stage of run 048
+   * - \-
+     - Tie cells when a spare is used: the ECO takes inputs off the set's
+       TIELOx1 and TIEHIx1, and may take every load of one.
+     - none
+     - None needed. ``[frozen]`` base_layers holds every cell, so no tie cell
+       goes. A tie keeps the loads that the ECO leaves it, among them the
+       unused input of an AOI21 used as a NAND2 or of an OAI21 used as a
+       NOR2, and the wires of every tie net that lost a load are routed
+       again.
+     - ``check-reva1-spares`` (no input left untied) and ``[frozen]``, run 048
+   * - \-
+     - The header's sequence count across back-pressure, an error block and
+       a reset.
+     - none
+     - None needed. The count rises in the cycle of the header state, in
+       which the header word is taken into the write register with the
+       count in bits 47:44; an assertion in the packer holds every bench run
+       to ``emit_ready`` being high then. Words held in the buffer while
+       ``n_ready`` is low keep their numbers, an error block takes a number
+       like any block, and reset clears the count with the buffer's
+       pointers.
+     - A1's bench, case ``sequence`` and the reset runs (run 048)

@@ -409,6 +409,20 @@ workload, TT
 outline, pins, macros, bumps   as in the tables          the same
 =============================  ========================  ========================
 
+Revision A1
+-----------
+
+Revision A1 is revision A with the block sequence number in bits 47:44 of
+every north block header, encoded and error blocks alike: the count of blocks
+sent on the north port since reset, modulo 16, 0 for the first block after a
+reset. A driver can find a lost or repeated block by it. Revision A sends 0
+in those bits. A1 is made in metal alone on revision A's spare cells, so its
+outline, pins, macro places, cells and supply are revision A's, and only the
+wires of 51 nets differ. Its views are in ``views/revision_a1``, built by the
+same rules from its final layout. A top that already holds revision A takes
+revision A1 by its views alone; its port budgets and clock pin are revision
+A's.
+
 Views in a top
 --------------
 
