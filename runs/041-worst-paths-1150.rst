@@ -93,5 +93,9 @@ the ends on shorter leaves.
   the pin. SLVT there would cost hold margin and gains nothing needed.
 
 Nothing in this report asks for the RTL. Run 042 lays out the grade with SLVT
-swaps on the failing paths, and its final layout meets every class (worst
-+28.4 ps, the south capture).
+swaps on the failing paths, and its final layout meets every class. Its
+worst class is the south capture at +19.0 ps by the layout tool's timer
+(``make SPEED_GRADE=1150 path-classes`` on release 1.2's layout of the
+grade, run again in release 1.3), the figure of the design review's grade
+cases. The +28.4 ps first written here was not read from that layout and is
+withdrawn.

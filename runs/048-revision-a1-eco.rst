@@ -3,7 +3,7 @@ Revision A1: the sequence number in metal on revision A's spares
 
 Revision A1 puts the block's sequence number in bits 47:44 of every north
 block header. This run made it as a metal-only ECO on revision A's final
-layout of run 047 (commit 966f7f4), checked it, and took its first sign-off
+layout of run 047 (the layout scripts of commit 3515cb3; the ECO of commit 966f7f4), checked it, and took its first sign-off
 figures.
 
 The change
@@ -94,3 +94,17 @@ Not done in this run
 - DRC of A1's GDS: no draw was mapped and no full run made, so none of the
   26 changed windows is checked yet.
 - The views-in-top and placed-top checks of A1's views.
+
+Weaknesses found
+----------------
+
+- No case of the base's bench cuts a north block at a reset: every reset of
+  the cases ``reset`` and ``reset_random`` lands between blocks. Only A1's
+  ``sequence`` case cuts one.
+- The base's case generator asks ``random_start_case`` for an access held
+  through its first reset, but the bench holds an access only when the next
+  entry is a beat, so nothing is held there. The base's files stay as they
+  are, so this is listed and not fixed.
+- The spare check counts used spares in its spacing figure and does not
+  trace a spare flop's CLK, SE and SI to ``clk``, ``scan_en`` and a chain;
+  the floorplan and scan checks do that.

@@ -47,3 +47,8 @@ run,rtl,lanes,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,utili
 044-release-1.2-grade-1150,124135a,3,release (1.15 GHz grade),13.9,0,8.6,3,0,18174.3,105743,55.34,"make release-1150 from a clean checkout: SIGNOFF PASS 30 passed, with proof and own checks; GDS f99b1549 as run 042; power 75.24 mW; IR 0.866%; clock arrival 319.1 ps; insertion 334.8 ps (own check); SLVT 3.20%"
 045-drc-draws-grade-1150,124135a,3,drc draws mapped (1.15 GHz grade),,,,,0,,,,"default and seeds 1-16 mapped on the grade's GDS: union 370 of 459; seeds 2 11 12 1 4 9 run in full with no violation; with the release draw 323 of 459 (70.4%) checked"
 046-release-1.2-revision-a,124135a,3,release (revision A),26.8,0,8.8,1,0,17951.7,103485,54.67,"make release-a from the clean checkout of run 044: SIGNOFF PASS 30 passed with proof and own checks; GDS 331b9747 as release 1.1; revision B not run again (run 039 stands, GDS 9e2e9293 rebuilt in run 042)"
+047-spare-cells-revision-a,3515cb3,3,final layout (revision A with spares),26.2,0,8.9,1,,18196.5,110590,54.92,"53 spare sets (61.05 um2) fixed on legal rows; own spare check PASS, 24.34 um at most; revision B projected at 62.96%; flow timing"
+047-spare-cells-revision-b,3515cb3,3,final layout (revision B with spares),23.6,0,8.8,4,,18090.3,109278,62.64,"revision A's 53 sets kept, 4 moved by the cut; own spare check PASS, 24.33 um at most; 615 leaf buffers with the tree's 40 ps aim; flow timing"
+047-spare-cells-grade-1150,3515cb3,3,final layout (1.15 GHz grade with spares),7.7,0,8.6,7,,18454.0,112074,55.69,"50 sets (57.59 um2); own spare check PASS, 24.85 um at most; SLVT 5.03%; global route 7 / 6 tracks over the reserve, over the target of 5; flow timing"
+048-revision-a1-eco,966f7f4,3,metal-only ECO (revision A1),26.3,0,8.9,,,18196.5,110590,54.92,"30 spares of 7 sets used, 51 nets routed on M2 to M5 with the rest held; 11 masks change (M1-M5, V1-V5, M6 at one via); frozen: 0 cells added/removed/resized/moved; equivalent to the patched RTL; ECO paths setup +250 ps, hold +21.2 ps"
+049-record-revision-a,966f7f4,3,sign-off figures (revision A),30.5,0,8.4,,,18034,,,"signoff --only bench,size,placement,routing,power,slack,constrained,exceptions,clocks,electrical --record: 10 passed; power 69.70 mW"

@@ -26,6 +26,9 @@ IMPLEMENTATIONS = {
     "XOR2": {"xor2": {"A": "A", "B": "B"}},
     "BUF": {"buf": {"A": "A"}, "xor2": {"A": "A"}},
 }
+# Loads from which a net of the ECO gets a buffer
+BUFFER_LOADS = 5
+
 OUTPUT_PIN = {"inv": "Y", "nand2": "Y", "nor2": "Y", "aoi21": "Y", "oai21": "Y", "xor2": "Y", "buf": "Y",
               "flop": "QN"}
 
@@ -347,6 +350,39 @@ def main():
                     where, cost = trial, trial_cost
                     used = {id(slot): other for other, slot in where.items()}
                     improved = True
+
+    # Buffers on wide nets
+    # The spare gates are x1 cells. A net of many loads over several sets
+    # broke the slew limit at SS (revision A1's decode of the header state,
+    # 335 ps against 320, seven loads), so such a net gets a spare buffer at
+    # the centre of its loads, which take their input from it.
+    used_slots = {id(slot) for slot in where.values()}
+    for net in list(nets):
+        if net in fixed:
+            continue
+        drivers = [index for index in nets[net] if items[index]["pins"].get("Y") == net]
+        loads = [index for index in nets[net] if index not in drivers]
+        if len(drivers) != 1 or len(loads) < BUFFER_LOADS:
+            continue
+        centre = (sum(where[index]["place"][0] for index in loads) / len(loads),
+                  sum(where[index]["place"][1] for index in loads) / len(loads))
+        free = [slot for slot in slots if id(slot) not in used_slots and slot["kind"] in IMPLEMENTATIONS["BUF"]]
+        if not free:
+            fail(f"no spare buffer is left for {net}")
+        slot = min(free, key=lambda candidate: math.dist(candidate["place"], centre))
+        buffered = net + "_buffered"
+        for index in loads:
+            for pin, pin_net in items[index]["pins"].items():
+                if pin_net == net:
+                    items[index]["pins"][pin] = buffered
+        items.append({"name": f"buffer_{net}", "function": "BUF", "pins": {"A": net, "Y": buffered}})
+        where[len(items) - 1] = slot
+        used_slots.add(id(slot))
+    nets = defaultdict(list)
+    for index, item in enumerate(items):
+        for pin, net in item["pins"].items():
+            nets[net].append(index)
+    cost = total(where)
 
     # Plan
     # A count flop's QN keeps its net, the scan chain's, which the ECO's
