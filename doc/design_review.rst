@@ -394,9 +394,9 @@ the spare plan and the layouts of run 047, and none showed a fault.
        QN through the merge's gates to ``wr_word_q[47:44]``.
      - none
      - None needed. The shortest new path, ``spare_7_flop`` through its own
-       set's AOI21 to its D, holds +31.5 ps at FF; the merge into
+       set's AOI21 to its D, holds +31.6 ps at FF; the merge into
        ``wr_word_q[47]`` holds +21.2 ps. Setup on the same ends is at least
-       +250 ps at SS.
+       +99.8 ps at SS.
      - the layout tool's timer on A1's final layout (run 048); sign-off's
        slack check
    * - \-
@@ -404,7 +404,7 @@ the spare plan and the layouts of run 047, and none showed a fault.
        buffer's pin edge, a channel that runs 018 and 037 found congested.
      - none
      - None needed. The four sets of the write register stand 12 to 19 um north of
-       those pins, and the route of the 51 changed nets, with every other
+       those pins, and the route of the 52 changed nets, with every other
        wire held, ended with no violation on M2 to M5.
      - the route stage of run 048
    * - \-

@@ -418,7 +418,7 @@ sent on the north port since reset, modulo 16, 0 for the first block after a
 reset. A driver can find a lost or repeated block by it. Revision A sends 0
 in those bits. A1 is made in metal alone on revision A's spare cells, so its
 outline, pins, macro places, cells and supply are revision A's, and only the
-wires of 51 nets differ. Its views are in ``views/revision_a1``, built by the
+wires of 52 nets differ. Its views are in ``views/revision_a1``, built by the
 same rules from its final layout. A top that already holds revision A takes
 revision A1 by its views alone; its port budgets and clock pin are revision
 A's.

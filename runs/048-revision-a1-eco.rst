@@ -25,17 +25,20 @@ register's QN pins, the packer's reset flop, the four D nets of
 kinds: 26 gates (7 AOI21, 6 INV, 3 NAND2, 8 NOR2, 1 OAI21, 1 XOR2).
 ``scripts/eco_map.py`` puts them on spares of the sets nearest the write
 register, letting an AOI21 or OAI21 stand for a NAND2, NOR2 or inverter, and
-picks for each bound net the tap of its buffer tree nearest its new loads:
+picks for each bound net the tap of its buffer tree nearest its new loads.
+A net of five loads or more gets a spare buffer at the centre of its loads:
+a first sign-off run found the header-state decode, a NOR2x1 driving seven
+loads over five sets, at 335 ps of slew at SS against the 320 ps limit.
 
 ::
 
-    spares 30, sets 7 (0, 1, 2, 3, 7, 29, 48), wire estimate 608.9 um
-    by kind: aoi21 7, flop 4, inv 4, nand2 4, nor2 6, oai21 4, xor2 1
+    spares 31, sets 7 (0, 1, 2, 3, 7, 29, 48), wire estimate 658.0 um
+    by kind: aoi21 7, buf 1, flop 4, inv 4, nand2 4, nor2 6, oai21 4, xor2 1
 
 Routing
 -------
 
-The 51 changed nets were routed in a scratch session read from the
+The 52 changed nets were routed in a scratch session read from the
 connected DEF, in which every other net, 106,000 of them, was made special
 with its wires as special wires, and their routes were spliced back. Routed
 up to M7 they took 712 um and touched 13 masks; up to M5 they took 998 um,
@@ -80,7 +83,7 @@ equivalence with the patched RTL      equivalent in 43 s, with the four count fl
 (``make reva1-equiv``)                renamed to the RTL's registers in the proof's copy
 A1's bench on the patched RTL         12 of 12 runs pass (1.4 s); on revision A's RTL
                                       12 of 12 fail
-ECO paths at SS / FF, flow's timer    setup +250.2 ps or more, hold +21.2 ps or more
+ECO paths at SS / FF, flow's timer    setup +99.8 ps or more, hold +21.2 ps or more
 whole layout, flow's timer            setup +26.3 ps at SS, hold +8.9 ps at FF
 ====================================  ================================================
 

@@ -1,18 +1,18 @@
 name,figure,value
 parowan_dme,bench_triangle_cycles,422.1
 parowan_dme,bench_triangle_cycles_shared,431.9
-parowan_dme,cell_area_um2,17951.7
+parowan_dme,cell_area_um2,18034.5
 parowan_dme,core_area_um2,41292.4
 parowan_dme,die_area_um2,43117.6
 parowan_dme,excepted_endpoints,0
 parowan_dme,exceptions,2
-parowan_dme,hold_slack_ns,0.008813
+parowan_dme,hold_slack_ns,0.008392
 parowan_dme,period_ns,0.952
-parowan_dme,power_mw,70.1417
-parowan_dme,setup_slack_ns,0.026823
+parowan_dme,power_mw,69.704
+parowan_dme,setup_slack_ns,0.030451
 parowan_dme,synth_cells,93206
-parowan_dme,timed_endpoints,106412
-parowan_dme,wire_length_um,835331
+parowan_dme,timed_endpoints,106518
+parowan_dme,wire_length_um,839612
 parowan_dme-revb,bench_triangle_cycles,422.1
 parowan_dme-revb,bench_triangle_cycles_shared,431.9
 parowan_dme-revb,cell_area_um2,17882.4
