@@ -3,7 +3,7 @@ Revision A1: the sequence number in metal on revision A's spares
 
 Revision A1 puts the block's sequence number in bits 47:44 of every north
 block header. This run made it as a metal-only ECO on revision A's final
-layout of run 047 (the layout scripts of commit 3515cb3; the ECO of commit 966f7f4), checked it, and took its first sign-off
+layout of run 047 (the layout scripts of commit 3515cb3; the ECO scripts of commit b871717), checked it, and took its first sign-off
 figures.
 
 The change
@@ -49,15 +49,15 @@ and every front-end layer equal, and 11 layers changed:
 
 ::
 
-    19/0     M1 drawing                0.065
-    20/0     M2 drawing                1.641
-    21/0     V1 drawing                0.053
-    25/0     V2 drawing                0.073
-    30/0     M3 drawing                5.712
-    35/0     V3 drawing                0.062
-    40/0     M4 drawing                5.725
-    45/0     V4 drawing                0.077
-    50/0     M5 drawing                8.519
+    19/0     M1 drawing                0.066
+    20/0     M2 drawing                1.439
+    21/0     V1 drawing                0.054
+    25/0     V2 drawing                0.077
+    30/0     M3 drawing                5.758
+    35/0     V3 drawing                0.068
+    40/0     M4 drawing                6.309
+    45/0     V4 drawing                0.094
+    50/0     M5 drawing                9.408
     55/0     V5 drawing                0.002
     60/0     M6 drawing                0.048
 
@@ -66,9 +66,10 @@ stack of ``spare_0_flop_qn``, a count flop's scan net, whose old route went
 up to M6 and was routed again below it. V6, M7, V7, M8, V8 and M9 are
 equal, and ``[frozen]`` layers holds them.
 
-``scripts/changed_windows.py`` lists 26 DRC windows that hold a changed or
-removed wire or a reconnected cell, in columns 8 to 14 and rows 6 to 12 of
-the 27 x 17 grid. None of them has been drawn yet (see below).
+``scripts/changed_windows.py`` lists 39 DRC windows that hold a changed or
+removed wire or a reconnected cell, in columns 7 to 14 and rows 4 to 13 of
+the 27 x 17 grid (``runs/changed-windows-revision_a1.txt``). None of them has
+been drawn yet (see below).
 
 Checks
 ------
@@ -94,8 +95,8 @@ the reset named (15 minutes); eqcheck pairs registers by name.
 Not done in this run
 --------------------
 
-- DRC of A1's GDS: no draw was mapped and no full run made, so none of the
-  26 changed windows is checked yet.
+- DRC of A1's GDS beyond the sign-off run's own draw: no draw was mapped,
+  so no changed window is known to be checked yet.
 - The views-in-top and placed-top checks of A1's views.
 
 Weaknesses found

@@ -50,5 +50,6 @@ run,rtl,lanes,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,utili
 047-spare-cells-revision-a,3515cb3,3,final layout (revision A with spares),26.2,0,8.9,1,,18196.5,110590,54.92,"53 spare sets (61.05 um2) fixed on legal rows; own spare check PASS, 24.34 um at most; revision B projected at 62.96%; flow timing"
 047-spare-cells-revision-b,3515cb3,3,final layout (revision B with spares),23.6,0,8.8,4,,18090.3,109278,62.64,"revision A's 53 sets kept, 4 moved by the cut; own spare check PASS, 24.33 um at most; 615 leaf buffers with the tree's 40 ps aim; flow timing"
 047-spare-cells-grade-1150,3515cb3,3,final layout (1.15 GHz grade with spares),7.7,0,8.6,7,,18454.0,112074,55.69,"50 sets (57.59 um2); own spare check PASS, 24.85 um at most; SLVT 5.03%; global route 7 / 6 tracks over the reserve, over the target of 5; flow timing"
-048-revision-a1-eco,966f7f4,3,metal-only ECO (revision A1),26.3,0,8.9,,,18196.5,110590,54.92,"31 spares of 7 sets used (a spare buffer on the 7-load header decode), 52 nets routed on M2 to M5 with the rest held; 11 masks change (M1-M5, V1-V5, M6 at one via); frozen: 0 cells added/removed/resized/moved; equivalent to the patched RTL; ECO paths setup +99.8 ps, hold +21.2 ps"
+048-revision-a1-eco,b871717,3,metal-only ECO (revision A1),26.3,0,8.9,,,18196.5,110590,54.92,"31 spares of 7 sets used (a spare buffer on the 7-load header decode), 52 nets routed on M2 to M5 with the rest held; 11 masks change (M1-M5, V1-V5, M6 at one via); frozen: 0 cells added/removed/resized/moved; equivalent to the patched RTL; ECO paths setup +99.8 ps, hold +21.2 ps"
 049-record-revision-a,966f7f4,3,sign-off figures (revision A),30.5,0,8.4,,,18034,,,"signoff --only bench,size,placement,routing,power,slack,constrained,exceptions,clocks,electrical --record: 10 passed; power 69.70 mW"
+050-signoff-revision-a1,bb97571,3,sign-off with --record (revision A1),30.5,0,8.4,,0,18034.5,105034,,"SIGNOFF PASS 30 passed; frozen 11/11, 0 cells changed, 52 nets rerouted; DRC 0 on 92 windows, 6 of the 39 changed windows among them; power 69.71 mW; IR 1.11%"

@@ -13,6 +13,20 @@ parowan_dme,setup_slack_ns,0.030451
 parowan_dme,synth_cells,93206
 parowan_dme,timed_endpoints,106518
 parowan_dme,wire_length_um,839612
+parowan_dme-reva1,bench_triangle_cycles,422.1
+parowan_dme-reva1,bench_triangle_cycles_shared,431.9
+parowan_dme-reva1,cell_area_um2,18034.5
+parowan_dme-reva1,core_area_um2,41292.4
+parowan_dme-reva1,die_area_um2,43117.6
+parowan_dme-reva1,excepted_endpoints,0
+parowan_dme-reva1,exceptions,2
+parowan_dme-reva1,hold_slack_ns,0.008392
+parowan_dme-reva1,period_ns,0.952
+parowan_dme-reva1,power_mw,69.7053
+parowan_dme-reva1,setup_slack_ns,0.030468
+parowan_dme-reva1,synth_cells,92931
+parowan_dme-reva1,timed_endpoints,106526
+parowan_dme-reva1,wire_length_um,840527
 parowan_dme-revb,bench_triangle_cycles,422.1
 parowan_dme-revb,bench_triangle_cycles_shared,431.9
 parowan_dme-revb,cell_area_um2,17882.4
