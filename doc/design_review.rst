@@ -429,3 +429,16 @@ the spare plan and the layouts of run 047, and none showed a fault.
        like any block, and reset clears the count with the buffer's
        pointers.
      - A1's bench, case ``sequence`` and the reset runs (run 048)
+   * - K
+     - The flow's constraints hold ``test_mode`` and ``scan_en`` constant by
+       case analysis in mode func, so the layout tool's timer gives their
+       trees no slew and its repair leaves them. Sign-off times those
+       slews too: revision B's layout of release 1.3 has seven clock-gate
+       SE pins at up to 326.5 ps and the grade's 17 pins at up to 406.9 ps,
+       against 320 ps at SS, behind an INVx1 that setup repair put on the
+       tree.
+     - high
+     - Open. Slew and capacitance on the mode pins' trees are to be
+       repaired without the case analysis; that changes every layout and
+       goes with the release runs.
+     - runs 051 and 052

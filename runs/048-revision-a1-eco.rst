@@ -92,12 +92,20 @@ Before the renames, the proof ended as exit 2 (no relation between the
 registers found) with the reference's hints, with revision A's hints and with
 the reset named (15 minutes); eqcheck pairs registers by name.
 
+Views in a top
+--------------
+
+A1's views, built from the layout of run 050, pass ``make
+check-views-in-top-revision_a1`` (models within 0.58 ps of flat timing,
+hold at most 0.09 ps optimistic, both modes at SS, TT and FF) and ``make
+check-placed-top-revision_a1`` (592 of 592 pins reached, no router
+violation).
+
 Not done in this run
 --------------------
 
-- DRC of A1's GDS beyond the sign-off run's own draw: no draw was mapped,
-  so no changed window is known to be checked yet.
-- The views-in-top and placed-top checks of A1's views.
+- DRC of A1's GDS beyond the sign-off run's own draw (run 050, which holds 6
+  of the 39 changed windows): no further draw was mapped or run.
 
 Weaknesses found
 ----------------

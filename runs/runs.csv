@@ -53,3 +53,5 @@ run,rtl,lanes,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,utili
 048-revision-a1-eco,b871717,3,metal-only ECO (revision A1),26.3,0,8.9,,,18196.5,110590,54.92,"31 spares of 7 sets used (a spare buffer on the 7-load header decode), 52 nets routed on M2 to M5 with the rest held; 11 masks change (M1-M5, V1-V5, M6 at one via); frozen: 0 cells added/removed/resized/moved; equivalent to the patched RTL; ECO paths setup +99.8 ps, hold +21.2 ps"
 049-record-revision-a,966f7f4,3,sign-off figures (revision A),30.5,0,8.4,,,18034,,,"signoff --only bench,size,placement,routing,power,slack,constrained,exceptions,clocks,electrical --record: 10 passed; power 69.70 mW"
 050-signoff-revision-a1,bb97571,3,sign-off with --record (revision A1),30.5,0,8.4,,0,18034.5,105034,,"SIGNOFF PASS 30 passed; frozen 11/11, 0 cells changed, 52 nets rerouted; DRC 0 on 92 windows, 6 of the 39 changed windows among them; power 69.71 mW; IR 1.11%"
+051-record-revision-b,bb97571,3,sign-off figures (revision B),29.4,0,8.6,,,17940,,,"signoff --only ... --record: 9 passed, electrical FAILED: 7 clock-gate SE pins on test_mode's tree at 326.5 ps against 320 ps at SS; power 69.75 mW"
+052-record-grade-1150,bb97571,3,sign-off figures (1.15 GHz grade),13.4,0,8.5,,,18292,,,"signoff --only ... --record: 9 passed, electrical FAILED: 17 pins on test_mode's tree up to 406.9 ps against 320 ps at SS (constant in the flow, so never repaired); power 75.39 mW"

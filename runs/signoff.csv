@@ -29,29 +29,29 @@ parowan_dme-reva1,timed_endpoints,106526
 parowan_dme-reva1,wire_length_um,840527
 parowan_dme-revb,bench_triangle_cycles,422.1
 parowan_dme-revb,bench_triangle_cycles_shared,431.9
-parowan_dme-revb,cell_area_um2,17882.4
+parowan_dme-revb,cell_area_um2,17940
 parowan_dme-revb,core_area_um2,37037.6
 parowan_dme-revb,die_area_um2,38791.7
 parowan_dme-revb,excepted_endpoints,0
 parowan_dme-revb,exceptions,2
-parowan_dme-revb,hold_slack_ns,0.008315
+parowan_dme-revb,hold_slack_ns,0.008588
 parowan_dme-revb,period_ns,0.952
-parowan_dme-revb,power_mw,69.6035
-parowan_dme-revb,setup_slack_ns,0.031369
+parowan_dme-revb,power_mw,69.7545
+parowan_dme-revb,setup_slack_ns,0.029428
 parowan_dme-revb,synth_cells,93206
-parowan_dme-revb,timed_endpoints,106412
-parowan_dme-revb,wire_length_um,819969
+parowan_dme-revb,timed_endpoints,106518
+parowan_dme-revb,wire_length_um,823769
 parowan_dme_1150,bench_triangle_cycles,422.1
 parowan_dme_1150,bench_triangle_cycles_shared,431.9
-parowan_dme_1150,cell_area_um2,18174.3
+parowan_dme_1150,cell_area_um2,18292
 parowan_dme_1150,core_area_um2,41292.4
 parowan_dme_1150,die_area_um2,43117.6
 parowan_dme_1150,excepted_endpoints,0
 parowan_dme_1150,exceptions,2
-parowan_dme_1150,hold_slack_ns,0.008609
+parowan_dme_1150,hold_slack_ns,0.008465
 parowan_dme_1150,period_ns,0.869
-parowan_dme_1150,power_mw,75.2436
-parowan_dme_1150,setup_slack_ns,0.013853
+parowan_dme_1150,power_mw,75.3936
+parowan_dme_1150,setup_slack_ns,0.013412
 parowan_dme_1150,synth_cells,93206
-parowan_dme_1150,timed_endpoints,106412
-parowan_dme_1150,wire_length_um,842205
+parowan_dme_1150,timed_endpoints,106512
+parowan_dme_1150,wire_length_um,844916
