@@ -36,3 +36,8 @@ SYNTH_TOOL_FILES := $(TOOL_FILES) tools/equiv.yaml
 
 # An ECO's logic, mapped onto the spare cells' kinds
 SYNTH_DELTA = $(PINNED) $(SYNTH_TOOL) tools/synth_delta.tcl
+
+# The top-level bench, on cores of its own beside the layout runs
+BENCH_CPUS ?= 8-10
+BENCH_THREADS ?= 3
+BENCH_SIM = taskset -c $(BENCH_CPUS) env BENCH_BUILD_THREADS=$(BENCH_THREADS) sh tools/bench_sim.sh
