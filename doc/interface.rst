@@ -4,7 +4,10 @@ Parowan-DME interface
 Parowan-DME takes base triangles on a 128-bit south stream and returns one
 encoded block for each on a 128-bit north stream. Both streams use valid and
 ready: a beat transfers at a rising edge of ``clk`` at which valid and ready
-are both high and ``rst_n`` is high. This document gives every port, packet,
+are both high and ``rst_n`` is high. ``s_ready`` does not wait for
+``s_valid``. A sender may drop ``s_valid`` or change ``s_data`` before its
+beat transfers. Outside reset, an offered north beat stays on ``n_data`` with
+``n_valid`` high until it transfers. This document gives every port, packet,
 header field, error block and configuration register, and what happens where
 requests meet on one resource. The function behind the fields is in the
 specification.
@@ -160,7 +163,8 @@ code    name        cause
 1       type        the packet type is neither 1 nor 2
 2       level       a triangle level of 6 or 7
 3       length      a beat count other than the level's payload length
-4       edges       an edge operation of 3, or two edges naming the same slot
+4       edges       an edge operation of 3, or two edges that store or load the
+                    same slot
 5       no format   the configuration in force enables neither format
 ======  ==========  ============================================================
 
@@ -211,6 +215,7 @@ Reset
 ``rst_n`` must be low at four consecutive rising edges at least. No beat
 transfers on either port at an edge at which ``rst_n`` is low. ``s_ready`` and
 ``n_valid`` are low from the edge after ``rst_n`` is first sampled low until
-the block has left reset, at least four edges after ``rst_n`` is sampled
-high. Blocks and triangles in flight are lost, the edge slots are emptied and
+the block has left reset. A beat can first transfer at the fourth edge after
+the first edge that samples ``rst_n`` high, and ``s_ready`` is high for that
+edge. Blocks and triangles in flight are lost, the edge slots are emptied and
 the configuration returns to its reset values.

@@ -207,9 +207,9 @@ fields are listed in the interface document.
 A triangle header is checked in this order, and the first failure gives the
 error code of its error block: a level above 5 (code 2), a beat count other
 than the level's payload length (code 3), an edge operation of 3 or two edges
-that name the same slot (code 4), and a configuration that enables neither
-format (code 5). An unknown type gives code 1. A packet that fails is skipped
-by its beat count.
+that store or load the same slot (code 4), and a configuration that enables
+neither format (code 5). An unknown type gives code 1. A packet that fails is
+skipped by its beat count.
 
 Triangle payload
 ~~~~~~~~~~~~~~~~
@@ -247,9 +247,10 @@ Configuration
 
 A configuration packet sets the error bound (24 bits, unsigned) and the format
 enables (D, W). It applies to every triangle whose header follows it in the
-stream, including triangles that are still ahead of it in the lanes, which
-keep their own copy. Its payload beats, if any, are skipped. It gives no
-output block. After reset the bound is 0 and both formats are enabled.
+stream. Triangles ahead of it keep the configuration in force when their
+headers passed, even while they are still in the lanes. Its payload beats, if
+any, are skipped. It gives no output block. After reset the bound is 0 and
+both formats are enabled.
 
 North blocks
 ~~~~~~~~~~~~
@@ -315,8 +316,9 @@ covers the three-stage reset pipeline and one cycle in which every unit,
 including both skid buffers, is held in reset. No transfer takes place at an
 edge at which ``rst_n`` is low: the south capture drops such a beat and the
 north outputs do not advance. ``s_ready`` and ``n_valid`` are low from the
-first edge after ``rst_n`` is sampled low until the units have left reset,
-which is at least four edges after ``rst_n`` is sampled high. A sender may
+first edge after ``rst_n`` is sampled low until the units have left reset.
+A beat can first transfer at the fourth edge after the first edge that
+samples ``rst_n`` high, and ``s_ready`` is high for that edge. A sender may
 hold ``s_valid`` high through reset and will see ``s_ready`` rise when the
 block can take the beat. Triangles in flight at a reset are lost, and the
 configuration returns to its reset values.
@@ -326,6 +328,7 @@ There are two modes. In mode func, ``test_mode`` and ``scan_en`` are 0 and
 and ``clk`` runs at 10 ns. Test mode opens every clock gate and holds every
 SRAM's chip enable off. The 16 scan chains run from ``scan_in[15:0]`` to
 ``scan_out[15:0]``, which the RTL drives low until the chains are stitched.
+A minimum reset must come between mode shift and traffic in mode func.
 
 Units
 -----

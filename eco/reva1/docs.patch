@@ -1,7 +1,7 @@
 diff -ruN a/doc/interface.rst b/doc/interface.rst
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -9,6 +9,10 @@
+@@ -12,6 +12,10 @@
  requests meet on one resource. The function behind the fields is in the
  specification.
  
@@ -12,7 +12,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  Ports
  -----
  
-@@ -129,7 +133,7 @@
+@@ -132,7 +136,7 @@
  39:38      edge 0        edge status
  41:40      edge 1        edge status
  43:42      edge 2        edge status
@@ -21,7 +21,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  68:48      total D       total error of format D
  89:69      total W       total error of format W
  255:90     reserved      0
-@@ -151,7 +155,9 @@
+@@ -154,7 +158,9 @@
  34:32      code          error code (table below)
  39:36      type          the packet's type field as received
  42:40      level         the packet's level field as received
@@ -32,7 +32,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  =========  ============  ===================================================
  
  ======  ==========  ============================================================
-@@ -168,6 +174,33 @@
+@@ -172,6 +178,33 @@
  A refused packet is skipped by its beat count, so the next header is found
  whatever the payload held.
  
@@ -55,8 +55,8 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
 +  packet of unknown type (tag 8). The error block for tag 8 leaves first and
 +  carries 0, and the block for tag 7 follows once its encoding ends and
 +  carries 1.
-+- While ``n_ready`` is low, a header beat stays on ``n_data`` with its number,
-+  and the next block carries the next number.
++- A header beat held on ``n_data`` by ``n_ready`` keeps its number, and the
++  next block carries the next number.
 +- A reset starts the count again, whether it comes between blocks (after the
 +  blocks numbered 0 to 4, say) or during a block (after the header beat of
 +  the block numbered 5). The rest of a block cut short by the reset is lost,
@@ -66,13 +66,13 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  Where requests meet
  -------------------
  
-@@ -212,5 +245,6 @@
- transfers on either port at an edge at which ``rst_n`` is low. ``s_ready`` and
+@@ -217,5 +250,6 @@
  ``n_valid`` are low from the edge after ``rst_n`` is first sampled low until
- the block has left reset, at least four edges after ``rst_n`` is sampled
--high. Blocks and triangles in flight are lost, the edge slots are emptied and
+ the block has left reset. A beat can first transfer at the fourth edge after
+ the first edge that samples ``rst_n`` high, and ``s_ready`` is high for that
+-edge. Blocks and triangles in flight are lost, the edge slots are emptied and
 -the configuration returns to its reset values.
-+high. Blocks and triangles in flight are lost, the edge slots are emptied,
++edge. Blocks and triangles in flight are lost, the edge slots are emptied,
 +the configuration returns to its reset values and the block sequence count
 +starts again at 0.
 diff -ruN a/doc/specification.rst b/doc/specification.rst
@@ -93,7 +93,7 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
  Function
  --------
  
-@@ -262,6 +270,11 @@
+@@ -263,6 +271,11 @@
  on the north port is free. A block's beats are never interleaved with
  another's.
  
@@ -105,9 +105,9 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
  Edge slots
  ----------
  
-@@ -318,8 +331,9 @@
- first edge after ``rst_n`` is sampled low until the units have left reset,
- which is at least four edges after ``rst_n`` is sampled high. A sender may
+@@ -320,8 +333,9 @@
+ A beat can first transfer at the fourth edge after the first edge that
+ samples ``rst_n`` high, and ``s_ready`` is high for that edge. A sender may
  hold ``s_valid`` high through reset and will see ``s_ready`` rise when the
 -block can take the beat. Triangles in flight at a reset are lost, and the
 -configuration returns to its reset values.
@@ -117,7 +117,7 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
  
  There are two modes. In mode func, ``test_mode`` and ``scan_en`` are 0 and
  ``clk`` runs at 0.952 ns. In mode shift, ``test_mode`` and ``scan_en`` are 1
-@@ -340,8 +354,8 @@
+@@ -343,8 +357,8 @@
  encode lanes       dme_lane            grid buffer, two candidate stores, 8 quantizers,
                                         64 error sums, winner select, drain
  edge table         dme_edge_table      two banks, request arbiter, registered return bus
@@ -128,7 +128,7 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
  =================  ==================  ==================================================
  
  The top, ``parowan_dme``, has the parameter ``LANES`` (3 to 8). SRAMs and clock
-@@ -490,6 +504,25 @@
+@@ -493,6 +507,25 @@
  header, so it holds 7 W blocks. The north skid buffer sends each word as two
  beats.
  
