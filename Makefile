@@ -37,7 +37,7 @@ STAGES := floorplan macros pins taps power scan global_place spares scan_stitch 
   check-layers check-insertion-delay check-slvt check-utilization check-reset-x check-reset-x-selftest \
   check-grade-floorplan check-grade-selftest release-1150 signoff-1150 check-spares check-spares-selftest \
   signoff-a1 release-a1 \
-  check-selftest signoff-a signoff-b release release-a release-b bump-sources picture picture-routed picture-congestion worst-paths worst-paths-selftest path-classes \
+  bench-lanes bench-lanes-selftest check-selftest signoff-a signoff-b release release-a release-b bump-sources picture picture-routed picture-congestion worst-paths worst-paths-selftest path-classes \
   clean ci FORCE
 all: report
 
@@ -207,6 +207,42 @@ check-reset-x:
 check-reset-x-selftest:
 	python3 scripts/check_reset_x.py --work $(BUILD)/reset_x_selftest \
 	  --patch tests/cases/reset_x_unreset_valid.patch --expect-unknown
+
+# Sustained level-5 runs of the bench at other lane counts
+# Each run builds the bench against a copy of the RTL whose top defaults to
+# that many lanes, and its figure must be at most 1,300 / LANES cycles a block.
+# The bench reads its case from tests/cases, so it runs from the root.
+BENCH_LANES := 8 3
+BENCH_LANES_DIR := $(BUILD)/bench_lanes
+BENCH_LANES_TIME_LIMIT_S := 600
+BENCH_LANES_CASE ?= sustained_lanes$*
+BENCH_LANES_FILES = $(abspath $(sort $(wildcard sram/*.sv)) $(sort $(wildcard tb/cells/*.sv))) \
+  $(addprefix $(abspath $(BENCH_LANES_DIR)/lanes$*)/,$(shell python3 -c 'import json; print(*json.load(open("design.json"))["files"])')) \
+  $(abspath tb/dme_bench_pkg.sv tb/parowan_dme_tb.sv tb/dme_index_checks.sv tb/dme_lane_checks.sv)
+
+bench-lanes:
+	$(MAKE) -k $(addprefix bench-lanes-,$(BENCH_LANES))
+
+bench-lanes-%: FORCE
+	rm -rf $(BENCH_LANES_DIR)/lanes$*
+	mkdir -p $(BENCH_LANES_DIR)/lanes$*
+	cp -r rtl $(BENCH_LANES_DIR)/lanes$*/rtl
+	sed -i 's/^\(\s*parameter int LANES = \)[0-9]*/\1$*/' $(BENCH_LANES_DIR)/lanes$*/rtl/parowan_dme.sv
+	grep -q "^\s*parameter int LANES = $*$$" $(BENCH_LANES_DIR)/lanes$*/rtl/parowan_dme.sv || \
+	  { echo "bench-lanes: the copy of the top does not default to $* lanes"; exit 2; }
+	@printf '%s\n' $(BENCH_LANES_FILES) > $(BENCH_LANES_DIR)/lanes$*/files.f
+	start=$$(date +%s); \
+	  timeout $(BENCH_LANES_TIME_LIMIT_S) $(BENCH_SIM) parowan_dme_tb $(BENCH_LANES_DIR)/lanes$*/files.f \
+	    +test=$(BENCH_LANES_CASE) > $(BENCH_LANES_DIR)/lanes$*/bench.log 2>&1; \
+	  status=$$?; echo "bench-lanes: $* lanes, simulator exit $$status after $$(($$(date +%s) - start)) s"; \
+	  grep "^FIGURE\|^level-5 blocks\|^BENCH" $(BENCH_LANES_DIR)/lanes$*/bench.log; \
+	  python3 scripts/check_bench_figure.py --log $(BENCH_LANES_DIR)/lanes$*/bench.log --lanes $* --status $$status
+
+# The figure check on a cut-off log and logs with a bad or missing figure,
+# made from the run at three lanes, which it must fail
+bench-lanes-selftest: bench-lanes-3
+	BENCH_LOG=$(BENCH_LANES_DIR)/lanes3/bench.log SELFTEST_DIR=$(BENCH_LANES_DIR)/selftest \
+	  bash tests/check_bench_figure_selftest.sh
 
 # Every own layout check on bad inputs made from the final layout
 check-selftest: $(FLOW_DIR)/final.odb

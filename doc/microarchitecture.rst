@@ -48,14 +48,18 @@ signal           width   meaning
 ``bus_data``     128     payload beat, meaningful without ``bus_first``
 ``lane_free``    LANES   registered in each lane: it can take a descriptor now
 ``lane_ready``   LANES   registered in each lane: it takes a payload beat now
+``lane_idle``    LANES   registered in each lane: it holds no triangle
+``lane_quiet``   LANES   registered in each lane: its triangle is in the passes of
+                         its last level
 ===============  ======  ===========================================================
 
 The dispatch sends a descriptor only to a lane whose ``lane_free`` is high, and
 that lane takes it in the cycle in which it is on the bus, whatever
 ``lane_ready`` says. A payload beat transfers in a cycle with ``bus_valid`` and
 ``lane_ready[bus_lane]`` high. ``lane_free`` must fall in the cycle after a lane
-takes a descriptor. The dispatch picks the lowest-numbered free lane and sends
-one triangle at a time.
+takes a descriptor. The dispatch picks the lowest-numbered free lane that is
+idle, or else the lowest-numbered free lane that is quiet, or else the
+lowest-numbered free lane, and sends one triangle at a time.
 
 Counts and events
 -----------------

@@ -364,8 +364,12 @@ stream order.
 Dispatch
 ~~~~~~~~
 
-The dispatch gives each triangle to the lowest-numbered lane that has a free
-grid slot, and applies the edge-slot rules at that moment. For every slot it
+The dispatch gives each triangle to a free lane, which is one that holds at
+most one triangle and has written all of that triangle's payload. It takes
+the lowest-numbered idle lane (one that holds no triangle), or else the
+lowest-numbered free lane whose triangle is in the passes of its last level,
+or else the lowest-numbered free lane. It applies the edge-slot rules at that
+moment. For every slot it
 keeps the full bit, the count of stores dispatched but not yet written and
 the count of loads dispatched but not yet done (4 bits each). The triangle's
 descriptor carries, for each edge, the counts that its wait needs:
@@ -521,10 +525,23 @@ sustained workload of the testbench measures 422.1 cycles a level-5 block,
 averaged over whole rounds of the three lanes, which makes the lane period
 about 3 x 422 = 1,266 cycles, within the 1,290 of the table.
 
-The south port needs 59 beats a triangle, and a lane takes a beat every two
-cycles (two grid words), so a triangle holds the bus for about 118 cycles. At
-three lanes that is 118 of every 422 cycles, or 28%, which leaves the
-neighbor's stalls and the configuration packets plenty of room.
+The south port needs 59 beats a triangle, and an idle lane takes a beat every
+two cycles (two grid words), so a triangle sent to an idle lane holds the bus
+for about 118 cycles. At three lanes that is 118 of every 422 cycles, or 28%,
+which leaves the neighbor's stalls and the configuration packets plenty of
+room.
+
+A lane that is encoding writes payload words only in the cycles that its grid
+port has free. The passes of the lower levels use the port in half to three
+quarters of their cycles and the drain in all of them, but the passes of the
+last level use it in about one cycle of four. A level-5 triangle sent to a lane
+in the passes of its last level therefore holds the bus for about 150 cycles,
+and one sent to a lane in its lower levels or its drain for 190 to 240. This
+is why the dispatch prefers a lane in that phase. Above five lanes the bus is
+the limit: at eight lanes the target is 1,300 / 8 = 162.5 cycles a block, the
+lanes themselves give one every 1,269 / 8 = 159 cycles, and the bus must carry
+a triangle in about 160. The sustained runs at three and eight lanes (``make
+bench-lanes``) measure 421.9 and 160.7 cycles a block (run record 053).
 
 The grid buffer port serves pass target reads (up to 113 a pass at level 5),
 commit target reads, drain reads and ingest writes (115 a triangle). Pass reads

@@ -76,6 +76,11 @@ D_ONLY = 1
 W_ONLY = 2
 MAX_BOUND = (1 << 24) - 1
 
+# a lane's cycles for a level-5 triangle
+LANE_CYCLES = 1300
+# lane counts of the sustained cases
+SUSTAINED_LANES = (8, 3)
+
 
 def design_lanes():
     text = open(os.path.join(ROOT, "rtl", "parowan_dme.sv")).read()
@@ -494,16 +499,20 @@ def mixed_case(lanes, tag_base):
     for index in range(2 * lanes):
         case.triangle(4, clamp_targets(case.rng, 4, {(model.FORMAT_W, 5)}), label=f"clamp{index}")
 
-    # Level-5 triangles into empty lanes, each timed from its last south beat
-    # to its first north beat. The idle cycles let a lane take its second
-    # triangle before the next header, so every even-numbered one starts a lane
-    # of its own, and its request comes two triangles after the one before it,
-    # when that drain is long over.
+    # Level-5 triangles into idle lanes, each timed from its last south beat
+    # to its first north beat. After the drain every lane is idle. A triangle
+    # takes about 118 cycles on the south port and the idle cycles add 30, so
+    # the headers come about 148 cycles apart, while a lane holds its triangle
+    # for about 1,400 cycles (118 on the port, 12 to its start and a period of
+    # 1,269). Up to eight lanes, each triangle therefore finds the lanes below
+    # it still busy and starts the lowest idle one, so the LANES triangles start
+    # every lane once. Each asks for the packer about 148 cycles after the one
+    # before it, whose drain ends at most 112 cycles after its grant, so the
+    # packer has been free for about 35 cycles when it asks. n_ready stays high.
     case.drain()
-    for index in range(2 * lanes - 1):
+    for index in range(lanes):
         tag = case.triangle(5, pattern_targets(case.rng, 5, "smooth"), label=f"alone{index}")
-        if index % 2 == 0:
-            case.timed(tag)
+        case.timed(tag)
         case.idle(30)
     return case
 
@@ -972,6 +981,47 @@ def random_start_case(lanes, tag_base):
     return case
 
 
+def sustained_case(lanes, tag_base, seed=53, rounds=10):
+    """Back-to-back level-5 triangles of random surfaces for a given lane count.
+
+    Each triangle stores edge 0 and loads on edge 1 the slot stored LANES + 1
+    triangles before it, the nearest distance at which the throughput holds.
+    """
+    case = Case(f"sustained_lanes{lanes}", tag_base, seed)
+    case.reset(4)
+    case.lanes(lanes)
+    case.north(NORTH_READY)
+    case.south(0)
+
+    # The figure leaves out the first LANES blocks and takes whole rounds of
+    # LANES intervals, so one block more than that many rounds gives exactly them.
+    count = lanes * (rounds + 1) + 1
+    target = LANE_CYCLES / lanes
+    case.limit(int(4 * LANE_CYCLES + 2 * count * target))
+    distance = lanes + 1
+    case.measure(True)
+    for index in range(count):
+        if index % 7 == 0:
+            case.config(case.rng.randrange(1 << 20), BOTH)
+        edges = [(STORE, index % model.SLOTS, case.rng.randrange(2)), (0, 0, 0), (0, 0, 0)]
+        if index >= distance:
+            edges[1] = (LOAD, (index - distance) % model.SLOTS, case.rng.randrange(2))
+        case.triangle(5, pattern_targets(case.rng, 5, "noise"), tuple(edges), label=f"t{index}")
+    case.measure(False)
+
+    def loads_locked():
+        for index in range(count):
+            fields = case.fields(f"t{index}")
+            wanted = [model.EDGE_STORED, model.EDGE_LOCKED if index >= distance else model.EDGE_NONE, model.EDGE_NONE]
+            if fields["edge_status"] != wanted or fields["exact"] != 1:
+                return False
+        return True
+
+    case.require(loads_locked, "a load is not locked and exact, or a store is not marked")
+    case.require(lambda: len({f["format"] for f in case.all_fields()}) == 2, "only one format is kept")
+    return case
+
+
 def main():
     lanes = design_lanes()
     os.makedirs(CASES, exist_ok=True)
@@ -989,6 +1039,7 @@ def main():
         reset_case(lanes, 0x900000),
         random_start_case(lanes, 0xA00000),
     ]
+    cases += [sustained_case(count, 0xB00000 | (count << 16)) for count in SUSTAINED_LANES]
     for case in cases:
         case.write()
 

@@ -23,6 +23,8 @@ module dme_dispatch
 
   input  logic [LANES-1:0] lane_free,
   input  logic [LANES-1:0] lane_ready,
+  input  logic [LANES-1:0] lane_idle,
+  input  logic [LANES-1:0] lane_quiet,
   output logic bus_valid,
   output logic [2:0] bus_lane,
   output logic bus_first,
@@ -75,27 +77,51 @@ module dme_dispatch
 
   // lane choice
   logic [LANES-1:0] lane_free_q;
+  logic [LANES-1:0] lane_idle_q;
+  logic [LANES-1:0] lane_quiet_q;
   logic [2:0] free_lane;
   logic [7:0] ready_by_lane;
   logic bus_free;
   logic fire;
 
-  // lane_free is registered here to keep the lanes' wires off the fire logic.
-  // A lane's flag falls only after it takes a descriptor, and the next
-  // descriptor is many cycles later, so the copy is never stale high.
+  // The lanes' flags are registered here to keep their wires off the fire
+  // logic. A lane's free flag falls only after it takes a descriptor, and the
+  // next descriptor is many cycles later, so the copies are never stale high.
   always_ff @(posedge clk) begin
     if (rst) begin
       lane_free_q <= '0;
+      lane_idle_q <= '0;
+      lane_quiet_q <= '0;
     end else begin
       lane_free_q <= lane_free;
+      lane_idle_q <= lane_free & lane_idle;
+      lane_quiet_q <= lane_free & lane_quiet;
     end
   end
 
+  // An idle lane comes first, then a lane in its quiet phase, then any free
+  // lane, the lowest-numbered of each. A payload written into a lane whose
+  // grid port the passes of a lower level or the drain hold takes up to twice
+  // as long, and the south port waits for it.
   always_comb begin
     free_lane = 3'd0;
     for (int lane = LANES - 1; lane >= 0; lane--) begin
       if (lane_free_q[lane]) begin
         free_lane = 3'(lane);
+      end
+    end
+    if (|lane_quiet_q) begin
+      for (int lane = LANES - 1; lane >= 0; lane--) begin
+        if (lane_quiet_q[lane]) begin
+          free_lane = 3'(lane);
+        end
+      end
+    end
+    if (|lane_idle_q) begin
+      for (int lane = LANES - 1; lane >= 0; lane--) begin
+        if (lane_idle_q[lane]) begin
+          free_lane = 3'(lane);
+        end
       end
     end
   end

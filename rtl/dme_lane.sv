@@ -25,6 +25,8 @@ module dme_lane
   input  logic [127:0] bus_data,
   output logic lane_free,
   output logic lane_ready,
+  output logic lane_idle,
+  output logic lane_quiet,
 
   input  logic evt_wr_valid,
   input  logic [6:0] evt_wr_slot,
@@ -192,6 +194,7 @@ module dme_lane
       payload_complete <= '0;
       lane_free <= 1'b1;
       lane_ready <= 1'b0;
+      lane_idle <= 1'b1;
       busy_q <= 1'b0;
     end else begin
       busy_q <= busy;
@@ -219,6 +222,8 @@ module dme_lane
       lane_free <= !take_desc && !ctx_valid_next[tail] && !payload_open_next
         && (beat_count_next == 3'd0);
       lane_ready <= payload_open_next && (beat_count_next <= 3'd2);
+      lane_idle <= !take_desc && (ctx_valid_next == 2'b00) && !payload_open_next
+        && (beat_count_next == 3'd0);
     end
   end
 
@@ -794,6 +799,18 @@ module dme_lane
     .et_rword(et_rword),
     .et_rdata(et_rdata)
   );
+
+  // The passes of a triangle's last level leave the grid port free in about
+  // three cycles of four, where the lower levels and the drain keep it busy,
+  // so the dispatch prefers a lane in this phase for the next payload.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lane_quiet <= 1'b0;
+    end else begin
+      lane_quiet <= (step == STEP_PASSES) && (level != 3'd0)
+        && (consumer_pass >= {level, 1'b0} - 4'd2) && (consumer_pass < {level, 1'b0});
+    end
+  end
 
   // grid port: pass reads first, the commit reads ahead of targets while the
   // target FIFO holds two words, bus writes last

@@ -62,6 +62,8 @@ module parowan_dme
   logic [127:0] bus_data;
   logic [LANES-1:0] lane_free;
   logic [LANES-1:0] lane_ready;
+  logic [LANES-1:0] lane_idle;
+  logic [LANES-1:0] lane_quiet;
 
   // edge table events
   logic evt_wr_valid;
@@ -128,6 +130,8 @@ module parowan_dme
     .in_code(in_code),
     .lane_free(lane_free),
     .lane_ready(lane_ready),
+    .lane_idle(lane_idle),
+    .lane_quiet(lane_quiet),
     .bus_valid(bus_valid),
     .bus_lane(bus_lane),
     .bus_first(bus_first),
@@ -158,6 +162,8 @@ module parowan_dme
       .bus_data(bus_data),
       .lane_free(lane_free[lane]),
       .lane_ready(lane_ready[lane]),
+      .lane_idle(lane_idle[lane]),
+      .lane_quiet(lane_quiet[lane]),
       .evt_wr_valid(evt_wr_valid),
       .evt_wr_slot(evt_wr_slot),
       .evt_ld_valid(evt_ld_valid),

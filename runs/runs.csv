@@ -55,3 +55,4 @@ run,rtl,lanes,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,utili
 050-signoff-revision-a1,bb97571,3,sign-off with --record (revision A1),30.5,0,8.4,,0,18034.5,105034,,"SIGNOFF PASS 30 passed; frozen 11/11, 0 cells changed, 52 nets rerouted; DRC 0 on 92 windows, 6 of the 39 changed windows among them; power 69.71 mW; IR 1.11%"
 051-record-revision-b,bb97571,3,sign-off figures (revision B),29.4,0,8.6,,,17940,,,"signoff --only ... --record: 9 passed, electrical FAILED: 7 clock-gate SE pins on test_mode's tree at 326.5 ps against 320 ps at SS; power 69.75 mW"
 052-record-grade-1150,bb97571,3,sign-off figures (1.15 GHz grade),13.4,0,8.5,,,18292,,,"signoff --only ... --record: 9 passed, electrical FAILED: 17 pins on test_mode's tree up to 406.9 ps against 320 ps at SS (constant in the flow, so never repaired); power 75.39 mW"
+053-dispatch-throughput,working tree after 5382d63,3 to 8,bench (RTL; no layout),,,,,,,,,"dispatch prefers an idle lane, then a lane in the passes of its last level; sustained level-5 bench 160.7 cycles at 8 lanes (162.5 target; 191.6 before), 183.4 at 7 (185.7; 210.5 before), 421.9 at 3; lane times 1264/1269 and latency 1174 unchanged"

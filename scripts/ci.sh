@@ -38,6 +38,8 @@ cores=${SIGNOFF_CORES:-4}
 step "model self-test" python3 model/test_model.py
 step "sign-off lock, design, bench, coverage, mutants" signoff_step build/ci/function.log \
   run signoff/parowan_dme.toml --only lock,design,bench,coverage,mutants -j "$cores" --out build/ci/function
+step "sustained bench at 8 and 3 lanes" make bench-lanes
+step "bench figure check on bad logs" make bench-lanes-selftest
 step "synthesis and placement" make place report
 step "placed timing" python3 scripts/check_placed_timing.py build/flow/reports/summary.txt
 step "floorplan and scan targets" make check-floorplan

@@ -425,6 +425,12 @@ def lef_pin_layer(text, args):
     return text[:found.start()] + moved + text[found.end():]
 
 
+def log_replace_line(text, args):
+    """Each line that starts with --line becomes --value, or goes if --value is empty."""
+    lines = text.splitlines(keepends=True)
+    return "".join((args.value + "\n" if args.value else "") if line.startswith(args.line) else line for line in lines)
+
+
 def truncate(text, args):
     return text[:len(text) // 3]
 
@@ -453,6 +459,7 @@ RECIPES = {
     "lef-move-pin": lef_move_pin,
     "lef-narrow-pin": lef_narrow_pin,
     "lef-pin-layer": lef_pin_layer,
+    "log-replace-line": log_replace_line,
     "truncate": truncate,
 }
 
@@ -477,6 +484,8 @@ def main():
     parser.add_argument("--dy", type=int, default=0, help="database units")
     parser.add_argument("--kind", default="nand2", help="spare kind")
     parser.add_argument("--size", type=float, help="um, side of the square whose spares are dropped")
+    parser.add_argument("--line", default="FIGURE ", help="start of the log lines to replace")
+    parser.add_argument("--value", default="", help="the line that replaces them")
     args = parser.parse_args()
     args.settings_values = read_settings(args.settings)
     text = args.input.read_text()
