@@ -285,6 +285,13 @@ class Case:
         """Wait until count blocks of the segment have come out."""
         self.op(OP_DRAIN, count << 32)
 
+    def mark(self):
+        return len(self.segments[-1])
+
+    def wait_since(self, mark, count):
+        """Wait for the blocks of the packets before mark and count more."""
+        self.op(OP_DRAIN, ("blocks", len(self.segments) - 1, mark, 0, count))
+
     def idle(self, cycles):
         self.op(OP_IDLE, cycles)
 
@@ -396,7 +403,8 @@ class Case:
             return data
         _, segment, length = data[:3]
         low = data[3] if len(data) > 3 else 0
-        return low | (len(model.encode_stream(self.segments[segment][:length])) << 32)
+        more = data[4] if len(data) > 4 else 0
+        return low | ((len(model.encode_stream(self.segments[segment][:length])) + more) << 32)
 
     def write(self):
         self.build()
@@ -769,33 +777,50 @@ def edges_case(lanes, tag_base):
 
     # A load held back in a busy lane while the next store to its slot is ready.
     # Lane 0 drains a triangle that stores three slots while its next triangle
-    # loads them. The loaded words wait for the grid port until the drain ends,
-    # so the last load comes late, and the next store to its slot must wait for
-    # it. Two long triangles in each lower lane put that store in the lane
-    # tried, and the idle cycles let a lane free its second grid slot before
-    # the next header. Each lane gets a store on every edge in both slots.
+    # loads them. The loaded words wait for the grid port until the drain has
+    # read its last word, so the last load comes late, and the next store to its
+    # slot must wait for it. That store must be alone in the lane tried, since
+    # behind a level-5 triangle it would start only after that one's drain.
+    # The dispatch prefers an idle lane, then a lane in its last level, so the
+    # round keeps every lane busy. After the storer, a level-4 triangle goes to
+    # the lane tried and a level-5 one to each other upper lane. A level-1
+    # triangle joins the level-4 one while that one is in its last level and no
+    # lower lane is, and the loader joins the storer as the lowest free lane
+    # while no lane is idle or in its last level. The store goes in once those
+    # two have sent their blocks, when the lane tried is the only idle lane.
+    # A store that skips its wait wins by only a few cycles, so a change of the
+    # drain or load timing can take the rounds off the race. Each round gives
+    # every upper lane an odd number of triangles and the lanes take turns in
+    # both orders, so at three lanes each upper lane holds the store on every
+    # edge in both of its grid slots.
     round_index = 0
-    for lane in range(1, lanes):
-        for store_edge in (0, 1, 2, 0, 1, 2):
-            first, second, shared = (3 * round_index + offset for offset in (20, 21, 22))
-            prefix = f"held{round_index}_"
-            case.triangle(5, pattern_targets(case.rng, 5, "smooth"),
-                          ops(e0=(STORE, first, 0), e1=(STORE, shared, 0), e2=(STORE, second, 0)),
-                          label=prefix + "stores")
-            case.idle(30)
-            case.triangle(5, pattern_targets(case.rng, 5, "smooth"),
-                          ops(e0=(LOAD, first, 0), e1=(LOAD, second, 0), e2=(LOAD, shared, 0)),
-                          label=prefix + "loads")
-            case.idle(30)
-            for index in range(2 * (lane - 1)):
-                case.triangle(5, pattern_targets(case.rng, 5, "smooth"), label=f"{prefix}long{index}")
-                case.idle(30)
-            plan = [none] * 3
-            plan[store_edge] = (STORE, shared, 0)
-            case.triangle(0, pattern_targets(case.rng, 0, "spread"), tuple(plan), label=prefix + "next_store")
-            case.expect(prefix + "loads", edge_status=[2, 2, 2])
-            case.drain()
-            round_index = (round_index + 1) % 30
+    for order in (range(1, lanes), range(lanes - 1, 0, -1)):
+        for store_edge in (0, 1, 2):
+            for lane in order:
+                first, second, shared = (3 * round_index + offset for offset in (20, 21, 22))
+                prefix = f"held{round_index}_"
+                before = case.mark()
+                case.triangle(5, pattern_targets(case.rng, 5, "smooth"),
+                              ops(e0=(STORE, first, 0), e1=(STORE, shared, 0), e2=(STORE, second, 0)),
+                              label=prefix + "stores")
+                for index in range(1, lanes):
+                    level = 4 if index == lane else 5
+                    case.triangle(level, pattern_targets(case.rng, level, "smooth"), label=f"{prefix}busy{index}")
+                loads = ops(e0=(LOAD, first, 0), e1=(LOAD, second, 0), e2=(LOAD, shared, 0))
+                if lane == lanes - 1:
+                    case.triangle(5, pattern_targets(case.rng, 5, "smooth"), loads, label=prefix + "loads")
+                    case.triangle(1, pattern_targets(case.rng, 1, "smooth"), label=prefix + "short")
+                else:
+                    case.idle(100)
+                    case.triangle(1, pattern_targets(case.rng, 1, "smooth"), label=prefix + "short")
+                    case.triangle(5, pattern_targets(case.rng, 5, "smooth"), loads, label=prefix + "loads")
+                case.wait_since(before, 2)
+                plan = [none] * 3
+                plan[store_edge] = (STORE, shared, 0)
+                case.triangle(0, pattern_targets(case.rng, 0, "spread"), tuple(plan), label=prefix + "next_store")
+                case.expect(prefix + "loads", edge_status=[2, 2, 2])
+                case.drain()
+                round_index = (round_index + 1) % 30
     return case
 
 
