@@ -38,3 +38,25 @@ proc repair_with_fast_cells {args} {
   repair_timing -setup -sequence vt_swap {*}$args
   set_dont_use $fast_cells
 }
+
+# A step with the ports under case analysis free
+# The constraints hold scan_en and test_mode constant in each mode, and the
+# timer gives a constant net no slew, so repair left the slew of their buffer
+# trees unchecked. Sign-off checks slew, capacitance and fanout on those trees
+# too, so the case analysis is lifted for the step and set again after it.
+proc with_case_ports_free {body} {
+  set held {}
+  foreach port [all_inputs] {
+    set value [sta::pin_case_logic_value [sta::get_port_pin $port]]
+    if {$value ne "X"} {
+      lappend held $port $value
+    }
+  }
+  foreach {port value} $held {
+    unset_case_analysis $port
+  }
+  uplevel 1 $body
+  foreach {port value} $held {
+    set_case_analysis $value $port
+  }
+}

@@ -17,3 +17,12 @@ foreach {corner tag} {slow SS fast FF} {
     read_liberty -corner $corner $file
   }
 }
+
+# Extracted parasitics into each corner
+# The kit has one set of extraction rules, so the one file serves both
+# corners, as it does in sign-off.
+proc read_corner_parasitics {spef} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+}

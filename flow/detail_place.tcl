@@ -9,7 +9,7 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 set_dont_use [concat $dont_use_cells $fast_cells]
 
 estimate_parasitics -placement
-repair_design
+with_case_ports_free repair_design
 
 # Setup repair
 # The late paths cross a lane's strip lengthwise, so sizing and buffering

@@ -3,8 +3,6 @@
 source flow/settings.tcl
 source flow/corners.tcl
 read_db $::env(STAGE_DIR)/eco.odb
-set ::clock_tree_built 1
-read_sdc constraints/parowan_dme.sdc
 source $platform_dir/setRC.tcl
 set report_dir $::env(STAGE_DIR)/reports
 file mkdir $report_dir
@@ -16,7 +14,15 @@ write_verilog -remove_cells $fill_cells $::env(STAGE_DIR)/final.v
 
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $::env(STAGE_DIR)/final.spef
-read_spef $::env(STAGE_DIR)/final.spef
+read_corner_parasitics $::env(STAGE_DIR)/final.spef
+
+# Constraints on the routed clock
+# Each corner gets its parasitics before the constraints, which take the port
+# reference register from the clock arrivals, as in sign-off. The second read
+# makes the constraints' port loads count.
+set ::clock_tree_built 1
+read_sdc constraints/parowan_dme.sdc
+read_corner_parasitics $::env(STAGE_DIR)/final.spef
 
 # Area and counts
 set block [ord::get_db_block]
@@ -108,5 +114,7 @@ report_checks -path_delay max -group_path_count 10 -fields {fanout capacitance s
 report_checks -path_delay min -group_path_count 10 > $report_dir/final_hold_paths.txt
 report_clock_skew > $report_dir/final_clock_skew.txt
 report_clock_latency > $report_dir/final_clock_latency.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/final_electrical.txt
+with_case_ports_free {
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/final_electrical.txt
+}
 puts [read [open $report_dir/final_summary.txt]]

@@ -16,6 +16,8 @@ read_corner_liberty $corner
 read_db $::env(STAGE_DIR)/final.odb
 read_spef $::env(STAGE_DIR)/final.spef
 read_sdc $::env(HANDOFF_MODEL_SDC)
+# The second read makes the constraints' port loads count.
+read_spef $::env(STAGE_DIR)/final.spef
 
 # The writer leaves the clock-to-output arcs without the derates, which
 # scripts/derate_timing_model.py then puts in (make handoff).

@@ -20,10 +20,14 @@ foreach corner {slow fast} {
 }
 
 # The parasitics come first, as in sign-off, so that the port budgets count
-# from the routed tree's mean arrival at both corners.
+# from the routed tree's mean arrival at both corners. The second read makes
+# the constraints' port loads count.
 set ::clock_tree_built 1
 set SIGNOFF_MODE $::env(HANDOFF_MODE)
 read_sdc constraints/parowan_dme.sdc
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(HANDOFF_SPEF)
+}
 puts [format "handoff_sdc: %s, setup %.2f ps, hold %.2f ps at the slow corner, %.2f and %.2f ps at the fast" \
   $SIGNOFF_MODE [worst_slack -max -corner slow] [worst_slack -min -corner slow] \
   [worst_slack -max -corner fast] [worst_slack -min -corner fast]]

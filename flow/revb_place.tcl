@@ -162,7 +162,7 @@ global_placement -incremental -timing_driven -density $revision_b_place_density 
 
 # Electrical and setup repair, then legalisation, as in revision A
 estimate_parasitics -placement
-repair_design
+with_case_ports_free repair_design
 repair_timing -setup -skip_pin_swap
 detailed_placement
 optimize_mirroring

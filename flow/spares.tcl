@@ -165,10 +165,10 @@ proc legal_place {x y} {
 
 # Best place near a point
 # Bins within the search radius are tried, the emptiest first and the nearest
-# among equals.
+# among equals, until one has a legal place.
 proc find_place {x y radius} {
   upvar #0 bin bin core core density density units units
-  set best {}
+  set tries {}
   set steps [expr {int(ceil($radius * $units / $bin))}]
   for {set i -$steps} {$i <= $steps} {incr i} {
     for {set j -$steps} {$j <= $steps} {incr j} {
@@ -180,17 +180,24 @@ proc find_place {x y radius} {
       }
       set key [list [expr {($candidate_x - [$core xMin]) / $bin}] [expr {($candidate_y - [$core yMin]) / $bin}]]
       set area [expr {[dict exists $density $key] ? [dict get $density $key] : 0}]
-      set score [list $area $distance]
-      if {$best eq "" || [lindex $score 0] < [lindex $best 0] ||
-          ([lindex $score 0] == [lindex $best 0] && [lindex $score 1] < [lindex $best 1])} {
-        set best [list {*}$score $candidate_x $candidate_y]
-      }
+      lappend tries [list $area $distance $candidate_x $candidate_y]
     }
   }
-  if {$best eq ""} {
-    return {}
+  foreach try [lsort -real -index 0 [lsort -real -index 1 $tries]] {
+    set legal [legal_place {*}[lrange $try 2 3]]
+    if {$legal ne ""} {
+      return $legal
+    }
   }
-  lrange [legal_place {*}[lrange $best 2 3]] 0 1
+  return {}
+}
+
+# A chosen place is held at once, so that no later set lands on it.
+proc hold_place {x y} {
+  upvar #0 fixed_by_y fixed_by_y row_height row_height set_width set_width
+  foreach row_y [list $y [expr {$y + $row_height}]] {
+    dict lappend fixed_by_y $row_y [odb::Rect $x $row_y [expr {$x + $set_width}] [expr {$row_y + $row_height}]]
+  }
 }
 
 set points {}
@@ -233,6 +240,7 @@ foreach point $points {
   }
   lappend places [list $origin {*}$place]
   lassign $place x y
+  hold_place $x $y
   dict incr density [list [expr {($x - [$core xMin]) / $bin}] [expr {($y - [$core yMin]) / $bin}]] [expr {$set_width * $set_height}]
 }
 
@@ -367,7 +375,7 @@ for {set x [$core xMin]} {$x < [$core xMax]} {incr x $step} {
     if {[usable $x $y]} {
       set legal [legal_place $x $y]
       if {$legal ne ""} {
-        lappend candidates [lrange $legal 0 1]
+        lappend candidates $legal
       }
     }
   }
@@ -382,14 +390,14 @@ while {[llength $left]} {
     set count [llength $left]
     incr count -[llength [uncovered $left [list [list coverage $x $y]]]]
     if {$best eq "" || $count > [lindex $best 0]} {
-      set best [list $count $x $y]
+      set best [list $count {*}$candidate]
     }
   }
   if {$best eq "" || [lindex $best 0] == 0} {
     lassign [lindex $left 0] x y
     error [format "spares.tcl: no place reaches %.1f %.1f um" [expr {$x / double($units)}] [expr {$y / double($units)}]]
   }
-  lappend places [list coverage {*}[lrange $best 1 2]]
+  lappend places [list coverage {*}[lrange $best 1 end]]
   set left [uncovered $left [lrange $places end end]]
   incr added
 }
@@ -421,15 +429,7 @@ set tie_nets {tielo low tiehi high}
 set area 0
 set index 0
 foreach place $places {
-  lassign $place origin x y
-  set legal [legal_place $x $y]
-  if {$legal eq ""} {
-    error [format "spares.tcl: no legal place for a set near %.2f %.2f um" [expr {$x / double($units)}] [expr {$y / double($units)}]]
-  }
-  lassign $legal x y lower_orient upper_orient
-  foreach row_y [list $y [expr {$y + $row_height}]] {
-    dict lappend fixed_by_y $row_y [odb::Rect $x $row_y [expr {$x + $set_width}] [expr {$row_y + $row_height}]]
-  }
+  lassign $place origin x y lower_orient upper_orient
   set cells [dict create]
   set row_y $y
   foreach row $rows_of_set orient [list $lower_orient $upper_orient] {

@@ -19,6 +19,9 @@ puts "handoff_slack: reading $::env(SDC_FILE)"
 read_sdc $::env(SDC_FILE)
 puts "handoff_slack: read"
 
+# The second read makes the constraints' port loads count.
+read_spef $::env(SPEF_FILE)
+
 set result [open $::env(RESULT_FILE) w]
 puts $result [format "setup_ps %.3f" [worst_slack -max]]
 puts $result [format "hold_ps %.3f" [worst_slack -min]]

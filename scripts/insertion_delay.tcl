@@ -8,9 +8,10 @@ set platform_dir $::env(PLATFORM_DIR)
 source flow/settings.tcl
 source flow/corners.tcl
 read_db $::env(DB_FILE)
+read_corner_parasitics $::env(SPEF_FILE)
 set ::clock_tree_built 1
 read_sdc constraints/parowan_dme.sdc
-read_spef $::env(SPEF_FILE)
+read_corner_parasitics $::env(SPEF_FILE)
 
 set latencies {}
 foreach pin [all_registers -edge_triggered -clock_pins] {

@@ -167,6 +167,10 @@ sta::set_path_divider /
 set_cmd_units -time ns -capacitance fF -resistance kOhm
 # effective.sdc gives times in ns and loads in fF
 read_sdc {SDC}
+# The second read makes the constraints' port loads count.
+sta::set_path_divider [lindex [exec grep -m1 DIVIDER {SPEF}] 1]
+read_spef {SPEF}
+sta::set_path_divider /
 report_worst_slack -max
 set out [open {OUT} w]
 puts $out "instance\\tcell\\tslack_ns"

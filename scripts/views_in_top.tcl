@@ -21,17 +21,25 @@ link_design $::env(TOP_NAME)
 
 # One extraction serves both instances. The nets driven from the top are
 # read again at the top, because the instance reads leave them without wires.
-if {$::env(BLOCK_VIEW) eq "flat"} {
+proc read_flat_parasitics {} {
   foreach instance $::env(INSTANCES) {
     read_spef -path $instance $::env(BLOCK_SPEF)
   }
   read_spef $::env(TOP_SPEF)
+}
+if {$::env(BLOCK_VIEW) eq "flat"} {
+  read_flat_parasitics
   report_parasitic_annotation
 }
 
 puts "views_in_top: reading $::env(TOP_SDC)"
 read_sdc $::env(TOP_SDC)
 puts "views_in_top: read"
+
+# The second read makes the constraints' port loads count.
+if {$::env(BLOCK_VIEW) eq "flat"} {
+  read_flat_parasitics
+}
 
 # The models hold the block's derates in every arc (doc/integration.rst), so
 # the top's own derate is set to one on the block instances.
