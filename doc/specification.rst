@@ -826,28 +826,29 @@ B's own sites are sampled too, below its core top and beside its centre
 column's new places, and only sets that revision B keeps reach them.
 
 A hexagonal cover of revision A's free core (41,292 - 8,157 = 33,135 um2) at
-23.75 um would need 23 sets. The macro columns cut the core into strips
-10 to 60 um wide, which a circle covers only in part, and revision B's freed
-and ceded rows add sites of their own. The cover is built greedily, each set
-at the candidate place that reaches the most sites still beyond reach, and a
-set that later sets made redundant is dropped again. The packer's write
-register, where every header field is formed, gets four sets of its own,
-because a field of a few bits takes about 25 gates and one flop a bit, and a
-set holds one flop. The control registers of the other units get no sets of
-their own, because the cover reaches each of them within 25 um and the area
-budget below has no room for more.
+23.75 um would need 23 sets. The macro columns cut the core into strips 10 to
+60 um wide, which a circle covers only in part, and revision B's freed and
+ceded rows add sites of their own. The cover is built greedily, each set at
+the candidate place that reaches the most sites still beyond reach, and a set
+that later sets made redundant is dropped again. The packer's write register,
+where every header field is formed, gets seven sets of its own, because a
+field of a few bits takes about 25 gates and one flop a bit, with up to seven
+of one kind (the AOI21s of revision A1's four-bit count), and a set holds one
+of each. The control registers of the other units get no sets of their own,
+because the cover reaches each of them within 25 um and the area budget below
+has no room for more.
 
 ==================================  ======  ==============
 sets                                count   area (um2)
 ==================================  ======  ==============
-packer write register               4       4.6
-cover of revisions A and B          @COVER@      @COVERAREA@
-total                               @TOTAL@      @TOTALAREA@
+packer write register               7       8.1
+cover of revisions A and B          48      55.3
+total                               55      63.3
 ==================================  ======  ==============
 
 The spares count in the utilization. Revision A's routed cells of release
 1.1 put revision B at 62.72%, which leaves 28,880 x 0.63 - 18,114 = 81 um2 for
-revision B's 63%. The spares take @SHARE@ of it, and the rest is all that the
+revision B's 63%. The spares take 63 um2 of it, and the rest is all that the
 layout's own variation may add before the projection of revision B on
 revision A's layout goes over 63%.
 

@@ -130,6 +130,8 @@ proc gather_set {set_index members x y} {
       foreach inst $members {
         lassign [$inst getLocation] inst_x inst_y
         set new_y [expr {$inst_y - $ly + $place_y}]
+        # A fixed cell refuses a new origin, so it is released for the move.
+        $inst setPlacementStatus PLACED
         $inst setOrient [dict get $row_orient $new_y]
         $inst setLocation [expr {$inst_x - $lx + $place_x}] $new_y
         $inst setPlacementStatus FIRM

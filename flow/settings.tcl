@@ -135,9 +135,10 @@ set spare_hot_spots {{116.6 95.5} {90.9 22.5} {90.9 28.2} {92.6 29.9} {116.6 84.
   {161.0 58.4} {120.6 100.0} {165.0 59.0} {75.0 29.9} {158.7 56.7}}
 set spare_hot_radius 5.0
 # The packer's write register, where every header field is formed, gets sets
-# of its own.
+# of its own, as many as a four-bit field's count takes of one kind (seven
+# AOI21s).
 set spare_control_units {
-  packer_write 4 {^u_packer\.wr_word_q}
+  packer_write 7 {^u_packer\.wr_word_q}
 }
 
 # Scan chains
