@@ -30,24 +30,28 @@ not committed. Their checksums are in each folder's ``MANIFEST.sha256``, which
 sign-off also compares, so a rebuilt GDS, DEF, netlist or SPEF that differs
 in one byte fails the release.
 
-=========================  ======================================================
-file                       content
-=========================  ======================================================
-``parowan_dme.gds``        the final GDS, with the cells' layouts merged
-``parowan_dme.def``        the routed DEF
-``parowan_dme.v``          the final netlist with the 16 scan chains, without
-                           fill cells and without supply pins
-``parowan_dme_SS.spef``    parasitics of the routed layout for SS, and
-``parowan_dme_TT.spef``    likewise for TT and FF
+============================  ======================================================
+file                          content
+============================  ======================================================
+``parowan_dme.gds``           the final GDS, with the cells' layouts merged
+``parowan_dme.def``           the routed DEF
+``parowan_dme.v``             the final netlist with the 16 scan chains, without
+                              fill cells and without supply pins
+``parowan_dme_SS.spef``       parasitics of the routed layout for SS, and
+``parowan_dme_TT.spef``       likewise for TT and FF
 ``parowan_dme_FF.spef``
-``parowan_dme.lef``        abstract: signal pins, supply pins, obstructions
-``parowan_dme_SS.lib``     timing model at SS (0.63 V, 100 C), and likewise
-``parowan_dme_TT.lib``     at TT (0.70 V, 25 C) and FF (0.77 V, 0 C)
+``parowan_dme.lef``           abstract: signal pins, supply pins, obstructions
+``parowan_dme_SS.lib``        timing model at SS (0.63 V, 100 C), and likewise
+``parowan_dme_TT.lib``        at TT (0.70 V, 25 C) and FF (0.77 V, 0 C)
 ``parowan_dme_FF.lib``
-``parowan_dme_func.sdc``   constraints of mode func with every value resolved
-``parowan_dme_shift.sdc``  constraints of mode shift, likewise
-``MANIFEST.sha256``        checksums of the GDS, DEF, netlist and SPEF files
-=========================  ======================================================
+``parowan_dme_func_SS.sdc``   constraints of mode func at SS with every value
+``parowan_dme_func_TT.sdc``   resolved, and likewise at TT and FF
+``parowan_dme_func_FF.sdc``
+``parowan_dme_shift_SS.sdc``  constraints of mode shift, likewise
+``parowan_dme_shift_TT.sdc``
+``parowan_dme_shift_FF.sdc``
+``MANIFEST.sha256``           checksums of the GDS, DEF, netlist and SPEF files
+============================  ======================================================
 
 The kit has no layout for the four SRAM macros, so they stand in the GDS as
 empty cells of their LEF names. The GDS is written without timestamps, so
@@ -58,13 +62,13 @@ also uses at every corner. The three SPEF files therefore hold the same
 extraction. They are given under each corner's name so that a top's scripts
 can read every corner the same way.
 
-Each timing model was written in a session that had only its own corner's
-Liberty loaded, because with several corners loaded the fast model takes the
-slow delays. The models carry the arcs of both modes: ``scan_en`` and
-``test_mode`` are left free when the models are written, which adds their
-own arcs and changes no other pin's. The writer sets port delays and loads
-aside. The clock port's driving cell is also left out, so that it is not
-counted into the arcs.
+Each timing model was written from mode func's SDC file of its corner, in a
+session that had only that corner's Liberty loaded, because with several
+corners loaded the fast model takes the slow delays. The models carry the
+arcs of both modes: ``scan_en`` and ``test_mode`` are left free when the
+models are written, which adds their own arcs and changes no other pin's.
+The writer sets port delays and loads aside. The clock port's driving cell
+is also left out, so that it is not counted into the arcs.
 
 Every arc of the models holds the block's on-chip variation: the 5% early
 and late derates of the constraints (10% on the SRAMs). The writer puts them
@@ -86,46 +90,54 @@ miss. A top that signs off with other derates than the block's must time
 the block flat.
 
 The SDC files are what the flow's constraints resolve to on the routed
-layout. They need no helper script and contain no Tcl variables, only
-literal values in ps and fF. The port budgets keep their reference pin, a
-register near the mean clock arrival at both the slow and the fast corner.
-It is a different register in each revision and mode:
+layout, one for each mode and corner. They need no helper script and contain
+no Tcl variables, only literal values in ps and fF. The port budgets keep
+their reference pin, the register nearest the mean clock arrival at the
+file's corner, and that pin is all that differs between the files of one
+mode. Each file is written in an OpenSTA session that has only its own
+corner's Liberty loaded, as the timing models are. Sign-off and the flow
+pick the reference pin at each corner alone, and clock path pessimism
+removal moves a port's slack with that choice. A file written with several
+corners loaded would carry one pin for all of them, which can differ from
+each corner's own. One such file of revision A, written with SS and FF
+loaded together, read mode shift's setup at SS 2.15 ps off the flow's
+constraints. A top that is timed at several corners reads each corner's file
+into that corner.
 
-========  =====  =============================================================
-revision  mode   reference pin
-========  =====  =============================================================
-A         func   ``g_lane[1].u_lane.u_edges.stage[257]$_DFFE_PP_/CLK``
-A         shift  ``u_dispatch.u_scoreboard.unwritten[458]$_DFFE_PP_/CLK``
-B         func   ``g_lane[1].u_lane.u_drain.d3_store[18]$_DFFE_PP_/CLK``
-B         shift  ``u_dispatch.u_scoreboard.pending[56]$_DFFE_PP_/CLK``
-========  =====  =============================================================
+The figures in the rest of this section are from revision A's layout from
+the scripts of commit 20ee532. Revision B's files have not yet been written
+one corner a session. The reference pins are:
+
+========  =====  ======  ===========================================================
+revision  mode   corner  reference pin
+========  =====  ======  ===========================================================
+A         func   SS      ``g_lane[2].u_lane.u_fill.line[921]$_DFFE_PP_/CLK``
+A         func   TT      ``u_packer.n_data[5]$_DFFE_PP_/CLK``
+A         func   FF      ``g_lane[0].u_lane.u_pass.sum_a[406]$_DFFE_PP_/CLK``
+A         shift  SS      ``g_lane[0].u_lane.wait_loads[20]$_DFFE_PP_/CLK``
+A         shift  TT      ``u_dispatch.u_scoreboard.full[119]$_DFFE_PP_/CLK``
+A         shift  FF      ``u_dispatch.u_scoreboard.unwritten[349]$_DFFE_PP_/CLK``
+========  =====  ======  ===========================================================
 
 Timed flat in a top, that name takes the instance's prefix. ``make
 handoff`` reads each file in a fresh OpenSTA session with the hand-off
-netlist and SPEF, and holds its worst slack to that of the flow's own
-constraints within 2 ps:
+netlist and the SPEF of its corner, and holds its worst slack to that of the
+flow's own constraints at the same corner within 2 ps:
 
 ========  =====  ======  ============  ===============  ===========  ==============
 revision  mode   corner  setup, flow   setup, hand-off  hold, flow   hold, hand-off
 ========  =====  ======  ============  ===============  ===========  ==============
-A         func   SS      20.13 ps      20.13 ps         18.93 ps     18.93 ps
-A         func   FF      168.75 ps     168.91 ps        9.15 ps      9.15 ps
-A         shift  SS      3237.13 ps    3236.69 ps       31.11 ps     31.11 ps
-A         shift  FF      3338.36 ps    3338.28 ps       9.15 ps      9.15 ps
-B         func   SS      23.31 ps      23.31 ps         26.98 ps     26.98 ps
-B         func   FF      169.72 ps     168.17 ps        8.59 ps      8.59 ps
-B         shift  SS      3229.61 ps    3230.63 ps       31.65 ps     31.65 ps
-B         shift  FF      3343.49 ps    3344.16 ps       9.97 ps      9.97 ps
+A         func   SS      20.89 ps      20.89 ps         29.73 ps     29.73 ps
+A         func   TT      142.01 ps     142.01 ps        15.68 ps     15.68 ps
+A         func   FF      176.11 ps     176.11 ps        8.71 ps      8.71 ps
+A         shift  SS      3238.21 ps    3238.21 ps       30.03 ps     30.03 ps
+A         shift  TT      3311.32 ps    3311.32 ps       15.68 ps     15.68 ps
+A         shift  FF      3347.70 ps    3347.70 ps       9.13 ps      9.13 ps
 ========  =====  ======  ============  ===============  ===========  ==============
 
-The setup differences come from the reference pin, which each one-corner
-session of the flow's constraints picks afresh, while the hand-off file
-keeps the one nearest the mean arrival at both corners. The session that
-resolves the files reads the SPEF into each corner; before release 1.0.1 it
-read it into the slow corner only, which put revision B's reference 4.3 ps
-off the fast corner's mean (run 032). The netlist contains the tap
-cells (``TAPCELL_ASAP7_75t_L``), which have no Liberty, so a timer reads
-them as black boxes with a warning.
+Each file and the flow's constraints pick the same pin, so the figures
+agree. The netlist contains the tap cells (``TAPCELL_ASAP7_75t_L``), which
+have no Liberty, so a timer reads them as black boxes with a warning.
 
 Pins
 ----
@@ -373,9 +385,11 @@ ports                           func            shift        the neighbor must
 ``scan_*``                      0 ps min
 ==============================  ==============  ===========  =================================
 
-The SDC files keep ``g_lane[0].u_lane.u_fill.slot_count[6]$_DFFE_PP_/CLK``
-(mode func) and ``g_lane[1].u_lane.load_state[10]$_DFFE_PP_/CLK`` (mode
-shift) as their reference pins, and read within 0.90 ps of the flow's
+The grade's SDC files of those runs, written before the files were split by
+corner with the slow and fast corners loaded together, kept
+``g_lane[0].u_lane.u_fill.slot_count[6]$_DFFE_PP_/CLK`` (mode func) and
+``g_lane[1].u_lane.load_state[10]$_DFFE_PP_/CLK`` (mode shift) as their
+reference pins, and read within 0.90 ps of the flow's
 constraints: setup 11.12 ps at SS and hold 8.96 ps at FF in mode func, hold
 10.17 ps at FF in mode shift.
 
@@ -430,17 +444,18 @@ Views in a top
 generates a top that holds two blocks, ``u_builder0`` and ``u_builder1``,
 brings every block port out as a top port with the instance name in front
 (``u_builder0_s_data``), and drives both ``clk`` pins from one top port. The
-top's constraints are each revision's SDC of each mode with the port names
-mapped, so every top port keeps its budget, driving cell and load, and the
-clock keeps its period and is propagated. The models have no reference
-register, so in both tops the budgets count from the clock port plus the
-mean register latency of the Clock section. Each mode and corner is then
-timed in two sessions of its own, one with the corner's timing model as the
-block and the top's derate set to one on the blocks, and one flat, with the
-hand-off netlist and the one SPEF read under each instance. The sessions
-run in the layout tool's timer. Standalone OpenSTA gives the flat top in
-mode shift no clock behind the block's clock gates, whose test enable is
-then held at 1, so it leaves the north outputs untimed there.
+top's constraints at each corner are each revision's SDC of each mode at
+that corner with the port names mapped, so every top port keeps its budget,
+driving cell and load, and the clock keeps its period and is propagated. The
+models have no reference register, so in both tops the budgets count from
+the clock port plus the mean register latency of the Clock section. Each
+mode and corner is then timed in two sessions of its own, one with the
+corner's timing model as the block and the top's derate set to one on the
+blocks, and one flat, with the hand-off netlist and the one SPEF read under
+each instance. The sessions run in the layout tool's timer. Standalone
+OpenSTA gives the flat top in mode shift no clock behind the block's clock
+gates, whose test enable is then held at 1, so it leaves the north outputs
+untimed there.
 
 The check fails when the worst setup or hold slack of any port, or of a
 group of ports (south, north or west, inputs or outputs), differs between
@@ -449,9 +464,9 @@ the model reads any port's hold more than 0.5 ps better than flat timing,
 at any corner. It also holds the north outputs' clock-to-output arcs to the
 order FF < TT < SS. ``make check-views-in-top-selftest`` gives it the SS
 model as the FF one, a north output arc moved by 20 ps either way, an
-unreadable model, a model of another cell, missing flat results and a
-constraint on an unknown port. Each must fail, while the good FF model
-passes at a tolerance of 10 ps.
+unreadable model, a model of another cell, missing flat results, a
+constraint on an unknown port and the SS SDC as the FF one. Each must fail,
+while the good FF model passes at a tolerance of 10 ps.
 
 A timer that reads the block's SPEF under each instance leaves the clock and
 every input without their wires, because those nets are driven from the top.
@@ -515,3 +530,12 @@ modes, and ``make check-placed-top`` and ``make check-placed-top-selftest``
 on both revisions' abstracts (run 037). The tops of those checks have no
 cells and no wires of their own that were timed, and the placed top was
 neither timed nor checked for antennas, DRC or LVS.
+
+The SDC files of each corner, their tables above and the timing models
+written from them come from ``make handoff`` and ``make
+check-handoff-selftest`` on revision A's layout from the scripts of commit
+20ee532. ``make check-views-in-top`` and its self-test were run on those
+views too. The self-test passed, and the check failed on one port alone:
+in mode shift the models read the setup of ``scan_in[0]`` 7.23 ps (SS) and
+4.00 ps (TT) below flat timing, where it has more than 4.8 ns of slack. Every
+other port of either mode came within 0.7 ps.

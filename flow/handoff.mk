@@ -30,7 +30,7 @@ STA = $(PINNED) sta -threads $(TOOL_THREADS) -no_init -no_splash -exit
 
 HANDOFF_SPEF := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/parowan_dme_$(corner).spef)
 HANDOFF_LARGE := $(addprefix $(HANDOFF_DIR)/parowan_dme.,gds def v) $(HANDOFF_SPEF)
-HANDOFF_SDC := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/parowan_dme_$(mode).sdc)
+HANDOFF_SDC := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/parowan_dme_$(mode)_$(corner).sdc))
 HANDOFF_SMALL := $(HANDOFF_DIR)/parowan_dme.lef $(HANDOFF_SDC) \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/parowan_dme_$(corner).lib)
 
@@ -61,32 +61,39 @@ $(HANDOFF_WORK)/lef.check: $(HANDOFF_DIR)/parowan_dme.lef $(HANDOFF_DIR)/parowan
 	python3 scripts/check_handoff_lef.py --lef $< --def $(HANDOFF_DIR)/parowan_dme.def > $@.txt; \
 	  status=$$?; cat $@.txt; [ $$status -eq 0 ] && cp $@.txt $@
 
-# Constraints of each mode, resolved on the routed layout
-$(HANDOFF_DIR)/parowan_dme_%.sdc: $(HANDOFF_DIR)/parowan_dme.v $(HANDOFF_DIR)/parowan_dme_SS.spef flow/handoff_sdc.tcl \
+# Constraints of each mode at each corner, resolved on the routed layout in a
+# session that loads that corner alone
+define handoff_sdc_rule
+$(HANDOFF_DIR)/parowan_dme_%_$(1).sdc: $(HANDOFF_DIR)/parowan_dme.v $(HANDOFF_DIR)/parowan_dme_$(1).spef flow/handoff_sdc.tcl \
   $(SDC_FILES) $(HANDOFF_COMMON)
-	HANDOFF_MODE=$* HANDOFF_SDC=$@ HANDOFF_NETLIST=$(HANDOFF_DIR)/parowan_dme.v HANDOFF_SPEF=$(HANDOFF_DIR)/parowan_dme_SS.spef \
-	  $(STA) flow/handoff_sdc.tcl > $(HANDOFF_WORK)/sdc_$*.log 2>&1 || { tail -20 $(HANDOFF_WORK)/sdc_$*.log; exit 1; }
-	grep -h "^handoff_sdc:" $(HANDOFF_WORK)/sdc_$*.log
+	HANDOFF_MODE=$$* HANDOFF_CORNER=$(1) HANDOFF_SDC=$$@ HANDOFF_NETLIST=$(HANDOFF_DIR)/parowan_dme.v \
+	  HANDOFF_SPEF=$(HANDOFF_DIR)/parowan_dme_$(1).spef $$(STA) flow/handoff_sdc.tcl > $(HANDOFF_WORK)/sdc_$$*_$(1).log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/sdc_$$*_$(1).log; exit 1; }
+	grep -h "^handoff_sdc:" $(HANDOFF_WORK)/sdc_$$*_$(1).log
+endef
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_sdc_rule,$(corner))))
 
-# Each mode's SDC against the flow's, in sessions of OpenSTA that read the
-# hand-off netlist and parasitics
-$(HANDOFF_WORK)/sdc.check: $(HANDOFF_SDC) $(HANDOFF_DIR)/parowan_dme.v $(HANDOFF_DIR)/parowan_dme_SS.spef \
+# Each SDC against the flow's constraints at its corner, in sessions of
+# OpenSTA that read the hand-off netlist and parasitics
+$(HANDOFF_WORK)/sdc.check: $(HANDOFF_SDC) $(HANDOFF_DIR)/parowan_dme.v $(HANDOFF_SPEF) \
   scripts/check_handoff_sdc.py scripts/handoff_slack.tcl $(SDC_FILES)
-	python3 scripts/check_handoff_sdc.py $(foreach mode,$(HANDOFF_MODES),--sdc $(mode)=$(HANDOFF_DIR)/parowan_dme_$(mode).sdc) \
-	  --netlist $(HANDOFF_DIR)/parowan_dme.v --spef $(HANDOFF_DIR)/parowan_dme_SS.spef --sta "$(STA)" \
-	  --work $(HANDOFF_WORK)/sdc_check --report $@.txt && cp $@.txt $@
+	python3 scripts/check_handoff_sdc.py \
+	  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),--sdc $(mode):$(corner)=$(HANDOFF_DIR)/parowan_dme_$(mode)_$(corner).sdc)) \
+	  $(foreach corner,$(HANDOFF_CORNERS),--spef $(corner)=$(HANDOFF_DIR)/parowan_dme_$(corner).spef) --corners "$(HANDOFF_CORNERS)" \
+	  --netlist $(HANDOFF_DIR)/parowan_dme.v --sta "$(STA)" --work $(HANDOFF_WORK)/sdc_check --report $@.txt && cp $@.txt $@
 
 # Timing models
-# The models are written without the clock port's driving cell, which the
-# writer can count into every arc, and without case analysis, so that scan_en
-# and test_mode keep their arcs for the shift mode. Port delays, loads and
-# derates are set aside by the writer itself.
-$(HANDOFF_WORK)/model.sdc: $(HANDOFF_DIR)/parowan_dme_func.sdc
+# Each corner's model is written from mode func's SDC of that corner, without
+# the clock port's driving cell, which the writer can count into every arc,
+# and without case analysis, so that scan_en and test_mode keep their arcs for
+# the shift mode. Port delays, loads and derates are set aside by the writer
+# itself.
+$(HANDOFF_WORK)/model_%.sdc: $(HANDOFF_DIR)/parowan_dme_func_%.sdc
 	grep -v -e '^set_driving_cell .*\[get_ports {clk}\]$$' -e '^set_case_analysis ' $< > $@
 	grep -q '^create_clock .*\[get_ports {clk}\]$$' $@
 	! grep -q -e '^set_driving_cell .*{clk}' -e '^set_case_analysis' $@
 
-$(HANDOFF_WORK)/model_%.lib: $(HANDOFF_WORK)/model.sdc $(HANDOFF_FROM)/final.odb flow/handoff_model.tcl $(HANDOFF_COMMON)
+$(HANDOFF_WORK)/model_%.lib: $(HANDOFF_WORK)/model_%.sdc $(HANDOFF_FROM)/final.odb flow/handoff_model.tcl $(HANDOFF_COMMON)
 	STAGE_DIR=$(HANDOFF_FROM) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_CORNER=$* HANDOFF_MODEL_SDC=$< \
 	  HANDOFF_MODEL_OUT=$@ $(LAYOUT) flow/handoff_model.tcl > $(HANDOFF_WORK)/model_$*.log 2>&1 || { tail -20 $(HANDOFF_WORK)/model_$*.log; exit 1; }
 
@@ -94,15 +101,17 @@ $(HANDOFF_WORK)/model_%.lib: $(HANDOFF_WORK)/model.sdc $(HANDOFF_FROM)/final.odb
 # hold arcs, and the delay arcs are scaled here. A top sets its own derate to
 # one on the block's instances (doc/integration.rst). The written models stay
 # for the hand-off self-test.
-$(HANDOFF_DIR)/parowan_dme_%.lib: $(HANDOFF_WORK)/model_%.lib $(HANDOFF_WORK)/model.sdc scripts/derate_timing_model.py
-	python3 scripts/derate_timing_model.py --sdc $(HANDOFF_WORK)/model.sdc --input $< --output $@
-.SECONDARY: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/model_$(corner).lib)
+$(HANDOFF_DIR)/parowan_dme_%.lib: $(HANDOFF_WORK)/model_%.lib $(HANDOFF_WORK)/model_%.sdc scripts/derate_timing_model.py
+	python3 scripts/derate_timing_model.py --sdc $(HANDOFF_WORK)/model_$*.sdc --input $< --output $@
+.SECONDARY: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/model_$(corner).lib $(HANDOFF_WORK)/model_$(corner).sdc)
 
 # Checksums of the large views
 $(HANDOFF_DIR)/MANIFEST.sha256: $(HANDOFF_LARGE) scripts/handoff_manifest.py
 	python3 scripts/handoff_manifest.py --revision $(REVISION) --output $@ $(HANDOFF_LARGE)
 
+# Sign-off compares every SDC in the folder, so only the built ones may stay.
 handoff-revision: $(HANDOFF_LARGE) $(HANDOFF_SMALL) $(HANDOFF_DIR)/MANIFEST.sha256 $(HANDOFF_WORK)/lef.check $(HANDOFF_WORK)/sdc.check
+	rm -f $(filter-out $(HANDOFF_SDC),$(wildcard $(HANDOFF_DIR)/*.sdc))
 	cat $(HANDOFF_WORK)/lef.check
 	tail -1 $(HANDOFF_WORK)/sdc.check
 	grep -h "^registers_\(min\|mean\|max\)" $(addprefix $(HANDOFF_WORK)/clock_latency_,$(addsuffix .txt,$(HANDOFF_CORNERS)))
@@ -110,6 +119,7 @@ handoff-revision: $(HANDOFF_LARGE) $(HANDOFF_SMALL) $(HANDOFF_DIR)/MANIFEST.sha2
 # The small views and the manifest into the folder that is committed
 handoff-views-revision: handoff-revision
 	mkdir -p $(VIEWS_DIR)
+	rm -f $(filter-out $(addprefix $(VIEWS_DIR)/,$(notdir $(HANDOFF_SDC))),$(wildcard $(VIEWS_DIR)/*.sdc))
 	cp $(HANDOFF_SMALL) $(HANDOFF_DIR)/MANIFEST.sha256 $(VIEWS_DIR)/
 
 # Pin table of the integration notes
@@ -131,7 +141,7 @@ handoff-views: $(addprefix handoff-views-,$(HANDOFF_REVISIONS))
 pin-table: $(addprefix pin-table-,$(HANDOFF_REVISIONS))
 
 # The hand-off checks on bad views made from the good ones
-check-handoff-selftest: $(HANDOFF_WORK)/lef.check $(HANDOFF_WORK)/sdc.check $(HANDOFF_WORK)/model_FF.lib
+check-handoff-selftest: $(HANDOFF_WORK)/lef.check $(HANDOFF_WORK)/sdc.check $(HANDOFF_WORK)/model_FF.lib $(HANDOFF_WORK)/model_FF.sdc
 	HANDOFF_DIR=$(HANDOFF_DIR) STA="$(STA)" bash tests/check_handoff_selftest.sh
 
 # Sign-off compares the committed small views with the built ones.
@@ -140,7 +150,8 @@ signoff-run: handoff-$(firstword $(HANDOFF_REVISIONS))
 # The views in a top
 # Two blocks share a clock in a top that is timed at each corner twice: with
 # the timing model and flat, with the netlist and parasitics of both
-# instances. The check reads the built views, so it stays out of CI.
+# instances, under the top constraints made from that corner's SDC of each
+# mode. The check reads the built views, so it stays out of CI.
 # VIEWS_IN_TOP_ROOT can point it at views built in another checkout, and
 # VIEWS_IN_TOP_CLOCK=ideal times both tops without the clock port's driving
 # cell, in a folder of its own.

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Holds the integrator's SDC to the flow's: self-contained, read without a warning, same worst slack."""
+"""Holds the integrator's SDC of each mode and corner to the flow's: self-contained, read without a warning, same worst slack."""
 
 import argparse
 import os
@@ -21,6 +21,20 @@ NOT_LITERAL = [
 ]
 
 
+# The first line names the file's mode and corner.
+TITLE = re.compile(r"^# Parowan-DME .* constraints, mode (\S+) at (\S+), on the routed layout")
+
+
+def title_faults(path, mode, corner):
+    first = Path(path).read_text().partition("\n")[0]
+    title = TITLE.match(first)
+    if not title:
+        return [f"{path}:1: no title line with the mode and corner: {first[:100]}"]
+    if title.groups() != (mode, corner):
+        return [f"{path}:1: written for mode {title.group(1)} at {title.group(2)}, given as mode {mode} at {corner}"]
+    return []
+
+
 def literal_faults(path):
     faults = []
     for number, line in enumerate(Path(path).read_text().splitlines(), 1):
@@ -40,7 +54,7 @@ def session(args, sdc, corner, mode, work, flow):
     result = work / f"{name}.result"
     log = work / f"{name}.log"
     result.unlink(missing_ok=True)
-    environment = dict(os.environ, NETLIST_FILE=args.netlist, SPEF_FILE=args.spef, SDC_FILE=str(sdc),
+    environment = dict(os.environ, NETLIST_FILE=args.netlist, SPEF_FILE=args.spef[corner], SDC_FILE=str(sdc),
                        CORNER=corner, RESULT_FILE=str(result))
     environment.pop("SIGNOFF_MODE", None)
     if flow:
@@ -62,17 +76,18 @@ def session(args, sdc, corner, mode, work, flow):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--sdc", action="append", required=True, help="MODE=FILE, the integrator's SDC of a mode")
+    parser.add_argument("--sdc", action="append", required=True,
+                        help="MODE:CORNER=FILE, the integrator's SDC of a mode at a corner")
     parser.add_argument("--netlist", required=True)
-    parser.add_argument("--spef", required=True)
-    parser.add_argument("--corners", default="SS FF")
+    parser.add_argument("--spef", action="append", required=True, help="CORNER=FILE, the parasitics of a corner")
+    parser.add_argument("--corners", default="SS TT FF", help="corners that every mode must have an SDC of")
     parser.add_argument("--sta", required=True, help="the OpenSTA command line, without the script")
     parser.add_argument("--work", required=True)
     parser.add_argument("--report", required=True)
-    # The flow picks the port budgets' reference register from the mean clock
-    # arrival in each one-corner session, and the integrator's file fixes one
-    # for both corners, so the fast corner's setup can move by a picosecond
-    # or so (1.25 ps on layout r024).
+    # Each file and the flow's constraints pick the port budgets' reference
+    # register in a session of the same corner, so they should read the same
+    # slack. The files written with both corners loaded kept one register for
+    # both and came up to 2.15 ps off (mode shift at SS, revision A).
     parser.add_argument("--tolerance-ps", type=float, default=2.0)
     parser.add_argument("--timeout", type=int, default=900)
     parser.add_argument("--jobs", type=int, default=4, help="sessions at a time")
@@ -83,13 +98,36 @@ def main():
     lines = []
     failures = []
     try:
+        corners = args.corners.split()
+        spef = {}
+        for entry in args.spef:
+            corner, equals, path = entry.partition("=")
+            if not equals or not path:
+                raise RuntimeError(f"--spef {entry}: CORNER=FILE expected")
+            spef[corner] = path
         runs = []
+        given = set()
         for entry in args.sdc:
-            mode, _, sdc = entry.partition("=")
+            key, equals, sdc = entry.partition("=")
+            mode, colon, corner = key.partition(":")
+            if not equals or not colon or not mode or not sdc:
+                raise RuntimeError(f"--sdc {entry}: MODE:CORNER=FILE expected")
+            if corner not in corners:
+                raise RuntimeError(f"--sdc {entry}: corner {corner} is not one of {args.corners}")
+            if (mode, corner) in given:
+                raise RuntimeError(f"--sdc {entry}: mode {mode} at {corner} is given twice")
+            if corner not in spef or not Path(spef[corner]).is_file():
+                raise RuntimeError(f"no parasitics of corner {corner}")
             if not Path(sdc).is_file():
                 raise RuntimeError(f"{sdc} is missing")
-            failures += literal_faults(sdc)
-            runs += [(mode, corner, sdc) for corner in args.corners.split()]
+            failures += title_faults(sdc, mode, corner) + literal_faults(sdc)
+            runs.append((mode, corner, sdc))
+            given.add((mode, corner))
+        for mode in sorted({mode for mode, _ in given}):
+            missing = [corner for corner in corners if (mode, corner) not in given]
+            if missing:
+                raise RuntimeError(f"mode {mode} has no SDC at {', '.join(missing)}")
+        args.spef = spef
         with ThreadPoolExecutor(max_workers=args.jobs) as pool:
             pending = [(mode, corner, pool.submit(session, args, FLOW_SDC, corner, mode, work, True),
                         pool.submit(session, args, sdc, corner, mode, work, False)) for mode, corner, sdc in runs]

@@ -62,7 +62,7 @@ def write_top_netlist(ports, path, source):
     Path(path).write_text("\n".join(lines) + "\n")
 
 
-# Top constraints from the block's
+# Top constraints from the block's SDC of the same mode and corner
 # Each port budget counts from the block's reference register. Neither view
 # has that register in a top (the model has no internal pins), so both tops
 # take it as the block's mean register latency after the top clock port:
@@ -70,6 +70,7 @@ def write_top_netlist(ports, path, source):
 PORT_DELAY = re.compile(r"^(set_input_delay|set_output_delay) (-?[0-9.]+) (.*)$")
 REFERENCE = re.compile(r" -reference_pin \[get_pins \{[^{}]*\}\]")
 PORTS = re.compile(r"\[get_ports \{([^{}]*)\}\]")
+TITLE = re.compile(r"^# Parowan-DME .* constraints, mode (\S+) at (\S+), on the routed layout")
 PASSED = ("create_clock ", "set_clock_uncertainty ", "set_propagated_clock ", "set_timing_derate ")
 MAPPED = ("set_input_delay ", "set_output_delay ", "set_driving_cell ", "set_load ", "set_case_analysis ")
 
@@ -87,7 +88,11 @@ def write_top_sdc(block_sdc, ports, latency, mode, corner, path, ideal_clock):
     if ideal_clock:
         lines.append("# The clock port has no driving cell.")
     lines.append(f"current_design {TOP}")
-    for number, line in enumerate(Path(block_sdc).read_text().splitlines(), 1):
+    text = Path(block_sdc).read_text()
+    title = TITLE.match(text)
+    if not title or title.groups() != (mode, corner):
+        raise CheckError(f"{block_sdc}:1: the title line does not name mode {mode} at {corner}")
+    for number, line in enumerate(text.splitlines(), 1):
         where = f"{block_sdc}:{number}"
         if not line.strip() or line.startswith("#") or line == f"current_design {BLOCK}":
             continue
@@ -551,7 +556,7 @@ def main():
     parser.add_argument("--model", action="append", default=[], help="CORNER=FILE, a timing model in place of the view's")
     parser.add_argument("--latency", required=True, help="folder of the clock_latency_CORNER.txt files of the views")
     parser.add_argument("--corners", default="SS TT FF")
-    parser.add_argument("--modes", default="func shift", help="modes, each timed with the hand-off SDC of its name")
+    parser.add_argument("--modes", default="func shift", help="modes, each timed with the hand-off SDC of its name and corner")
     parser.add_argument("--ideal-clock", action="store_true", help="leave the top clock port without a driving cell")
     parser.add_argument("--flat-from", help="work folder of an earlier run whose flat results are taken again")
     parser.add_argument("--sta", required=True, help="the OpenSTA command line, without the script")
@@ -598,7 +603,7 @@ def main():
             "top_sdc": {(mode, corner): work / f"{TOP}_{mode}_{corner}.sdc" for mode in modes for corner in corners},
             "top_spef": {corner: work / f"{TOP}_boundary_{corner}.spef" for corner in corners},
         }
-        block_sdc = {mode: views / f"{BLOCK}_{mode}.sdc" for mode in modes}
+        block_sdc = {(mode, corner): views / f"{BLOCK}_{mode}_{corner}.sdc" for mode in modes for corner in corners}
         for path in [files["netlist"], *block_sdc.values(), *files["spef"].values(), *files["model"].values()]:
             if not Path(path).is_file():
                 raise CheckError(f"{path} is missing")
@@ -611,7 +616,7 @@ def main():
             constant[mode] = set()
             for corner in corners:
                 latency = mean_latency(Path(args.latency) / f"clock_latency_{corner}.txt")
-                constant[mode] |= write_top_sdc(block_sdc[mode], ports, latency, mode, corner,
+                constant[mode] |= write_top_sdc(block_sdc[(mode, corner)], ports, latency, mode, corner,
                                                 files["top_sdc"][(mode, corner)], args.ideal_clock)
 
         # Clock-to-output order of the north outputs, at the load of the constraints

@@ -1,5 +1,5 @@
 #!/bin/bash
-# The views-in-top check must fail on a bad timing model or a session that gives no result.
+# The views-in-top check must fail on a bad timing model, a bad SDC or a session that gives no result.
 cd "$(dirname "$0")/.."
 
 views=${VIEWS_DIR:-build/handoff/revision_a}
@@ -9,7 +9,8 @@ sta=${STA:-sta -no_init -no_splash -exit}
 rm -rf "$work"
 mkdir -p "$work"
 
-for file in "$views/parowan_dme_FF.lib" "$views/parowan_dme_SS.lib" "$views/parowan_dme_func.sdc" "$flat_from/flat_func_FF.result"; do
+for file in "$views/parowan_dme_FF.lib" "$views/parowan_dme_SS.lib" "$views/parowan_dme_func_FF.sdc" "$views/parowan_dme_func_SS.sdc" \
+  "$flat_from/flat_func_FF.result"; do
   if [ ! -f "$file" ]; then
     echo "check_views_in_top_selftest: cannot run, $file is missing"
     exit 2
@@ -78,16 +79,23 @@ patterns=("cannot check: .*no_flat/")
 expect flat_result_missing 2 python3 scripts/check_views_in_top.py --views "$views" --latency "$views/work" --corners FF --modes func \
   --flat-from "$work/no_flat" --sta "$sta" --work "$work/flat_result_missing" --report "$work/flat_result_missing.txt"
 
-# A constraint on a port that the block does not have
-mkdir -p "$work/views"
-for file in "$views"/parowan_dme.v "$views"/parowan_dme_*.lib; do
-  ln -sf "$(realpath "$file")" "$work/views/"
-done
-sed '0,/\[get_ports {s_valid}\]$/s//[get_ports {s_valud}]/' "$views/parowan_dme_func.sdc" > "$work/views/parowan_dme_func.sdc"
-ln -sf "$(realpath "$views/parowan_dme_FF.spef")" "$work/views/"
+# A constraint on a port that the block does not have, and the SS SDC given as the FF one
+link_views() {
+  mkdir -p "$1"
+  for file in "$views"/parowan_dme.v "$views"/parowan_dme_*.lib "$views/parowan_dme_FF.spef"; do
+    ln -sf "$(realpath "$file")" "$1/"
+  done
+}
+link_views "$work/views"
+sed '0,/\[get_ports {s_valid}\]$/s//[get_ports {s_valud}]/' "$views/parowan_dme_func_FF.sdc" > "$work/views/parowan_dme_func_FF.sdc"
 patterns=("cannot check: the block SDC names port s_valud")
 expect unknown_port 2 python3 scripts/check_views_in_top.py --views "$work/views" --latency "$views/work" --corners FF --modes func \
   --flat-from "$flat_from" --sta "$sta" --work "$work/unknown_port" --report "$work/unknown_port.txt"
+link_views "$work/slow_sdc_views"
+ln -sf "$(realpath "$views/parowan_dme_func_SS.sdc")" "$work/slow_sdc_views/parowan_dme_func_FF.sdc"
+patterns=("cannot check: .*parowan_dme_func_FF.sdc:1: the title line does not name mode func at FF")
+expect slow_sdc_as_fast 2 python3 scripts/check_views_in_top.py --views "$work/slow_sdc_views" --latency "$views/work" --corners FF \
+  --modes func --flat-from "$flat_from" --sta "$sta" --work "$work/slow_sdc_as_fast" --report "$work/slow_sdc_as_fast.txt"
 
 echo "check_views_in_top_selftest: $((cases - missed)) of $cases cases end as expected"
 [ "$missed" -eq 0 ]
