@@ -438,7 +438,68 @@ the spare plan and the layouts of run 047, and none showed a fault.
        against 320 ps at SS, behind an INVx1 that setup repair put on the
        tree.
      - high
-     - Open. Slew and capacitance on the mode pins' trees are to be
-       repaired without the case analysis; that changes every layout and
-       goes with the release runs.
-     - runs 051 and 052
+     - Fixed. Every ``repair_design`` runs with the case analysis lifted
+       (``with_case_ports_free``), and the final stage's electrical report
+       sees the trees: revision B's worst slew there is 212.2 ps and the
+       grade's 218.9 ps.
+     - runs 051 and 052 (the fault), 054 (the fix)
+
+Dispatch and late-stage timing
+------------------------------
+
+The dispatch's lane choice changed to keep the south port fast at seven and
+eight lanes (specification, sections Dispatch and Lane pipeline and
+budget), and the late layout stages now time each corner on its own
+parasitics. The cases below were worked against the RTL and the layouts of
+runs 053 and 054.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L
+     - Level-5 triangles back to back at eight lanes: a payload written into
+       a lane that is still encoding gets only its grid port's free cycles,
+       and the lowest-free-lane rule nearly always picks such a lane in its
+       lower levels or its drain, so the south port carries a triangle every
+       192 cycles against 1,300 / 8 = 162.5 (211 against 185.7 at seven,
+       264 against 260 at five).
+     - high
+     - Fixed. The dispatch takes an idle lane, then a lane in the passes of
+       its last level, where the port is free three cycles in four, then any
+       free lane: 160.7 cycles at eight lanes and 183.4 at seven. The lane
+       times (1,264 and 1,269) and the idle-lane latency (1,174) stay.
+     - ``make bench-lanes`` at eight and three lanes, in CI (run 053)
+   * - \-
+     - The same stream at three lanes, where a quiet lane is rarely free:
+       the new rule must not lose the 422.1 cycles of the lowest-free-lane
+       rule.
+     - none
+     - None needed: 421.9 cycles on the sustained case and 422.1 on the
+       workload case.
+     - ``make bench-lanes``; sign-off's bench (run 053)
+   * - M
+     - The ECO and final stages read the constraints before the parasitics,
+       so the port reference register came from the unrouted clock, and
+       read the SPEF once; port paths read up to 5 ps off sign-off's, more
+       than the ECO stage's 3 ps reserve.
+     - medium
+     - Fixed. Each stage that times parasitics gives each corner its
+       parasitics, reads the constraints and reads the parasitics again.
+       The hand-off constraints are written one mode and corner a session,
+       as sign-off picks the reference register.
+     - run 054; the hand-off SDC check, equal to the flow's at SS, TT and
+       FF
+   * - N
+     - Revision A1's four-bit count takes seven AOI21s, one a spare set, and
+       the packer's write register had four sets, so the ECO reached sets
+       30 um away and missed setup by 131 ps on the new layout.
+     - high
+     - Fixed. The write register gets seven sets; the ECO stays on them
+       and holds +246.6 ps of setup and +15.0 ps of hold.
+     - run 054

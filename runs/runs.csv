@@ -56,3 +56,4 @@ run,rtl,lanes,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,utili
 051-record-revision-b,bb97571,3,sign-off figures (revision B),29.4,0,8.6,,,17940,,,"signoff --only ... --record: 9 passed, electrical FAILED: 7 clock-gate SE pins on test_mode's tree at 326.5 ps against 320 ps at SS; power 69.75 mW"
 052-record-grade-1150,bb97571,3,sign-off figures (1.15 GHz grade),13.4,0,8.5,,,18292,,,"signoff --only ... --record: 9 passed, electrical FAILED: 17 pins on test_mode's tree up to 406.9 ps against 320 ps at SS (constant in the flow, so never repaired); power 75.39 mW"
 053-dispatch-throughput,working tree after 5382d63,3 to 8,bench (RTL; no layout),,,,,,,,,"dispatch prefers an idle lane, then a lane in the passes of its last level; sustained level-5 bench 160.7 cycles at 8 lanes (162.5 target; 191.6 before), 183.4 at 7 (185.7; 210.5 before), 421.9 at 3; lane times 1264/1269 and latency 1174 unchanged"
+054-layouts-dispatch,4b3f2d6,3,final layouts (revisions A and B, the grade and A1),16.1,0,8.8,1,0,18170.8,109551,54.84,"each corner on its parasitics before the constraints; mode pins repaired without case analysis; 7 spare sets at the packer (55 in all); B +24.7/+8.6 at 62.79% with global route 38/30 over the reserve (target 5, open); grade +11.9/+7.9 at 869 ps, SLVT 8.26%; A1 on sets 0-6, ECO paths +246.6/+15.0; flow timing"
