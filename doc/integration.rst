@@ -104,20 +104,31 @@ loaded together, read mode shift's setup at SS 2.15 ps off the flow's
 constraints. A top that is timed at several corners reads each corner's file
 into that corner.
 
-The figures in the rest of this section are from revision A's layout from
-the scripts of commit 20ee532. Revision B's files have not yet been written
-one corner a session. The reference pins are:
+The figures in the rest of this section are from the layouts of the scripts of
+commit 7bfae8b (run 054). The reference pins are:
 
-========  =====  ======  ===========================================================
+========  =====  ======  ========================================================================================
 revision  mode   corner  reference pin
-========  =====  ======  ===========================================================
-A         func   SS      ``g_lane[2].u_lane.u_fill.line[921]$_DFFE_PP_/CLK``
-A         func   TT      ``u_packer.n_data[5]$_DFFE_PP_/CLK``
-A         func   FF      ``g_lane[0].u_lane.u_pass.sum_a[406]$_DFFE_PP_/CLK``
-A         shift  SS      ``g_lane[0].u_lane.wait_loads[20]$_DFFE_PP_/CLK``
-A         shift  TT      ``u_dispatch.u_scoreboard.full[119]$_DFFE_PP_/CLK``
-A         shift  FF      ``u_dispatch.u_scoreboard.unwritten[349]$_DFFE_PP_/CLK``
-========  =====  ======  ===========================================================
+========  =====  ======  ========================================================================================
+A         func   SS      ``g_lane[0].u_lane.u_fill.pack[114]$_DFFE_PP_/CLK``
+A         func   TT      ``g_lane[1].u_lane.u_pass.q_residual[20]$_DFFE_PP_/CLK``
+A         func   FF      ``g_lane[0].u_lane.u_drain.d4_store[37]$_DFFE_PP_/CLK``
+A         shift  SS      ``u_dispatch.u_scoreboard.pending[97]$_DFFE_PP_/CLK``
+A         shift  TT      ``u_dispatch.u_scoreboard.unwritten[64]$_DFFE_PP_/CLK``
+A         shift  FF      ``u_dispatch.u_scoreboard.pending[42]$_DFFE_PP_/CLK``
+B         func   SS      ``g_lane[1].u_lane.u_pass.best_sum[59]$_DFFE_PP_/CLK``
+B         func   TT      ``g_lane[1].u_lane.triangle_start$_DFF_P_/CLK``
+B         func   FF      ``g_lane[2].u_lane.load_state[8]$_DFFE_PP_/CLK``
+B         shift  SS      ``u_dispatch.u_scoreboard.pending[10]$_DFFE_PP_/CLK``
+B         shift  TT      ``u_dispatch.u_scoreboard.unwritten[128]$_DFFE_PP_/CLK``
+B         shift  FF      ``g_lane[1].u_lane.wait_stores[14]$_DFFE_PP_/CLK``
+A1        func   SS      ``g_lane[0].u_lane.u_edges.stage[10]$_DFFE_PP_/CLK``
+A1        func   TT      ``g_lane[1].u_lane.u_drain.pk_data[63]$_DFFE_PP_/CLK``
+A1        func   FF      ``g_lane[0].u_lane.u_pass.g_format[1].g_shift[1].u_quantizer.quotient_q[8]$_DFF_P_/CLK``
+A1        shift  SS      ``u_dispatch.u_scoreboard.pending[97]$_DFFE_PP_/CLK``
+A1        shift  TT      ``u_dispatch.u_scoreboard.pending[51]$_DFFE_PP_/CLK``
+A1        shift  FF      ``u_dispatch.u_scoreboard.full[22]$_DFFE_PP_/CLK``
+========  =====  ======  ========================================================================================
 
 Timed flat in a top, that name takes the instance's prefix. ``make
 handoff`` reads each file in a fresh OpenSTA session with the hand-off
@@ -127,12 +138,24 @@ flow's own constraints at the same corner within 2 ps:
 ========  =====  ======  ============  ===============  ===========  ==============
 revision  mode   corner  setup, flow   setup, hand-off  hold, flow   hold, hand-off
 ========  =====  ======  ============  ===============  ===========  ==============
-A         func   SS      20.89 ps      20.89 ps         29.73 ps     29.73 ps
-A         func   TT      142.01 ps     142.01 ps        15.68 ps     15.68 ps
-A         func   FF      176.11 ps     176.11 ps        8.71 ps      8.71 ps
-A         shift  SS      3238.21 ps    3238.21 ps       30.03 ps     30.03 ps
-A         shift  TT      3311.32 ps    3311.32 ps       15.68 ps     15.68 ps
-A         shift  FF      3347.70 ps    3347.70 ps       9.13 ps      9.13 ps
+A         func   SS      16.05 ps      16.05 ps         27.45 ps     27.45 ps
+A         func   TT      142.56 ps     142.56 ps        16.21 ps     16.21 ps
+A         func   FF      174.54 ps     174.54 ps        8.79 ps      8.79 ps
+A         shift  SS      3248.48 ps    3248.48 ps       32.35 ps     32.35 ps
+A         shift  TT      3315.62 ps    3315.62 ps       17.96 ps     17.96 ps
+A         shift  FF      3346.93 ps    3346.93 ps       10.55 ps     10.55 ps
+B         func   SS      24.88 ps      24.88 ps         26.88 ps     26.88 ps
+B         func   TT      137.03 ps     137.03 ps        16.08 ps     16.08 ps
+B         func   FF      171.77 ps     171.77 ps        8.63 ps      8.63 ps
+B         shift  SS      3233.57 ps    3233.57 ps       30.54 ps     30.54 ps
+B         shift  TT      3306.53 ps    3306.53 ps       16.34 ps     16.34 ps
+B         shift  FF      3341.61 ps    3341.61 ps       10.11 ps     10.11 ps
+A1        func   SS      16.06 ps      16.06 ps         27.45 ps     27.45 ps
+A1        func   TT      142.15 ps     142.15 ps        16.21 ps     16.21 ps
+A1        func   FF      174.58 ps     174.58 ps        8.79 ps      8.79 ps
+A1        shift  SS      3248.48 ps    3248.48 ps       32.35 ps     32.35 ps
+A1        shift  TT      3314.61 ps    3314.61 ps       17.96 ps     17.96 ps
+A1        shift  FF      3347.66 ps    3347.66 ps       10.55 ps     10.55 ps
 ========  =====  ======  ============  ===============  ===========  ==============
 
 Each file and the flow's constraints pick the same pin, so the figures

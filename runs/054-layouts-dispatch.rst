@@ -120,6 +120,13 @@ south of the centre banks (x 100 to 108 um, y 27 to 48 um), the hot spot of
 runs 037 and 042. The same scripts on the old netlist gave 8 and 3. The cause
 of the first cluster was not found in this run.
 
-The views-in-top check of revision A's new views, in mode shift, reads
-``scan_in[0]``'s setup 7.23 ps below flat timing at SS and 4.00 ps at TT,
-against 2 ps; every other port is within 0.70 ps.
+The views-in-top check of revision A's new views fails on one port (run
+055).
+
+Two tries on revision B's crossing, both in a scratch copy of the scripts,
+were judged at placement and global route and not kept. Routability-driven
+incremental placement gave the same placement and the same 38 / 30 tracks.
+Holding each lane's cells to its strip in a first incremental pass, as
+revision A's first placement does, stopped the placer (GPL-0301): a region is
+closed to every other cell, and the centre alone could not hold the rest
+(9,921 um2 of cells in 7,742 um2 of rows).

@@ -57,3 +57,5 @@ run,rtl,lanes,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,utili
 052-record-grade-1150,bb97571,3,sign-off figures (1.15 GHz grade),13.4,0,8.5,,,18292,,,"signoff --only ... --record: 9 passed, electrical FAILED: 17 pins on test_mode's tree up to 406.9 ps against 320 ps at SS (constant in the flow, so never repaired); power 75.39 mW"
 053-dispatch-throughput,working tree after 5382d63,3 to 8,bench (RTL; no layout),,,,,,,,,"dispatch prefers an idle lane, then a lane in the passes of its last level; sustained level-5 bench 160.7 cycles at 8 lanes (162.5 target; 191.6 before), 183.4 at 7 (185.7; 210.5 before), 421.9 at 3; lane times 1264/1269 and latency 1174 unchanged"
 054-layouts-dispatch,4b3f2d6,3,final layouts (revisions A and B, the grade and A1),16.1,0,8.8,1,0,18170.8,109551,54.84,"each corner on its parasitics before the constraints; mode pins repaired without case analysis; 7 spare sets at the packer (55 in all); B +24.7/+8.6 at 62.79% with global route 38/30 over the reserve (target 5, open); grade +11.9/+7.9 at 869 ps, SLVT 8.26%; A1 on sets 0-6, ECO paths +246.6/+15.0; flow timing"
+055-release-revision-a,7bfae8b,3,release run (revision A),22.9,0,8.9,,0,18008.8,,,"make release-a on a clean clone: 28 checks passed, record failed on power 73.48 mW against 69.704 recorded; DRC 0 on 92 of 459 windows; views rebuilt equal; every own check passed; power then recorded"
+055-release-revision-b,7bfae8b,3,release run (revision B),29.5,0,8.3,,0,17984,,,"make release-b on a clean clone: 29 checks passed, record failed on power 72.92 mW against 69.754 recorded; electrical pass, worst SE 212.1 ps; frozen pass; DRC 0 on 81 of 405 windows; every own check passed; power then recorded"

@@ -8,7 +8,7 @@ parowan_dme,excepted_endpoints,0
 parowan_dme,exceptions,2
 parowan_dme,hold_slack_ns,0.008392
 parowan_dme,period_ns,0.952
-parowan_dme,power_mw,69.704
+parowan_dme,power_mw,73.4798
 parowan_dme,setup_slack_ns,0.030451
 parowan_dme,synth_cells,93206
 parowan_dme,timed_endpoints,106518
@@ -22,7 +22,7 @@ parowan_dme-reva1,excepted_endpoints,0
 parowan_dme-reva1,exceptions,2
 parowan_dme-reva1,hold_slack_ns,0.008392
 parowan_dme-reva1,period_ns,0.952
-parowan_dme-reva1,power_mw,69.7053
+parowan_dme-reva1,power_mw,73.4799
 parowan_dme-reva1,setup_slack_ns,0.030468
 parowan_dme-reva1,synth_cells,92931
 parowan_dme-reva1,timed_endpoints,106526
@@ -36,7 +36,7 @@ parowan_dme-revb,excepted_endpoints,0
 parowan_dme-revb,exceptions,2
 parowan_dme-revb,hold_slack_ns,0.008588
 parowan_dme-revb,period_ns,0.952
-parowan_dme-revb,power_mw,69.7545
+parowan_dme-revb,power_mw,72.9234
 parowan_dme-revb,setup_slack_ns,0.029428
 parowan_dme-revb,synth_cells,93206
 parowan_dme-revb,timed_endpoints,106518
@@ -50,7 +50,7 @@ parowan_dme_1150,excepted_endpoints,0
 parowan_dme_1150,exceptions,2
 parowan_dme_1150,hold_slack_ns,0.008465
 parowan_dme_1150,period_ns,0.869
-parowan_dme_1150,power_mw,75.3936
+parowan_dme_1150,power_mw,78.8212
 parowan_dme_1150,setup_slack_ns,0.013412
 parowan_dme_1150,synth_cells,93206
 parowan_dme_1150,timed_endpoints,106512
