@@ -86,8 +86,11 @@ views failed on one port in mode shift, where the model's setup of
 
 Every other port of both modes is within 0.71 ps, and hold is at most
 0.23 ps optimistic. The miss is on the pessimistic side, on a port with
-4.59 ns of slack, and its cause was not traced; ``scan_in[0]``'s net from
-its pin to its port buffer is as short as the other scan inputs'. Revision B's,
+4.59 ns of slack, and its cause was not traced. ``scan_in[0]``'s net from
+its pin to its port buffer is as short as the other scan inputs', but on
+revision A its chain starts at a spare flop (``spare_40_flop``) behind six
+hold buffers, where ``scan_in[1]`` to ``[3]`` reach ordinary flops behind two
+to four. Revision B's,
 the grade's and revision A1's new views fail the same port by 7.24, 7.04
 and 7.22 ps at SS (4.10, 5.39 and 5.37 ps at TT), so the cause lies in what
 all four share rather than in one layout; the views of release 1.2 read
