@@ -93,17 +93,30 @@ $(HANDOFF_WORK)/model_%.sdc: $(HANDOFF_DIR)/parowan_dme_func_%.sdc
 	grep -q '^create_clock .*\[get_ports {clk}\]$$' $@
 	! grep -q -e '^set_driving_cell .*{clk}' -e '^set_case_analysis' $@
 
-$(HANDOFF_WORK)/model_%.lib: $(HANDOFF_WORK)/model_%.sdc $(HANDOFF_FROM)/final.odb flow/handoff_model.tcl $(HANDOFF_COMMON)
+# The same session writes the model a second time under the shift mode's case
+# analysis.
+$(HANDOFF_WORK)/shift_case_%.sdc: $(HANDOFF_DIR)/parowan_dme_shift_%.sdc
+	grep '^set_case_analysis ' $< > $@
+
+$(HANDOFF_WORK)/model_%.lib $(HANDOFF_WORK)/shift_model_%.lib: $(HANDOFF_WORK)/model_%.sdc $(HANDOFF_WORK)/shift_case_%.sdc \
+  $(HANDOFF_FROM)/final.odb flow/handoff_model.tcl $(HANDOFF_COMMON)
 	STAGE_DIR=$(HANDOFF_FROM) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_CORNER=$* HANDOFF_MODEL_SDC=$< \
-	  HANDOFF_MODEL_OUT=$@ $(LAYOUT) flow/handoff_model.tcl > $(HANDOFF_WORK)/model_$*.log 2>&1 || { tail -20 $(HANDOFF_WORK)/model_$*.log; exit 1; }
+	  HANDOFF_MODEL_OUT=$(HANDOFF_WORK)/model_$*.lib HANDOFF_MODEL_CASE_SDC=$(HANDOFF_WORK)/shift_case_$*.sdc \
+	  HANDOFF_MODEL_CASE_OUT=$(HANDOFF_WORK)/shift_model_$*.lib \
+	  $(LAYOUT) flow/handoff_model.tcl > $(HANDOFF_WORK)/model_$*.log 2>&1 || { tail -20 $(HANDOFF_WORK)/model_$*.log; exit 1; }
 
 # Every arc holds the block's derates: the writer puts them in the setup and
 # hold arcs, and the delay arcs are scaled here. A top sets its own derate to
-# one on the block's instances (doc/integration.rst). The written models stay
-# for the hand-off self-test.
-$(HANDOFF_DIR)/parowan_dme_%.lib: $(HANDOFF_WORK)/model_%.lib $(HANDOFF_WORK)/model_%.sdc scripts/derate_timing_model.py
-	python3 scripts/derate_timing_model.py --sdc $(HANDOFF_WORK)/model_$*.sdc --input $< --output $@
-.SECONDARY: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/model_$(corner).lib $(HANDOFF_WORK)/model_$(corner).sdc)
+# one on the block's instances (doc/integration.rst). The inputs whose checks
+# differ under the shift mode's case analysis get those checks too, under a
+# condition on scan_en and test_mode. The written models stay for the hand-off
+# self-test.
+$(HANDOFF_DIR)/parowan_dme_%.lib: $(HANDOFF_WORK)/model_%.lib $(HANDOFF_WORK)/model_%.sdc $(HANDOFF_WORK)/shift_model_%.lib \
+  $(HANDOFF_WORK)/shift_case_%.sdc scripts/derate_timing_model.py
+	python3 scripts/derate_timing_model.py --sdc $(HANDOFF_WORK)/model_$*.sdc --input $< \
+	  --case-model $(HANDOFF_WORK)/shift_model_$*.lib --case-sdc $(HANDOFF_WORK)/shift_case_$*.sdc --output $@
+.SECONDARY: $(foreach corner,$(HANDOFF_CORNERS),$(addprefix $(HANDOFF_WORK)/,model_$(corner).lib model_$(corner).sdc \
+  shift_model_$(corner).lib shift_case_$(corner).sdc))
 
 # Checksums of the large views
 $(HANDOFF_DIR)/MANIFEST.sha256: $(HANDOFF_LARGE) scripts/handoff_manifest.py

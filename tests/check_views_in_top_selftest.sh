@@ -10,7 +10,7 @@ rm -rf "$work"
 mkdir -p "$work"
 
 for file in "$views/parowan_dme_FF.lib" "$views/parowan_dme_SS.lib" "$views/parowan_dme_func_FF.sdc" "$views/parowan_dme_func_SS.sdc" \
-  "$flat_from/flat_func_FF.result"; do
+  "$views/parowan_dme_shift_SS.sdc" "$flat_from/flat_func_FF.result" "$flat_from/flat_shift_SS.result"; do
   if [ ! -f "$file" ]; then
     echo "check_views_in_top_selftest: cannot run, $file is missing"
     exit 2
@@ -65,6 +65,22 @@ expect n_data5_late_arc 1 check --model "FF=$work/n_data5_late.lib"
 bad_model liberty-shift-arc --pin "n_data[5]" --arc early --shift 20 "$views/parowan_dme_FF.lib" "$work/n_data5_early.lib"
 patterns=("FF n_\* out hold: the FF model's hold is optimistic by [0-9.]* ps at u_builder[01]_n_data\[5\]")
 expect n_data5_early_arc 1 check --model "FF=$work/n_data5_early.lib"
+
+# The SS model without the checks that it holds under the shift mode's case
+# analysis, in mode shift at the check's own tolerance
+python3 - "$views/parowan_dme_SS.lib" "$work/no_case_checks.lib" <<'END' || exit 2
+import re, sys
+text = open(sys.argv[1]).read()
+groups = r'\n      timing\(\) \{\n        related_pin : "[^"]*";\n        timing_type : \w+;\n        when : "[^"]*";\n.*?\n      \}'
+kept, count = re.subn(groups, "", text, flags=re.S)
+if count == 0:
+    sys.exit(f"check_views_in_top_selftest: cannot run, {sys.argv[1]} holds no check under a case analysis")
+open(sys.argv[2], "w").write(kept)
+END
+patterns=("shift SS derated setup west in: .*largest port difference -[0-9.]* ps (u_builder[01]_scan_in\[0\]), over 2.0 ps")
+expect no_case_checks 1 python3 scripts/check_views_in_top.py --views "$views" --latency "$views/work" --corners SS --modes shift \
+  --model "SS=$work/no_case_checks.lib" --flat-from "$flat_from" --sta "$sta" --known-warnings tools/timer_warnings.txt \
+  --work "$work/no_case_checks" --report "$work/no_case_checks.txt"
 
 # A model cut short, a model of another cell, and flat results that are missing
 bad_model truncate "$views/parowan_dme_FF.lib" "$work/truncated.lib"
