@@ -84,10 +84,12 @@ global_route_input := $(FLOW_DIR)/cts.odb
 detail_route_input := $(FLOW_DIR)/global_route.odb
 eco_input := $(FLOW_DIR)/detail_route.odb
 final_input := $(FLOW_DIR)/eco.odb
+# The spare stage keeps its sets clear of revision B's macro places.
+spares_settings := flow/settings_revb.tcl
 
 define layout_stage
 $(FLOW_DIR)/$(1).stamp: FORCE $$($(1)_input)
-	$$(call stamp,flow/$(1).tcl $(SETTINGS) $(SDC_FILES) $(TOOL_FILES) $$($(1)_input),$(1) $(SPEED_GRADE))
+	$$(call stamp,flow/$(1).tcl $(SETTINGS) $$($(1)_settings) $(SDC_FILES) $(TOOL_FILES) $$($(1)_input),$(1) $(SPEED_GRADE))
 
 $(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).stamp
 	$$(LAYOUT) flow/$(1).tcl > $(FLOW_DIR)/$(1).log 2>&1 || { tail -20 $(FLOW_DIR)/$(1).log; exit 1; }

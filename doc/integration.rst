@@ -369,7 +369,9 @@ north pins                     on the north edge         on the new north edge,
 south and west pins            as in the tables          the same places
 edge banks and output buffer   bottom at 47.52 and       12.96 um lower
                                84.24 um
-lane SRAM columns              as placed                 the same places
+lane SRAM columns              as placed                 lane 1's column 12.96 um
+                                                         lower, the others in
+                                                         the same places
 netlist                        as routed                 the same logic, resized
                                                          and rebuffered, new tree
 utilization (own script)       54.67%                    62.44%

@@ -772,13 +772,21 @@ utilization         54.7%                 62.7%
 Revision A comes out above the 52% that a tenth of the height alone would
 suggest, because the macro area stays the same in both revisions.
 
-Revision B is an ECO of revision A's routed layout. The lane columns keep
-their places, since they were centred between the south edge and revision
-B's north edge from the start. The centre column was not, so revision B
-moves the edge banks and the output buffer down by 12.96 um (six macro
-rows). That widens the band above them, where the packer's staging
-registers, the lanes' edge staging registers and the north bus run, from
-14 um to 27.0 um, and leaves 32.4 um below them for the south port's logic.
+Revision B is an ECO of revision A's routed layout. The lane columns were
+centred between the south edge and revision B's north edge from the start.
+The centre column was not, so revision B moves the edge banks and the output
+buffer down by 12.96 um (six macro rows). That widens the band above them,
+where the packer's staging registers, the lanes' edge staging registers and
+the north bus run, from 14 um to 27.0 um, and leaves 32.4 um below them for
+the south port's logic. Lane 2's drain reads its own stores and feeds the
+packer and the edge staging, so it stands beside lane 1's north store, and
+in revision A its wires cross lane 1's column in the 22.6 um band above it.
+The cut leaves that band 6.1 um deep, so revision B moves lane 1's column
+down by 12.96 um as well, which makes the band 19.0 um deep and leaves
+2.16 um below lane 1's grid buffer. During revision B's global placement a
+soft blockage keeps cells out of the east bank's south-east corner, where
+the return bus to the lanes' load registers turns east and lane 0's load
+logic had crowded.
 
 Spare cells
 -----------

@@ -66,6 +66,58 @@ foreach inst $column {
     [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
   puts [format "revb_floorplan: %s moved down to y = %.3f um" [$inst getName] [expr {double($y - $drop) / $dbu}]]
 }
+
+# Inner lane columns
+# A lane column with another lane's column beyond it, on the same side of the
+# centre column, stands between that lane's logic and the centre. The outer
+# lane's drain, which reads its own stores and feeds the packer and the edge
+# staging, then sits on both sides of the inner column's north store, and its
+# wires cross the store on M6. Revision A routes them through the band above
+# the column, which the cut narrows from 22.6 um to 6.1 um, so the inner
+# column moves down to widen that band again.
+set lane_columns [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [regexp {^g_lane\\?\[([0-9]+)\\?\]} [$inst getName] -> lane]} {
+    dict lappend lane_columns $lane $inst
+  }
+}
+proc column_span {members} {
+  list [::tcl::mathfunc::min {*}[lmap inst $members {[$inst getBBox] xMin}]] \
+    [::tcl::mathfunc::max {*}[lmap inst $members {[$inst getBBox] xMax}]]
+}
+set lane_drop [expr {round($revision_b_inner_lane_drop * $dbu)}]
+set inner_lanes {}
+dict for {lane members} $lane_columns {
+  lassign [column_span $members] lx ux
+  set east [expr {$lx >= $column_ux}]
+  foreach {other other_members} $lane_columns {
+    lassign [column_span $other_members] other_lx other_ux
+    if {$other != $lane && (($east && $other_lx >= $ux) || (!$east && $other_ux <= $lx))} {
+      lappend inner_lanes $lane
+      break
+    }
+  }
+}
+foreach lane $inner_lanes {
+  foreach inst [dict get $lane_columns $lane] {
+    set box [$inst getBBox]
+    if {[$box yMin] - $lane_drop - $halo < [$core yMin]} {
+      error "revb_floorplan.tcl: [$inst getName] would leave the core"
+    }
+    lassign [$inst getLocation] x y
+    $inst setPlacementStatus PLACED
+    $inst setLocation $x [expr {$y - $lane_drop}]
+    $inst setPlacementStatus FIRM
+    set box [$inst getBBox]
+    lappend footprints [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+      [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    puts [format "revb_floorplan: %s moved down to y = %.3f um" [$inst getName] [expr {double($y - $lane_drop) / $dbu}]]
+  }
+}
+if {![llength $inner_lanes]} {
+  error "revb_floorplan.tcl: no inner lane column found"
+}
+
 set covered 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
@@ -79,7 +131,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-puts "revb_floorplan: $covered cells under the centre column's new places unplaced"
+puts "revb_floorplan: $covered cells under the moved macros' new places unplaced"
 
 # Fill, signal wires and the supply grid
 remove_fillers

@@ -86,13 +86,50 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Moves a set, in its own arrangement, to the free place nearest to x y
-proc gather_set {set_index members x y} {
-  upvar #0 core core macro_boxes macro_boxes step step fixed_by_row fixed_by_row row_height row_height row_orient row_orient
+# Whether a set of the given extent fits at px py, clear of the macros' halos,
+# the fixed cells and the sets already placed
+set placed_sets [dict create]
+proc set_clear {set_index px py width height} {
+  upvar #0 core core macro_boxes macro_boxes fixed_by_row fixed_by_row row_height row_height placed_sets placed_sets
+  if {$px < [$core xMin] || $py < [$core yMin] || $px + $width > [$core xMax] || $py + $height > [$core yMax]} {
+    return 0
+  }
+  foreach box $macro_boxes {
+    lassign $box box_lx box_ly box_ux box_uy
+    if {$px < $box_ux && $px + $width > $box_lx && $py < $box_uy && $py + $height > $box_ly} {
+      return 0
+    }
+  }
+  for {set row_y $py} {$row_y < $py + $height} {incr row_y $row_height} {
+    if {[dict exists $fixed_by_row $row_y]} {
+      foreach box [dict get $fixed_by_row $row_y] {
+        if {$px < [$box xMax] && $px + $width > [$box xMin]} {
+          return 0
+        }
+      }
+    }
+  }
+  dict for {other box} $placed_sets {
+    lassign $box box_lx box_ly box_ux box_uy
+    if {$other != $set_index && $px < $box_ux && $px + $width > $box_lx && $py < $box_uy && $py + $height > $box_ly} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc set_extent {members} {
   set lx [::tcl::mathfunc::min {*}[lmap inst $members {lindex [$inst getLocation] 0}]]
   set ly [::tcl::mathfunc::min {*}[lmap inst $members {lindex [$inst getLocation] 1}]]
   set width [expr {[::tcl::mathfunc::max {*}[lmap inst $members {[$inst getBBox] xMax}]] - $lx}]
   set height [expr {[::tcl::mathfunc::max {*}[lmap inst $members {[$inst getBBox] yMax}]] - $ly}]
+  return [list $lx $ly $width $height]
+}
+
+# Moves a set, in its own arrangement, to the free place nearest to x y
+proc gather_set {set_index members x y} {
+  upvar #0 core core step step row_orient row_orient placed_sets placed_sets
+  lassign [set_extent $members] lx ly width height
   set x [expr {min(max($x, [$core xMin]), [$core xMax] - $width)}]
   set y [expr {min(max($y, [$core yMin]), [$core yMax] - $height)}]
   for {set ring 0} {$ring < 40} {incr ring} {
@@ -102,25 +139,8 @@ proc gather_set {set_index members x y} {
         if {max(abs($i), abs($j)) != $ring} continue
         set place_x [expr {$x + $i * $step}]
         set place_y [expr {$y + $j * $step}]
-        if {$place_x < [$core xMin] || $place_y < [$core yMin] || $place_x + $width > [$core xMax] || $place_y + $height > [$core yMax]} continue
-        set clear 1
-        foreach box $macro_boxes {
-          lassign $box box_lx box_ly box_ux box_uy
-          if {$place_x < $box_ux && $place_x + $width > $box_lx && $place_y < $box_uy && $place_y + $height > $box_ly} {
-            set clear 0
-          }
-        }
-        for {set row_y $place_y} {$row_y < $place_y + $height} {incr row_y $row_height} {
-          if {[dict exists $fixed_by_row $row_y]} {
-            foreach box [dict get $fixed_by_row $row_y] {
-              if {$place_x < [$box xMax] && $place_x + $width > [$box xMin]} {
-                set clear 0
-              }
-            }
-          }
-        }
         set distance [expr {hypot($place_x - $x, $place_y - $y)}]
-        if {$clear && ($best eq "" || $distance < [lindex $best 0])} {
+        if {($best eq "" || $distance < [lindex $best 0]) && [set_clear $set_index $place_x $place_y $width $height]} {
           set best [list $distance $place_x $place_y]
         }
       }
@@ -136,6 +156,7 @@ proc gather_set {set_index members x y} {
         $inst setLocation [expr {$inst_x - $lx + $place_x}] $new_y
         $inst setPlacementStatus FIRM
       }
+      dict set placed_sets $set_index [list $place_x $place_y [expr {$place_x + $width}] [expr {$place_y + $height}]]
       return $distance
     }
   }
@@ -143,24 +164,58 @@ proc gather_set {set_index members x y} {
 }
 
 # Sets that the cut displaced, or that a new tap cell overlaps
-set moved_sets 0
+# The sets that keep their places are held first, so that a moved set keeps
+# clear of them.
+set staying {}
+set displaced {}
 dict for {set_index members} $spare_sets {
-  set lx [::tcl::mathfunc::min {*}[lmap inst $members {lindex [$inst getLocation] 0}]]
-  set ly [::tcl::mathfunc::min {*}[lmap inst $members {lindex [$inst getLocation] 1}]]
-  set distance [gather_set $set_index $members $lx [expr {min($ly, [$core yMax])}]]
-  lassign [[lindex $members 0] getLocation] x y
-  if {$x != $lx || $y != $ly} {
-    puts [format "revb_place: spare set %s moved to %.2f %.2f um" $set_index \
-      [expr {double($x) / [$block getDefUnits]}] [expr {double($y) / [$block getDefUnits]}]]
-    incr moved_sets
+  lassign [set_extent $members] lx ly width height
+  if {[set_clear $set_index $lx $ly $width $height]} {
+    lappend staying $set_index
+    dict set placed_sets $set_index [list $lx $ly [expr {$lx + $width}] [expr {$ly + $height}]]
+  } else {
+    lappend displaced $set_index
   }
 }
+set moved_sets 0
+foreach set_index $displaced {
+  set members [dict get $spare_sets $set_index]
+  lassign [set_extent $members] lx ly width height
+  gather_set $set_index $members $lx [expr {min($ly, [$core yMax])}]
+  lassign [[lindex $members 0] getLocation] x y
+  puts [format "revb_place: spare set %s moved to %.2f %.2f um" $set_index \
+    [expr {double($x) / [$block getDefUnits]}] [expr {double($y) / [$block getDefUnits]}]]
+  incr moved_sets
+}
 puts "revb_place: [dict size $spare_sets] spare sets, $moved_sets moved"
+
+# Corner of the east bank
+# The return bus leaves the banks' channel at its south mouth and turns east
+# under the east bank to the lanes' load registers, and lane 0's load logic
+# crowded into the bank's south-east corner, where the global route ran over
+# the reserve. A soft blockage keeps the global placement out of that corner.
+set east_bank {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram_256x128" && ($east_bank eq "" || [[$inst getBBox] xMin] > [$east_bank xMin])} {
+    set east_bank [$inst getBBox]
+  }
+}
+if {$east_bank eq ""} {
+  error "revb_place.tcl: no edge bank found"
+}
+set units [$block getDefUnits]
+lassign $revision_b_corner_blockage west east south north
+set corner_blockage [odb::dbBlockage_create $block [expr {[$east_bank xMax] - round($west * $units)}] \
+  [expr {[$east_bank yMin] - round($south * $units)}] [expr {[$east_bank xMax] + round($east * $units)}] \
+  [expr {[$east_bank yMin] + round($north * $units)}]]
+$corner_blockage setSoft
 
 # Global placement from revision A's places
 # Cells of the ceded rows start among their neighbours, and the rest spread
 # out from where they stood until the density target is met.
 global_placement -incremental -timing_driven -density $revision_b_place_density -random_seed $place_seed
+
+odb::dbBlockage_destroy $corner_blockage
 
 # Electrical and setup repair, then legalisation, as in revision A
 estimate_parasitics -placement

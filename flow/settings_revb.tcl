@@ -17,3 +17,15 @@ set revision_b_place_density 0.66
 # is 27.0 um deep, and 32.4 um stay below the banks for the south port's logic.
 set centre_masters {fakeram_256x128 fakeram7_64x256}
 set revision_b_centre_drop 12.96
+
+# The inner east lane's column moves down by this much, in whole macro rows,
+# to widen the band above it, where the outer lane's drain wires cross it.
+# Without the move, the global route ended 38 tracks over the reserve at the
+# first route, 31 of them over that column's north store.
+set revision_b_inner_lane_drop 12.96
+
+# Soft blockage at the east edge bank's south-east corner during the
+# incremental global placement, um west, east, south and north of the corner.
+# It covers the hot spot of the global route there (x 100 to 108 um, y 27 to
+# 48 um), where lane 0's load logic crowded beside the return bus.
+set revision_b_corner_blockage {4.7 9.3 16.6 11.4}

@@ -59,3 +59,4 @@ run,rtl,lanes,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,utili
 054-layouts-dispatch,4b3f2d6,3,final layouts (revisions A and B, the grade and A1),16.1,0,8.8,1,0,18170.8,109551,54.84,"each corner on its parasitics before the constraints; mode pins repaired without case analysis; 7 spare sets at the packer (55 in all); B +24.7/+8.6 at 62.79% with global route 38/30 over the reserve (target 5, open); grade +11.9/+7.9 at 869 ps, SLVT 8.26%; A1 on sets 0-6, ECO paths +246.6/+15.0; flow timing"
 055-release-revision-a,7bfae8b,3,release run (revision A),22.9,0,8.9,,0,18008.8,,,"make release-a on a clean clone: 28 checks passed, record failed on power 73.48 mW against 69.704 recorded; DRC 0 on 92 of 459 windows; views rebuilt equal; every own check passed; power then recorded"
 055-release-revision-b,7bfae8b,3,release run (revision B),29.5,0,8.3,,0,17984,,,"make release-b on a clean clone: 29 checks passed, record failed on power 72.92 mW against 69.754 recorded; electrical pass, worst SE 212.1 ps; frozen pass; DRC 0 on 81 of 405 windows; every own check passed; power then recorded"
+056-revision-b-route,working tree after c7337ac,3,final layout (revision B),12.7,0,8.8,3,0,18112.3,109535,62.71,"lane 1's column 12.96 um lower and a soft blockage at the east bank's south-east corner during global placement; global route 3/2 over the reserve against 38/30; 12 tries judged at global route; spare sets no longer overlap when moved; flow timing"
