@@ -128,7 +128,7 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
  =================  ==================  ==================================================
  
  The top, ``parowan_dme``, has the parameter ``LANES`` (3 to 8). SRAMs and clock
-@@ -493,6 +507,25 @@
+@@ -497,6 +511,25 @@
  header, so it holds 7 W blocks. The north skid buffer sends each word as two
  beats.
  
