@@ -12,23 +12,27 @@ pins sit on the west edge, and the east edge has no pins. Signals stay on M1
 to M7 inside the block, and the supply is taken from the block's own M9
 straps.
 
-Every figure below was read from the routed layouts of release 1.1 or from
-their hand-off views, unless a section says otherwise. Both layouts come
-from the layout scripts of commit c41a1d2, which put a buffer beside every
-pin (run 032), gate every SRAM port's clock and bring ``clk`` in next to the
+Every figure below was read from the current routed layouts or from their
+hand-off views, as committed at commit 85e86a0, unless a section says
+otherwise. Revisions A and A1 and the 1.15 GHz grade are the layouts of run
+054 (layout scripts of commit 7bfae8b), and revision B is its layout of run
+056 (scripts of commit 06299dc). Every layout has a buffer beside every pin
+(run 032), gates every SRAM port's clock and brings ``clk`` in next to the
 tree's root (run 037).
 
 Hand-off views
 --------------
 
-``make handoff`` builds the views of each revision into its own folder,
-``build/handoff/revision_a`` and ``build/handoff/revision_b``, from that
-revision's routed layout. The small text views are committed in
-``views/revision_a`` and ``views/revision_b``, and each revision's sign-off
-configuration checks that they equal the ones just built. The large views are
-not committed. Their checksums are in each folder's ``MANIFEST.sha256``, which
-sign-off also compares, so a rebuilt GDS, DEF, netlist or SPEF that differs
-in one byte fails the release.
+``make handoff`` builds the views of revisions A, B and A1, each from its
+routed layout into its own folder (``build/handoff/revision_a`` and so on),
+and ``make handoff SPEED_GRADE=1150`` builds the grade's into
+``build/grade_1150/handoff/grade_1150``. The small text views are committed
+in ``views/revision_a``, ``views/revision_b``, ``views/revision_a1`` and
+``views/grade_1150``, and each configuration's sign-off configuration checks
+that they equal the ones just built. The large views are not committed.
+Their checksums are in each folder's ``MANIFEST.sha256``, which sign-off
+also compares, so a rebuilt GDS, DEF, netlist or SPEF that differs in one
+byte fails the release.
 
 ============================  ======================================================
 file                          content
@@ -67,8 +71,13 @@ session that had only that corner's Liberty loaded, because with several
 corners loaded the fast model takes the slow delays. The models carry the
 arcs of both modes: ``scan_en`` and ``test_mode`` are left free when the
 models are written, which adds their own arcs and changes no other pin's.
-The writer sets port delays and loads aside. The clock port's driving cell
-is also left out, so that it is not counted into the arcs.
+Each model is also written under mode shift's case analysis, and an input
+whose checks differ there carries those checks too, under the condition
+``scan_en & test_mode`` (``scan_in[0]`` at every corner, and a few
+``s_data`` pins at FF). A top that holds that case times such a pin as flat
+timing does, and any other top gets the unconditional check, which is the
+worse one. The writer sets port delays and loads aside. The clock port's
+driving cell is also left out, so that it is not counted into the arcs.
 
 Every arc of the models holds the block's on-chip variation: the 5% early
 and late derates of the constraints (10% on the SRAMs). The writer puts them
@@ -104,8 +113,11 @@ loaded together, read mode shift's setup at SS 2.15 ps off the flow's
 constraints. A top that is timed at several corners reads each corner's file
 into that corner.
 
-The figures in the rest of this section are from the layouts of the scripts of
-commit 7bfae8b (run 054). The reference pins are:
+The figures in the rest of this section are from the views of commit
+85e86a0. The SDC files of revisions A and A1 and of the grade were written
+from the layouts of run 054 with the scripts of commit 7bfae8b, and revision
+B's from its layout of run 056. The rows named grade are the 1.15 GHz
+grade's. The reference pins are:
 
 ========  =====  ======  ========================================================================================
 revision  mode   corner  reference pin
@@ -116,18 +128,24 @@ A         func   FF      ``g_lane[0].u_lane.u_drain.d4_store[37]$_DFFE_PP_/CLK``
 A         shift  SS      ``u_dispatch.u_scoreboard.pending[97]$_DFFE_PP_/CLK``
 A         shift  TT      ``u_dispatch.u_scoreboard.unwritten[64]$_DFFE_PP_/CLK``
 A         shift  FF      ``u_dispatch.u_scoreboard.pending[42]$_DFFE_PP_/CLK``
-B         func   SS      ``g_lane[1].u_lane.u_pass.best_sum[59]$_DFFE_PP_/CLK``
-B         func   TT      ``g_lane[1].u_lane.triangle_start$_DFF_P_/CLK``
-B         func   FF      ``g_lane[2].u_lane.load_state[8]$_DFFE_PP_/CLK``
-B         shift  SS      ``u_dispatch.u_scoreboard.pending[10]$_DFFE_PP_/CLK``
-B         shift  TT      ``u_dispatch.u_scoreboard.unwritten[128]$_DFFE_PP_/CLK``
-B         shift  FF      ``g_lane[1].u_lane.wait_stores[14]$_DFFE_PP_/CLK``
+B         func   SS      ``g_lane[2].u_lane.drain_shifts[23]$_DFFE_PP_/CLK``
+B         func   TT      ``g_lane[1].u_lane.u_pass.sum_a[241]$_DFFE_PP_/CLK``
+B         func   FF      ``g_lane[0].u_lane.u_pass.g_format[1].g_shift[1].u_quantizer.high_q[8]$_DFF_P_/CLK``
+B         shift  SS      ``g_lane[0].u_lane.wait_loads[16]$_DFFE_PP_/CLK``
+B         shift  TT      ``u_ingest.capture_data[0]$_DFF_P_/CLK``
+B         shift  FF      ``u_dispatch.u_scoreboard.full[67]$_DFFE_PP_/CLK``
 A1        func   SS      ``g_lane[0].u_lane.u_edges.stage[10]$_DFFE_PP_/CLK``
 A1        func   TT      ``g_lane[1].u_lane.u_drain.pk_data[63]$_DFFE_PP_/CLK``
 A1        func   FF      ``g_lane[0].u_lane.u_pass.g_format[1].g_shift[1].u_quantizer.quotient_q[8]$_DFF_P_/CLK``
 A1        shift  SS      ``u_dispatch.u_scoreboard.pending[97]$_DFFE_PP_/CLK``
 A1        shift  TT      ``u_dispatch.u_scoreboard.pending[51]$_DFFE_PP_/CLK``
 A1        shift  FF      ``u_dispatch.u_scoreboard.full[22]$_DFFE_PP_/CLK``
+grade     func   SS      ``g_lane[2].u_lane.u_pass.e_vlevel[1]$_DFFE_PP_/CLK``
+grade     func   TT      ``g_lane[2].u_lane.u_fill.line[656]$_DFFE_PP_/CLK``
+grade     func   FF      ``g_lane[1].u_lane.u_pass.best_sum[122]$_DFFE_PP_/CLK``
+grade     shift  SS      ``u_dispatch.u_scoreboard.unwritten[379]$_DFFE_PP_/CLK``
+grade     shift  TT      ``g_lane[0].u_lane.payload_ctx$_DFFE_PP_/CLK``
+grade     shift  FF      ``u_dispatch.u_scoreboard.pending[262]$_DFFE_PP_/CLK``
 ========  =====  ======  ========================================================================================
 
 Timed flat in a top, that name takes the instance's prefix. ``make
@@ -144,18 +162,24 @@ A         func   FF      174.54 ps     174.54 ps        8.79 ps      8.79 ps
 A         shift  SS      3248.48 ps    3248.48 ps       32.35 ps     32.35 ps
 A         shift  TT      3315.62 ps    3315.62 ps       17.96 ps     17.96 ps
 A         shift  FF      3346.93 ps    3346.93 ps       10.55 ps     10.55 ps
-B         func   SS      24.88 ps      24.88 ps         26.88 ps     26.88 ps
-B         func   TT      137.03 ps     137.03 ps        16.08 ps     16.08 ps
-B         func   FF      171.77 ps     171.77 ps        8.63 ps      8.63 ps
-B         shift  SS      3233.57 ps    3233.57 ps       30.54 ps     30.54 ps
-B         shift  TT      3306.53 ps    3306.53 ps       16.34 ps     16.34 ps
-B         shift  FF      3341.61 ps    3341.61 ps       10.11 ps     10.11 ps
+B         func   SS      12.77 ps      12.77 ps         27.83 ps     27.83 ps
+B         func   TT      129.35 ps     129.35 ps        15.03 ps     15.03 ps
+B         func   FF      165.78 ps     165.78 ps        8.79 ps      8.79 ps
+B         shift  SS      3228.65 ps    3228.65 ps       28.64 ps     28.64 ps
+B         shift  TT      3304.21 ps    3304.21 ps       15.03 ps     15.03 ps
+B         shift  FF      3343.05 ps    3343.05 ps       9.41 ps      9.41 ps
 A1        func   SS      16.06 ps      16.06 ps         27.45 ps     27.45 ps
 A1        func   TT      142.15 ps     142.15 ps        16.21 ps     16.21 ps
 A1        func   FF      174.58 ps     174.58 ps        8.79 ps      8.79 ps
 A1        shift  SS      3248.48 ps    3248.48 ps       32.35 ps     32.35 ps
 A1        shift  TT      3314.61 ps    3314.61 ps       17.96 ps     17.96 ps
 A1        shift  FF      3347.66 ps    3347.66 ps       10.55 ps     10.55 ps
+grade     func   SS      13.09 ps      13.09 ps         24.19 ps     24.19 ps
+grade     func   TT      91.23 ps      91.23 ps         13.48 ps     13.48 ps
+grade     func   FF      130.64 ps     130.64 ps        7.94 ps      7.94 ps
+grade     shift  SS      3224.38 ps    3224.38 ps       28.68 ps     28.68 ps
+grade     shift  TT      3292.28 ps    3292.28 ps       16.15 ps     16.15 ps
+grade     shift  FF      3330.57 ps    3330.57 ps       9.90 ps      9.90 ps
 ========  =====  ======  ============  ===============  ===========  ==============
 
 Each file and the flow's constraints pick the same pin, so the figures
@@ -168,9 +192,10 @@ Pins
 The tables are generated from the final DEFs. Every signal pin is 0.024 um
 wide and reaches 0.084 um into the block. West pins are on M4 at a pitch of
 0.288 um, and south and north pins on M5 at a pitch of 0.528 um. Every
-signal pin has a BUFx4 beside it inside the block (a BUFx24 for ``clk``), so
-the pin sees one cell input or is driven from one cell output, and the wire
-to the rest of the block lies behind that cell. Revision A:
+signal pin has a BUFx4 beside it inside the block (a BUFx24 for ``clk``,
+and for ``scan_en`` a BUFx8 that is the root of its buffer tree), so the pin
+sees one cell input or is driven from one cell output, and the wire to the
+rest of the block lies behind that cell. Revision A:
 
 .. include:: pins_revision_a.rst
 
@@ -226,46 +251,52 @@ the neighbors that share that budget.
 Clock
 -----
 
-``clk`` enters at 67.500 um on the west edge in both revisions, and a BUFx24
-beside the pin drives the tree's trunk straight to the first branches. The
-latencies below were read from the routed layouts with their parasitics,
-one corner per session, from the ``clk`` pin without a driving cell. A
-register's latency is taken midway between its early and late arrival under
-the 5% derates, as sign-off counts it. The last two columns are the models'
-clock tree path delays, which hold the derates, for a rising clock at the
+``clk`` enters at 67.500 um on the west edge in every configuration, and a
+BUFx24 beside the pin drives the tree's trunk straight to the first
+branches. The latencies below were read from the routed layouts with their
+parasitics, one corner per session, from the ``clk`` pin without a driving
+cell, in the sessions that wrote the models of commit 85e86a0. A register's
+latency is taken midway between its early and late arrival under the 5%
+derates, as sign-off counts it. The last two columns are the models' clock
+tree path delays, which hold the derates, for a rising clock at the
 smallest input slew of their tables.
 
 ========  ======  ======================  ==============  ============  ============
-revision  corner  registers (25,001),     SRAM clock      model, min    model, max
+revision  corner  registers (25,068),     SRAM clock      model, min    model, max
                   min / mean / max, ps    pins (12),      tree path     tree path
                                           mean
 ========  ======  ======================  ==============  ============  ============
-A         SS      275.5 / 288.3 / 302.6   252.6 ps        222.2 ps      326.6 ps
-A         TT      210.1 / 221.4 / 232.8   194.8 ps        172.6 ps      251.6 ps
-A         FF      172.3 / 184.2 / 196.2   161.9 ps        144.4 ps      212.0 ps
-B         SS      281.6 / 293.1 / 307.8   260.7 ps        233.8 ps      332.8 ps
-B         TT      212.7 / 225.3 / 240.1   201.1 ps        179.2 ps      258.5 ps
-B         FF      173.0 / 187.3 / 201.9   166.9 ps        146.6 ps      217.3 ps
+A         SS      278.4 / 293.5 / 309.0   259.9 ps        225.4 ps      333.8 ps
+A         TT      211.4 / 225.6 / 239.3   200.3 ps        175.0 ps      258.4 ps
+A         FF      173.0 / 187.9 / 201.3   166.5 ps        145.7 ps      217.1 ps
+B         SS      278.6 / 294.6 / 311.2   260.2 ps        232.9 ps      338.4 ps
+B         TT      212.5 / 227.4 / 243.8   202.1 ps        182.8 ps      265.3 ps
+B         FF      173.7 / 189.7 / 206.4   168.8 ps        153.6 ps      224.4 ps
+A1        SS      278.4 / 293.5 / 309.1   259.9 ps        225.4 ps      333.8 ps
+A1        TT      211.4 / 225.6 / 239.3   200.3 ps        175.0 ps      258.4 ps
+A1        FF      173.0 / 187.9 / 201.3   166.5 ps        145.8 ps      217.1 ps
 ========  ======  ======================  ==============  ============  ============
 
 The top should balance its clock to the mean register arrival of the
-revision it places: about 288, 221 and 184 ps after the pin at SS, TT and
-FF for revision A, and 293, 225 and 187 ps for revision B, whose tree was
-rebuilt on the smaller die. These are 58 ps (A) and 34 ps (B) less at SS
-than in release 1.0.1, so a top balanced to release 1.0.1 must be balanced
-again. The SRAM clock pins now sit behind a clock gate each and are clocked
-about 36 ps before the registers' mean. With the BUFx8 driver of the
-constraints, the flow's own insertion check reads at most 307.9 ps at SS for
-revision A and 313.1 ps for revision B, against the limit of 380 ps.
+revision it places: about 294, 226 and 188 ps after the pin at SS, TT and
+FF for revisions A and A1, and 295, 227 and 190 ps for revision B, whose
+tree was rebuilt on the smaller die. At SS these are 5.2 ps (A) and 1.5 ps
+(B) later than on the layouts of releases 1.1 and 1.2 (288.3 and 293.1 ps).
+The SRAM clock pins sit behind a clock gate each and are clocked about
+34 ps before the registers' mean at SS. With the BUFx8 driver of the
+constraints, the flow's own insertion check reads at most 314.3 ps at SS
+for revision A (run 054) and 316.5 ps for revision B (run 056), against the
+limit of 380 ps. Revision A1 keeps revision A's cells and clock tree, and
+the check was not run on it apart.
 
 The hold margin left in the block at FF is the smaller of the hold figures
-above: 9.2 ps in modes func and shift for revision A, and 8.6 ps in mode
-func and 10.0 ps in mode shift for revision B, by the flow's own parasitics. Flat timing of a block in its top can read hold a few
-picoseconds worse than the block alone, so the top should keep the skew
-between its port registers and the block's mean arrival small on the north
-and south ports, where that margin is spent. The timing models read every
-port's hold within 0.20 ps of flat timing on the better side (see Views in
-a top).
+above: 8.79 ps in mode func and 10.55 ps in mode shift for revisions A and
+A1, and 8.79 ps and 9.41 ps for revision B, by the flow's own parasitics.
+Flat timing of a block in its top can read hold a few picoseconds worse
+than the block alone, so the top should keep the skew between its port
+registers and the block's mean arrival small on the north and south ports,
+where that margin is spent. The timing models read every port's hold within
+0.14 ps of flat timing on the better side (see Views in a top).
 
 Supply
 ------
@@ -273,12 +304,12 @@ Supply
 The block has one supply pair, VDD and VSS, as pins on M9 only. M9 carries
 1.0 um straps that run north to south over the whole core, VDD and VSS in
 turn every 2 um: 65 VDD straps centred at x = 3 + 4k um (k = 0 to 64) and
-64 VSS straps at x = 5 + 4k um (k = 0 to 63). M8 straps inside the block join them and are covered by the
-abstract's obstruction.
+64 VSS straps at x = 5 + 4k um (k = 0 to 63). M8 straps inside the block
+join them and are covered by the abstract's obstruction.
 
-The straps are the same in both revisions and end 2.15 um inside the
-north edge of each, at y = 161.99 um in revision A and 145.57 um in
-revision B.
+The straps are the same in both revisions and end 2.12 to 2.15 um inside
+the north edge of each, at y = 162.01 um (VDD) and 162.04 um (VSS) in
+revision A and 145.57 um and 145.54 um in revision B.
 
 The block is meant to be fed from C4 bumps that land on these straps. Each
 revision's sign-off configuration (table ``[power]`` of
@@ -302,10 +333,11 @@ must feed the straps through the top's own grid, and its drop then comes on
 top of the block's. The limit of 2% per rail covers the block alone, so the
 top's share must be budgeted apart.
 
-The block's own drop is an estimate (see Estimates). The release runs read
-0.84% (5.9 mV) for revision A (run 038) and 0.88% (6.1 mV) for revision B
-(run 039) with these bumps, less than in release 1.0.1 because the SRAM
-clocks now run only in the cycles that use them.
+The block's own drop is an estimate (see Estimates). With these bumps,
+revision A's release run read 0.854% on VDD and 0.871% on VSS (run 055).
+Revision B's release run read 0.78% and 0.87% on its layout of run 054
+(run 055). Sign-off's drop was not run on revision B's layout of run 056,
+nor on the grade's or revision A1's current layouts.
 
 Keep-outs and layers
 --------------------
@@ -324,13 +356,14 @@ Scan and test
 
 The block has full scan in 16 chains, from ``scan_in[k]`` to
 ``scan_out[k]``, stitched by location after the first global placement.
-Chains 0, 2, 4, 6, 9, 11 and 13 hold 1,562 flops and the other nine 1,563,
-25,001 in all. Every scan flop (SDFH) has only an inverting output, so a
-chain with an odd number of flops gives ``scan_in`` inverted at
-``scan_out`` after its length in cycles, and a chain with an even number
-gives it upright. Revision B keeps revision A's chains flop for flop.
-``make check-scan`` and ``make check-revb-scan`` trace and shift every chain
-in each revision's final netlist.
+Chains 0, 4, 8 and 12 hold 1,566 flops and the other twelve 1,567, 25,068
+in all with the spare flops (the scan stitching of run 054). The grade's
+chains hold 1,566 or 1,567 flops each, 25,066 in all. Every scan flop
+(SDFH) has only an inverting output, so a chain with an odd number of flops
+gives ``scan_in`` inverted at ``scan_out`` after its length in cycles, and a
+chain with an even number gives it upright. Revision B keeps revision A's
+chains flop for flop. ``make check-scan`` and ``make check-revb-scan`` trace
+and shift every chain in each revision's final netlist.
 
 Mode shift runs ``clk`` at 10 ns with ``scan_en`` and ``test_mode`` both at
 1. ``test_mode`` opens every clock gate and holds every SRAM's chip enable
@@ -350,12 +383,13 @@ models, is therefore an estimate. The IR drop rests on the SRAMs' Liberty
 power plus the 2 mW for each SRAM that the requirements assume, and is an
 estimate too. Sign-off's DRC checks a fifth of the die's 10 um windows in
 each run, and the draw depends on the seed and on the layout. On the
-release 1.1 layouts, the release runs' own draws and five further seeds of
-each revision were clean, which checks 307 of revision A's 459 windows and
-275 of revision B's 405 (runs 038 to 040). Seventeen mapped draws of each
-revision hold 372 (A) and 326 (B) windows; the windows that no run has
-checked, among them nearly every window wholly over an SRAM, may still hold
-violations.
+current layouts only revision A's release run has drawn, 92 of its 459
+windows, with no violation (run 055). Revision B's release run drew 81 of
+its 405 windows on its layout of run 054, also clean, and no sign-off DRC
+has run on its layout of run 056, the grade's or revision A1's. The mapped
+draws of runs 040 and 045 were of older layouts. The windows that no run
+has checked, among them nearly every window wholly over an SRAM, may still
+hold violations.
 
 Differences between the revisions
 ---------------------------------
@@ -374,19 +408,23 @@ lane SRAM columns              as placed                 lane 1's column 12.96 u
                                                          the same places
 netlist                        as routed                 the same logic, resized
                                                          and rebuffered, new tree
-utilization (own script)       54.67%                    62.44%
-mean register clock latency    288.3 ps                  293.1 ps
+utilization (own script)       54.84% (run 054)          62.71% (run 056)
+mean register clock latency    293.5 ps                  294.6 ps
 at SS
-hold margin at FF, func        9.2 ps                    8.6 ps
+hold margin at FF, func        8.8 ps                    8.8 ps
 VDD bump rows                  4                         3
 =============================  ========================  ========================
+
+The latency and hold figures are those of the Clock and Hand-off views
+sections (views of commit 85e86a0).
 
 ``doc/layout_placed.png`` and ``doc/layout_placed_revb.png`` show the two
 placed layouts (``make picture`` and ``make revb-picture``).
 
 A top that may take either revision keeps the space for revision A's
-outline, and fits its clock tree to the revision it places, since the
-latencies differ by about 9 to 20 ps.
+outline, and fits its clock tree to the revision it places. The mean
+register latencies differ by only 1 to 2 ps, but the models' clock tree
+paths differ by 5 to 8 ps.
 
 The 1.15 GHz grade
 ------------------
@@ -394,10 +432,11 @@ The 1.15 GHz grade
 The builder's faster part takes revision A in a 1.15 GHz grade, with its
 own views in ``views/grade_1150`` (the same files as above). It has revision
 A's outline, pins, macro places, supply and bumps, and the same logic: only
-cells differ, since paths that missed 869 ps in LVT got SLVT cells, 3,386 of
-105,743 (3.20%). A top places it exactly where it would place revision A.
-The figures in this section are from the grade's routed layout (runs 042 and
-043).
+cells differ, since paths that missed 869 ps in LVT got SLVT cells, 8,783
+in all (8.26% of its cells, run 054). A top places it exactly where it
+would place revision A. Its abstract also lists the SLVTN and SLVTP
+implant layers. The figures in this section are from the grade's routed
+layout of run 054 and its views of commit 85e86a0.
 
 ==============================  ==============  ===========  =================================
 ports                           func            shift        the neighbor must
@@ -410,43 +449,40 @@ ports                           func            shift        the neighbor must
 ``scan_*``                      0 ps min
 ==============================  ==============  ===========  =================================
 
-The grade's SDC files of those runs, written before the files were split by
-corner with the slow and fast corners loaded together, kept
-``g_lane[0].u_lane.u_fill.slot_count[6]$_DFFE_PP_/CLK`` (mode func) and
-``g_lane[1].u_lane.load_state[10]$_DFFE_PP_/CLK`` (mode shift) as their
-reference pins, and read within 0.90 ps of the flow's
-constraints: setup 11.12 ps at SS and hold 8.96 ps at FF in mode func, hold
-10.17 ps at FF in mode shift.
+Its reference pins and the hand-off check of its SDC files are in the
+tables of Hand-off views, under grade. Its clock:
 
 ========  ======  ======================  ==============  ============  ============
-grade     corner  registers (25,001),     SRAM clock      model, min    model, max
+grade     corner  registers (25,066),     SRAM clock      model, min    model, max
                   min / mean / max, ps    pins (12),      tree path     tree path
                                           mean
 ========  ======  ======================  ==============  ============  ============
-1150      SS      296.1 / 313.0 / 329.5   281.4 ps        255.9 ps      353.2 ps
-1150      TT      224.9 / 239.5 / 255.1   215.8 ps        195.5 ps      273.5 ps
-1150      FF      185.1 / 198.4 / 213.8   178.2 ps        160.9 ps      229.1 ps
+1150      SS      280.9 / 294.2 / 306.8   262.1 ps        231.9 ps      331.4 ps
+1150      TT      213.1 / 226.1 / 238.6   202.6 ps        180.7 ps      257.4 ps
+1150      FF      174.7 / 188.2 / 202.5   168.7 ps        149.8 ps      218.3 ps
 ========  ======  ======================  ==============  ============  ============
 
-The clock arrives about 25 ps later than in revision A at SS (313.0 against
-288.3 ps mean), because the tree was built on a placement that LVT repair
-had sized for the shorter period. A top that takes the grade balances its
-clock to these figures. The flow's insertion check reads at most 334.8 ps
-at SS, against the limit of 380 ps.
+The mean register arrival is within 0.7 ps of revision A's at every corner
+(294.2 against 293.5 ps at SS). A top that takes the grade balances its
+clock to these figures. The flow's insertion check reads at most 312.1 ps
+at SS (run 054), against the limit of 380 ps. The hold margin at FF is
+7.94 ps in mode func and 9.90 ps in mode shift.
 
 =============================  ========================  ========================
 item                           revision A                1.15 GHz grade
 =============================  ========================  ========================
 period at SS                   952 ps                    869 ps
-cells                          LVT only                  3.20% SLVT, clock gates
+cells                          LVT only                  8.26% SLVT, clock gates
                                                          and hold buffers LVT
-mean register clock latency    288.3 ps                  313.0 ps
+mean register clock latency    293.5 ps                  294.2 ps
 at SS
-hold margin at FF, func        9.2 ps                    9.0 ps
-power at the bench's           70.1 mW                   75.2 mW
+hold margin at FF, func        8.8 ps                    7.9 ps
+power at the bench's           73.48 mW                  78.82 mW
 workload, TT
 outline, pins, macros, bumps   as in the tables          the same
 =============================  ========================  ========================
+
+The power figures are those recorded from these layouts (run 055).
 
 Revision A1
 -----------
@@ -457,10 +493,10 @@ sent on the north port since reset, modulo 16, 0 for the first block after a
 reset. A driver can find a lost or repeated block by it. Revision A sends 0
 in those bits. A1 is made in metal alone on revision A's spare cells, so its
 outline, pins, macro places, cells and supply are revision A's, and only the
-wires of 52 nets differ. Its views are in ``views/revision_a1``, built by the
-same rules from its final layout. A top that already holds revision A takes
-revision A1 by its views alone; its port budgets and clock pin are revision
-A's.
+wires of 51 nets differ (run 054). Its views are in ``views/revision_a1``,
+built by the same rules from its final layout. A top that already holds
+revision A takes revision A1 by its views alone. Its port budgets and clock
+pin are revision A's.
 
 Views in a top
 --------------
@@ -489,37 +525,48 @@ the model reads any port's hold more than 0.5 ps better than flat timing,
 at any corner. It also holds the north outputs' clock-to-output arcs to the
 order FF < TT < SS. ``make check-views-in-top-selftest`` gives it the SS
 model as the FF one, a north output arc moved by 20 ps either way, an
-unreadable model, a model of another cell, missing flat results, a
-constraint on an unknown port and the SS SDC as the FF one. Each must fail,
-while the good FF model passes at a tolerance of 10 ps.
+unreadable model, a model of another cell, an SS model without its checks
+under the shift case analysis, missing flat results, a constraint on an
+unknown port and the SS SDC as the FF one. Each must fail, while the good FF
+model passes at a tolerance of 10 ps.
 
 A timer that reads the block's SPEF under each instance leaves the clock and
 every input without their wires, because those nets are driven from the top.
 The check writes them again at the top level from the same SPEF.
 
-Both revisions pass in both modes at SS, TT and FF, on the views of commit
-43ed3a3 (run 037). Largest difference of a port's worst slack, model minus
-flat, over every port and corner (a positive figure means that the model is
-optimistic):
+Revisions A, B and A1 and the grade pass in both modes at SS, TT and FF, on
+the views of commit 85e86a0. Largest difference of a port's worst slack,
+model minus flat, over every port and corner (a positive figure means that
+the model is optimistic):
 
 ========  =====  ==================  ==================
 revision  mode   setup               hold
 ========  =====  ==================  ==================
-A         func   -0.67 to +0.55 ps   -0.23 to +0.11 ps
-A         shift  -0.67 to +0.15 ps   -0.23 to +0.11 ps
-B         func   -0.70 to +0.53 ps   -0.23 to +0.20 ps
-B         shift  -0.70 to +0.15 ps   -0.23 to +0.20 ps
+A         func   -0.71 to +0.41 ps   -0.23 to +0.11 ps
+A         shift  -0.71 to +0.15 ps   -0.23 to +0.11 ps
+B         func   -0.74 to +0.46 ps   -0.23 to +0.14 ps
+B         shift  -0.74 to +0.15 ps   -0.23 to +0.14 ps
+A1        func   -0.71 to +0.41 ps   -0.23 to +0.11 ps
+A1        shift  -0.71 to +0.15 ps   -0.23 to +0.11 ps
+grade     func   -0.69 to +0.21 ps   -0.23 to +0.09 ps
+grade     shift  -0.69 to +0.15 ps   -0.23 to +0.09 ps
 ========  =====  ==================  ==================
 
-Run 030 found these views up to 7.1 ps apart from flat timing, with the
-north outputs' hold up to 4.5 ps optimistic. The models gave a pin one
-lumped load for wires of up to 15 fF behind it, 13.3 fF on ``clk`` alone,
-which the top's driver reads without their resistance. Since every pin now
-has its buffer beside it (see Pins), the models' ``clk`` pin is 2.4 fF, the
-BUFx24's input. A top whose own wires to the pins are long was not tried.
+In mode shift a scan flop's conditional setup arc made the models about
+7 ps pessimistic at ``scan_in[0]``, until they carried that pin's checks
+under the shift case analysis (commit c7337ac, see Hand-off views). It now
+reads within 0.23 ps of flat timing in every configuration and corner.
 
-A revision takes about two minutes on four cores; a flat session takes 8
-to 17 s.
+Run 030 found the views of that time up to 7.1 ps apart from flat timing,
+with the north outputs' hold up to 4.5 ps optimistic. The models gave a pin
+one lumped load for wires of up to 15 fF behind it, 13.3 fF on ``clk``
+alone, which the top's driver reads without their resistance. Since every
+pin now has its buffer beside it (see Pins), the models' ``clk`` pin is
+2.4 fF at SS, the BUFx24's input. A top whose own wires to the pins are
+long was not tried.
+
+On the views of commit 85e86a0 each configuration took about 20 s with
+three sessions at a time, and a flat session took 7 to 11 s.
 
 The abstract in a placed top
 ----------------------------
@@ -529,10 +576,10 @@ a top, each in a slot of revision A's outline with a 21.6 um channel between
 them, and brings every block port out to a top pin straight across from it
 (the two ``clk`` pins share one). The top is fed by a 16 um Pad strap along
 each bump row of the sign-off model, and pdngen lands V9 arrays from it on
-every M9 strap of its own net. In both revisions the router reached all 592
-block pins from outside the blocks with no violation, and every M9 strap of
-both blocks was fed (run 031), and again on the views of commit 43ed3a3 (run
-037). Because the obstruction covers the pins on
+every M9 strap of its own net. On the views of commit 85e86a0, in each of
+revisions A, B and A1 and the grade, the router reached all 592 block pins
+from outside the blocks with no violation, and all 65 VDD and 64 VSS M9
+straps of both blocks were fed. Because the obstruction covers the pins on
 every layer, the router enters each pin on its own layer from outside the
 edge (M4 on the west, M5 on the south and north), and the supply can be
 taken only from above M9. ``make check-placed-top-selftest`` shows that the
@@ -542,25 +589,28 @@ layer's least width, and when the supply pins leave M9.
 What was run
 ------------
 
-For these notes ``make handoff``, ``make handoff-views`` and ``make
-pin-table`` were run on both revisions' routed layouts of release 1.1 (commit
-c41a1d2's scripts), with the views, their checks and the slack tables above
-as results, and the release runs rebuilt the same views and ended SIGNOFF
-PASS (runs 038 and 039), ``make check-handoff-selftest``,
-``make check-insertion-delay``, ``make check-scan`` and their revision B
-counterparts included. The clock latencies come from the sessions that
-write the models. ``make check-views-in-top`` and ``make
-check-views-in-top-selftest`` were run on both revisions' views in both
-modes, and ``make check-placed-top`` and ``make check-placed-top-selftest``
-on both revisions' abstracts (run 037). The tops of those checks have no
-cells and no wires of their own that were timed, and the placed top was
-neither timed nor checked for antennas, DRC or LVS.
+For these notes ``make handoff-views`` was run on all four configurations
+(with ``SPEED_GRADE=1150`` for the grade), and then ``make
+check-views-in-top`` and ``make check-placed-top`` on all four, with the
+scripts of commit 85e86a0. Both checks passed on every configuration. The
+timing models of all four and every view of revision B are built by those
+scripts, revision B's from its layout of run 056, and the built views equal
+the ones committed at commit 85e86a0. The SDC files of revisions A and A1
+and of the grade, and their checks in the tables above, are as the scripts
+of commit 7bfae8b built them (run 054). The clock latencies come from the
+sessions that write the models. The pin tables were generated by ``make
+pin-table`` at commit 7bfae8b, and revision B's pins and abstract did not
+change in run 056. The insertion check, utilization, SLVT share and power
+figures are those of the runs named beside them.
 
-The SDC files of each corner, their tables above and the timing models
-written from them come from ``make handoff`` and ``make
-check-handoff-selftest`` on revision A's layout from the scripts of commit
-20ee532. ``make check-views-in-top`` and its self-test were run on those
-views too. The self-test passed, and the check failed on one port alone:
-in mode shift the models read the setup of ``scan_in[0]`` 7.23 ps (SS) and
-4.00 ps (TT) below flat timing, where it has more than 4.8 ns of slack. Every
-other port of either mode came within 0.7 ps.
+``make check-handoff-selftest`` was not run this time. It was last run on
+revision A's views at commit c7337ac, where its 10 cases failed as
+expected. ``make check-views-in-top-selftest`` was run on revision A's
+current views alone (commit c7337ac), and its 10 cases ended as expected.
+It was not run on the views of revisions B and A1 or of the grade. ``make
+check-placed-top-selftest`` was not run on these views. No sign-off run was
+made on these views. The release runs of run 055 were made on the layouts
+of run 054, before revision B was laid out again, and each failed its
+record check alone. The tops of the views checks have no cells and no wires
+of their own that were timed, and the placed top was neither timed nor
+checked for antennas, DRC or LVS.
