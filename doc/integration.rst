@@ -334,10 +334,9 @@ top of the block's. The limit of 2% per rail covers the block alone, so the
 top's share must be budgeted apart.
 
 The block's own drop is an estimate (see Estimates). With these bumps,
-revision A's release run read 0.854% on VDD and 0.871% on VSS (run 055).
-Revision B's release run read 0.78% and 0.87% on its layout of run 054
-(run 055). Sign-off's drop was not run on revision B's layout of run 056,
-nor on the grade's or revision A1's current layouts.
+the release runs of run 057 read 0.854% on VDD and 0.871% on VSS for
+revisions A and A1, 0.786% and 0.950% for revision B, and 0.774% and 0.985% for
+the grade.
 
 Keep-outs and layers
 --------------------
@@ -382,12 +381,10 @@ timing figure that passes through an SRAM, including those arcs in the
 models, is therefore an estimate. The IR drop rests on the SRAMs' Liberty
 power plus the 2 mW for each SRAM that the requirements assume, and is an
 estimate too. Sign-off's DRC checks a fifth of the die's 10 um windows in
-each run, and the draw depends on the seed and on the layout. On the
-current layouts only revision A's release run has drawn, 92 of its 459
-windows, with no violation (run 055). Revision B's release run drew 81 of
-its 405 windows on its layout of run 054, also clean, and no sign-off DRC
-has run on its layout of run 056, the grade's or revision A1's. The mapped
-draws of runs 040 and 045 were of older layouts. The windows that no run
+each run, and the draw depends on the seed and on the layout. The release
+runs of run 057 drew 92 of the 459 windows of revisions A and A1 and of the
+grade, and 81 of 405 windows of revision B, each with no violation. The
+mapped draws of runs 040 and 045 were of older layouts. The windows that no run
 has checked, among them nearly every window wholly over an SRAM, may still
 hold violations.
 
@@ -603,14 +600,12 @@ pin-table`` at commit 7bfae8b, and revision B's pins and abstract did not
 change in run 056. The insertion check, utilization, SLVT share and power
 figures are those of the runs named beside them.
 
-``make check-handoff-selftest`` was not run this time. It was last run on
-revision A's views at commit c7337ac, where its 10 cases failed as
-expected. ``make check-views-in-top-selftest`` was run on revision A's
-current views alone (commit c7337ac), and its 10 cases ended as expected.
-It was not run on the views of revisions B and A1 or of the grade. ``make
-check-placed-top-selftest`` was not run on these views. No sign-off run was
-made on these views. The release runs of run 055 were made on the layouts
-of run 054, before revision B was laid out again, and each failed its
-record check alone. The tops of the views checks have no cells and no wires
+The release runs of run 057 rebuilt every configuration's views from a
+clean checkout and found them equal to the committed ones, and those of
+revision A and the grade ran ``make check-handoff-selftest``, whose cases
+all failed as expected. ``make check-views-in-top-selftest`` was run on
+revision A's current views alone (commit c7337ac), and its 10 cases ended as
+expected. It was not run on the views of revisions B and A1 or of the grade.
+``make check-placed-top-selftest`` was not run on these views. The tops of the views checks have no cells and no wires
 of their own that were timed, and the placed top was neither timed nor
 checked for antennas, DRC or LVS.

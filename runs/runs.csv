@@ -60,3 +60,7 @@ run,rtl,lanes,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,utili
 055-release-revision-a,7bfae8b,3,release run (revision A),22.9,0,8.9,,0,18008.8,,,"make release-a on a clean clone: 28 checks passed, record failed on power 73.48 mW against 69.704 recorded; DRC 0 on 92 of 459 windows; views rebuilt equal; every own check passed; power then recorded"
 055-release-revision-b,7bfae8b,3,release run (revision B),29.5,0,8.3,,0,17984,,,"make release-b on a clean clone: 29 checks passed, record failed on power 72.92 mW against 69.754 recorded; electrical pass, worst SE 212.1 ps; frozen pass; DRC 0 on 81 of 405 windows; every own check passed; power then recorded"
 056-revision-b-route,working tree after c7337ac,3,final layout (revision B),12.7,0,8.8,3,0,18112.3,109535,62.71,"lane 1's column 12.96 um lower and a soft blockage at the east bank's south-east corner during global placement; global route 3/2 over the reserve against 38/30; 12 tries judged at global route; spare sets no longer overlap when moved; flow timing"
+057-release-revision-a,85e86a0,3,release run (revision A),22.9,0,8.9,,0,18009,,,"make release-a on a clean clone: SIGNOFF PASS, 29 checks; views rebuilt equal; every own check and proof passed; DRC 0 on 92 of 459 windows; 1 h 14 min"
+057-release-grade-1150,d928006,3,release run (1.15 GHz grade),16.0,0,7.8,,0,18204,,,"make release-1150 on a clean clone: SIGNOFF PASS, 29 checks; power 78.82 mW; worst SE slew 221.3 ps; every own check and proof passed; DRC 0 on 92 of 459 windows"
+057-release-revision-a1,d928006,3,release run (revision A1),22.9,0,8.9,,0,18009,,,"make release-a1 on a clean clone: SIGNOFF PASS, 30 checks; frozen 11 of 11; worst slew 296.8 ps on spare_4_oai21/B; every own check and proof passed"
+057-release-revision-b,85e86a0,3,release run (revision B),19.1,0,8.4,,0,17962,,,"make release-b on a clean clone, third try (two stopped by the kernel when memory ran out beside another sign-off run): 29 checks passed, record failed on wire length 807196 um against 823769 recorded for run 054's layout (2.01%, limit 2%); every own check and proof passed; DRC 0 on 81 of 405 windows; wire length then recorded"

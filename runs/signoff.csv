@@ -40,7 +40,7 @@ parowan_dme-revb,power_mw,72.9234
 parowan_dme-revb,setup_slack_ns,0.029428
 parowan_dme-revb,synth_cells,93206
 parowan_dme-revb,timed_endpoints,106518
-parowan_dme-revb,wire_length_um,823769
+parowan_dme-revb,wire_length_um,807196
 parowan_dme_1150,bench_triangle_cycles,422.1
 parowan_dme_1150,bench_triangle_cycles_shared,431.9
 parowan_dme_1150,cell_area_um2,18292
