@@ -12,22 +12,22 @@ equivalence proof of its configuration.
 Results
 -------
 
-======================================  ============  ============  ============  ============
-figure (sign-off, release run)          revision A    revision B    grade         revision A1
-======================================  ============  ============  ============  ============
-verdict                                 SIGNOFF PASS  SIGNOFF FAIL (2)  SIGNOFF PASS  SIGNOFF PASS
-checks passed                           29            29            29            30
-setup at SS, ps (952 / 869 ps)          +22.9         +19.1         +16.0         +22.9
-hold at FF, ps                          +8.9          +8.4          +7.8          +8.9
-clock skew / port skew, ps              32.0 / 12.3   35.3 / 13.3   30.4 / 9.9    32.1 / 12.3
-worst slew at SS, ps (320)              217.6         217.4         221.3         296.8 (1)
-workload power at TT, mW                73.48         72.42         78.82         73.48
-static IR drop                          0.87%         0.95%         0.98%         0.87%
-DRC windows drawn, violations           92 of 459, 0  81 of 405, 0  92 of 459, 0  92 of 459, 0
-mutants, all / control                  100% / 90%    100% / 90%    100% / 90%    100% / 90%
-own checks and proofs                   all passed    all passed    all passed    all passed
-wall time                               1 h 14 min    50 min        1 h 14 min    53 min
-======================================  ============  ============  ============  ============
+======================================  ================  ================  ================  ================
+figure (sign-off, release run)          revision A        revision B        grade             revision A1
+======================================  ================  ================  ================  ================
+verdict                                 SIGNOFF PASS      SIGNOFF FAIL (2)  SIGNOFF PASS      SIGNOFF PASS
+checks passed                           29                29                29                30
+setup at SS, ps (952 / 869 ps)          +22.9             +19.1             +16.0             +22.9
+hold at FF, ps                          +8.9              +8.4              +7.8              +8.9
+clock skew / port skew, ps              32.0 / 12.3       35.3 / 13.3       30.4 / 9.9        32.1 / 12.3
+worst slew at SS, ps (320)              217.6             217.4             221.3             296.8 (1)
+workload power at TT, mW                73.48             72.42             78.82             73.48
+static IR drop                          0.87%             0.95%             0.98%             0.87%
+DRC windows drawn, violations           92 of 459, 0      81 of 405, 0      92 of 459, 0      92 of 459, 0
+mutants, all / control                  100% / 90%        100% / 90%        100% / 90%        100% / 90%
+own checks and proofs                   all passed        all passed        all passed        all passed
+wall time                               1 h 14 min        50 min            1 h 14 min        53 min
+======================================  ================  ================  ================  ================
 
 (1) on ``spare_4_oai21/B``, an input of a spare gate that revision A1's ECO
 uses. The other columns' worst pins are SE pins of register clock gates.
