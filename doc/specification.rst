@@ -742,7 +742,7 @@ Sizes
 -----
 
 The macro area at six lanes is 6 x 687.97 + 12 x 275.19 + 2 x 1375.94 +
-1517.41 = 11,699 um2 by Liberty (11,949 um2 by LEF outline). We expect about
+1517.41 = 11,699 um2 by Liberty (11,949 um2 by LEF outline). The estimate is about
 10,000 cells a lane and 8,000 in the shared units, so 70,000 to 80,000 at six
 lanes before layout adds its buffers. Trial synthesis counts them, and
 ``LANES`` is then set to come nearest 80,000, which moves the throughput

@@ -34,7 +34,7 @@ dont_touch.
 The sign-off command's ``slack``, ``electrical`` and ``clocks`` checks passed
 on this layout (setup +26.5 ps, hold +8.8 ps in both modes, latency 297.5 ps,
 skew 26.3 ps, port skew 7.4 ps), and ``grid``, ``placement``, ``macros`` and
-``routing`` passed too. Our own insertion-delay script read at most 307.2 ps
+``routing`` passed too. The project's own insertion-delay script read at most 307.2 ps
 at SS against 380.
 
 Not run: the whole sign-off run, IR drop, DRC, LVS, equivalence and gate

@@ -30,7 +30,7 @@ gcell edges, 83 of them on M6. The congestion report put most of it in the
 band under the centre column (x 100 to 140 um, y 20 to 60 um), where every
 lane's wires to the shared units cross, and at the output buffer's pin
 channel, which the router called its tightest area (103% of what detailed
-routing can fill). We tried these changes, each judged at global route:
+routing can fill). These changes were tried, each judged at global route:
 
 ====  =============================================  ========  =============
 run   change                                         overflow  setup at GR

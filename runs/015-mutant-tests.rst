@@ -36,8 +36,8 @@ the cycle of ``triangle_start`` to the cycle of its ``drain_done``, less the
 cycles in which the lane waits for another unit, and fails the run when a
 level-5 triangle takes more than the specification's figure (section Lane
 pipeline and budget). The budget's total of 1,290 cycles leaves 21 cycles of
-margin, more than mutant 25 costs, so we measured the real design first and
-added its figures to that section:
+margin, more than mutant 25 costs, so the real design was measured first and
+its figures added to that section:
 
 ========================================  ======  ======
 part                                      D kept  W kept

@@ -3,7 +3,7 @@ Worst paths of layout r018
 
 .. |layout-commit| replace:: commit e42389b
 
-We traced the ten worst setup paths at SS and the ten worst hold paths at FF,
+This run traces the ten worst setup paths at SS and the ten worst hold paths at FF,
 in modes func and shift, on the routed layout r018 (|layout-commit|) with
 the parasitics that its final stage extracted. ``make worst-paths`` ran with
 ``ROUTED_DIR`` naming the r018 flow folder and ``SIGNOFF_REPORT`` its whole
@@ -117,7 +117,7 @@ Tables
      - end
      - slack (ps)
      - limiting line
-     - what we would change
+     - possible change
    * - 1
      - ``g_lane[0].u_lane.ctx_desc[85]`` (dme_lane.sv:153)
      - ``g_lane[0].u_lane.u_pass.fifo_count[2]`` (dme_lane_pass.sv:351)
@@ -188,7 +188,7 @@ Tables
      - end
      - slack (ps)
      - limiting line
-     - what we would change
+     - possible change
    * - 1
      - ``g_lane[1].u_lane.u_fill.cache_word[1]`` (dme_lane_fill.sv:238)
      - ``g_lane[1].u_lane.u_fill.cache_word[3]`` (dme_lane_fill.sv:238)
@@ -259,7 +259,7 @@ Tables
      - end
      - slack (ps)
      - limiting line
-     - what we would change
+     - possible change
    * - 1
      - ``s_data[14]`` (port)
      - ``u_ingest.capture_data[14]`` (dme_ingest.sv:40)
@@ -330,7 +330,7 @@ Tables
      - end
      - slack (ps)
      - limiting line
-     - what we would change
+     - possible change
    * - 1
      - ``g_lane[1].u_lane.u_fill.cache_word[1]`` (dme_lane_fill.sv:238)
      - ``g_lane[1].u_lane.u_fill.cache_word[3]`` (dme_lane_fill.sv:238)

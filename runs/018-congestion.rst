@@ -3,7 +3,7 @@ Global-route overflow at its cause
 
 Layout r018 ended global routing 15 tracks over the 20% reserve, on 15
 single gcell edges, and 6 after the repair round. None was over the full
-track capacity, and detailed routing closed with no violation. We read the
+track capacity, and detailed routing closed with no violation. The run read the
 congestion report, the placed cells around each edge and the wires of
 layout r018 that cross the macro columns (a DEF trace of every signal net
 through a vertical cut line), and found three causes.

@@ -5,7 +5,7 @@ The equivalence job of the flow reads an x of the reference as don't-care,
 because fifteen array reads of the lane can index past the array's end (the
 specification, section Array reads at the index bounds). Run 014 showed that
 each index stays in range whenever its value is used, in every run of the
-bench. We then tried the proof once more without the don't-care reading, on
+bench. The proof was then tried once more without the don't-care reading, on
 the final netlist of layout r020 (logic equal to every later layout of the
 frozen RTL), with the same reference and hints as the flow's job.
 

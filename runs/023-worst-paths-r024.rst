@@ -28,7 +28,7 @@ typical corner was not timed.
      - end
      - slack (ps)
      - limiting line
-     - what we would change
+     - possible change
    * - 1
      - ``rst_n`` (port)
      - ``u_ingest.capture_valid`` (dme_ingest.sv:41)
@@ -99,7 +99,7 @@ typical corner was not timed.
      - end
      - slack (ps)
      - limiting line
-     - what we would change
+     - possible change
    * - 1
      - ``g_lane[0].u_lane.u_pass.g_format[1].g_shift[2].u_quantizer.high_q[12]`` (dme_quantizer.sv:44)
      - ``g_lane[0].u_lane.u_pass.g_format[1].g_shift[2].u_quantizer.low_q[11]`` (dme_quantizer.sv:45)
@@ -170,7 +170,7 @@ typical corner was not timed.
      - end
      - slack (ps)
      - limiting line
-     - what we would change
+     - possible change
    * - 1
      - ``s_data[37]`` (port)
      - ``u_ingest.capture_data[37]`` (dme_ingest.sv:40)
@@ -241,7 +241,7 @@ typical corner was not timed.
      - end
      - slack (ps)
      - limiting line
-     - what we would change
+     - possible change
    * - 1
      - ``g_lane[0].u_lane.u_pass.g_format[1].g_shift[2].u_quantizer.high_q[12]`` (dme_quantizer.sv:44)
      - ``g_lane[0].u_lane.u_pass.g_format[1].g_shift[2].u_quantizer.low_q[11]`` (dme_quantizer.sv:45)

@@ -52,7 +52,7 @@ hold at FF after repair     +8.1 ps       +8.2 ps       +7.6 ps
 Both drops cleared the hot spot. The remaining edges lie elsewhere: at the
 south edge under bank 0 (64.4, 6.8), at the output channel's north mouth
 (104.3, 131.1) and inside the output channel (114.6, 94.1) for 8.64 um, and
-at the south edge (60.4, 11.4) for 15.12 um. We kept 8.64 um. It leaves
+at the south edge (60.4, 11.4) for 15.12 um. The layout kept 8.64 um. It leaves
 the band under the banks, where the south port's logic sits, at 37 um, and
 it kept 4 ps more setup slack. The last three edges are one track over the
 reserve each, and no edge is over its full capacity.

@@ -3,9 +3,9 @@ Release run of revision A at commit 30df662
 
 Run 028 left revision A without a complete release run at the release
 commit, because its sign-off run was killed for want of memory and its
-second start was cut off by the end of a session. We cloned commit 30df662
-once more into a clean checkout beside the project's locked limits and ran
-``make release-a SIGNOFF_CORES=8`` with no other sign-off run on the machine
+second start was cut off by the end of a session. Commit 30df662
+was cloned once more into a clean checkout beside the project's locked
+limits, and ``make release-a SIGNOFF_CORES=8`` ran there with no other sign-off run on the machine
 (try 4 of run 022 and timing sessions of the hand-off views ran beside it on
 seven other cores). The checkout rebuilt synthesis, the layout and the hand-
 off views from the committed files. Its final DEF is that of layout r024

@@ -8,7 +8,7 @@ func, and times it at each corner twice: with the corner's timing model as
 the block, and flat, with the hand-off netlist and SPEF under each
 instance. It compares the worst setup and hold slack of each port group and
 each port, with a tolerance of 2 ps (the limit of the hand-off SDC check).
-We ran it on the views that commit 30df662 builds, on three cores a
+It ran on the views that commit 30df662 builds, on three cores a
 revision.
 
 Reading the SPEF under each instance leaves the nets that the top drives,

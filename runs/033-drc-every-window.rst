@@ -32,8 +32,8 @@ Each draw was mapped as in run 021. ``signoff run CONFIG --only drc
 and the mapping another 80 to 300 s, on one core each. The seed 1 draw of
 revision A was mapped from the window files of its full run.
 
-The default draw and seeds 1 to 16 were mapped for each revision. We
-meant to go on until 12 seeds in a row added no window, but seed 16 still
+The default draw and seeds 1 to 16 were mapped for each revision. The
+plan was to go on until 12 seeds in a row added no window, but seed 16 still
 added 3 windows in each revision (in seed order), so the union below is
 not every window that some seed can draw. Several starts of seeds 11 and
 12 were stopped before they had cut their windows, because the machine ran
@@ -127,8 +127,8 @@ the dies are checked on 216 of 459 windows (47.1%) in revision A and 147 of
 Windows no seed drew
 --------------------
 
-The final DEFs place the SRAMs, which have no layout in the GDS, and we
-compared each window with their boxes (sizes from the kit's LEF files).
+The final DEFs place the SRAMs, which have no layout in the GDS, and each
+window was compared with their boxes (sizes from the kit's LEF files).
 The windows that lie wholly over an SRAM are the same 24 in both
 revisions: column 9 over the east edge-table bank (rows 5 to 12 in A,
 4 to 11 in B), columns 12 to 14 over the output buffer (rows 9 to 12 in

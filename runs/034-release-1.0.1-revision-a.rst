@@ -2,8 +2,8 @@ Release run of revision A at commit bf5b382 (release 1.0.1)
 ===========================================================
 
 Commit bf5b382 holds the port-buffered layout scripts and the views they
-give (run 032). We cloned it into a clean checkout beside the project's
-locked limits and ran ``make release-a SIGNOFF_CORES=8``. The checkout
+give (run 032). ``make release-a SIGNOFF_CORES=8`` ran on a clean clone of it beside the
+project's locked limits. The checkout
 rebuilt synthesis, the layout and the hand-off views from the committed
 files; its final GDS and DEF equal those of run 032 (sha256 b18f71e2... and
 ed772d2a...).

@@ -13,9 +13,8 @@ passed 30 checks and failed one::
 The port buffers of run 032 lengthened revision B's wires by 2.2% from the
 figure recorded for release 1.0. ``signoff run signoff/parowan_dme_revb.toml
 --only routing --record`` in that checkout renewed the figure (824,499 um),
-and commit f951696 carries it in ``runs/signoff.csv``. We cloned f951696
-into a clean checkout beside the locked limits and ran ``make release-b
-SIGNOFF_CORES=8``, with DRC runs of run 033 beside it on six other
+and commit f951696 carries it in ``runs/signoff.csv``. ``make release-b
+SIGNOFF_CORES=8`` ran on a clean clone of f951696 beside the locked limits, with DRC runs of run 033 beside it on six other
 cores. It rebuilt revision A's and revision B's layouts; revision B's final
 GDS equals that of run 032 (sha256 d8c92263...). The target took 49 minutes,
 2,059 s of them in the sign-off run::

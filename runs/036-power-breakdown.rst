@@ -1,14 +1,14 @@
 Power breakdown of release 1.0.1
 ================================
 
-We split the sign-off power of release 1.0.1 by cell group, by unit and by
+This run splits the sign-off power of release 1.0.1 by cell group, by unit and by
 cause, before any change for power. The inputs are the power check's results
 of the release runs, run 034 for revision A and run 035 for revision B: each
 instance's internal, switching and leakage power from the workload run at TT
 (``power/instances.tsv``), each pin's toggle rate and duty from the same run,
 the final netlist and the SRAM views that the check used. The configuration
-adds 2 mW to each of the 12 SRAMs, which is not in the instance table. We
-ran::
+adds 2 mW to each of the 12 SRAMs, which is not in the instance table. The
+split ran as::
 
     taskset -c 14 python3 scripts/power_breakdown.py A=REVISION_A_RESULTS \
         B=REVISION_B_RESULTS --work WORK --output tables.rst
@@ -73,7 +73,7 @@ ran only in the cycles in which its enable is high, the clock pins would
 draw 18.1 mW instead of 50.9 mW. That estimate rests on the typical-only
 abstract views, so it is an estimate of the model, not of a real macro.
 
-We read the SRAM enables in the release RTL to find reads whose data is not
+The SRAM enables in the release RTL were read to find reads whose data is not
 used. The edge-table banks are enabled only for a granted load or store,
 the output buffer only to push or pop a word, and the grid buffer for pass
 and commit target reads, ingest and edge writes and drain reads. The

@@ -3,8 +3,8 @@ Release run of revision A at commit 43ed3a3 (release 1.1)
 
 Commit 43ed3a3 holds the SRAM clock gates, the clock entry beside the tree's
 root, the placement in lane strips, and the views and recorded figures of
-that layout (run 037). We cloned it into a clean checkout beside the
-project's locked limits and ran ``make release-a SIGNOFF_CORES=8``, with no
+that layout (run 037). ``make release-a SIGNOFF_CORES=8`` ran on a clean clone of it beside
+the project's locked limits, with no
 other sign-off run on the machine (three DRC draws of run 040 were being
 mapped on other cores). The checkout rebuilt synthesis, the layout and the
 hand-off views from the committed files. Its final GDS and DEF equal those

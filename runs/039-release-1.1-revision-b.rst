@@ -1,9 +1,9 @@
 Release run of revision B at commit 43ed3a3 (release 1.1)
 =========================================================
 
-Once revision A's release run had ended (run 038), we cloned commit 43ed3a3
-into a second clean checkout beside the locked limits and ran ``make
-release-b SIGNOFF_CORES=8``, with no other sign-off or DRC run on the
+Once revision A's release run had ended (run 038), ``make
+release-b SIGNOFF_CORES=8`` ran on a second clean clone of commit 43ed3a3
+beside the locked limits, with no other sign-off or DRC run on the
 machine. It rebuilt revision A's and revision B's layouts and their hand-off
 views from the committed files. Revision B's final GDS equals that of run
 037 (sha256 9e2e9293...), and its DRC draw equals the default draw that run

@@ -67,7 +67,7 @@ first five seeds of each list reach: 307 in A (seeds 2, 11, 4, 1, 12) and
 Windows that no draw holds
 --------------------------
 
-We compared each window with the SRAM boxes of the final DEFs (sizes from
+Each window was compared with the SRAM boxes of the final DEFs (sizes from
 the kit's LEF files). As in run 033, a window is drawn less often the more
 of it lies over an SRAM, which has no layout in the GDS:
 

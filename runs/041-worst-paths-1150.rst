@@ -1,9 +1,9 @@
 Worst paths of release 1.1's revision A at 0.869 ns
 ====================================================
 
-Before any change for the 1.15 GHz grade, we timed release 1.1's revision A
-layout (the routed database of run 038, commit 43ed3a3) under the grade's
-constraints: 869 ps, south 565 ps, north 393 ps and west 434 ps. The runs
+Before any change for the 1.15 GHz grade, release 1.1's revision A
+layout (the routed database of run 038, commit 43ed3a3) was timed under the
+grade's constraints: 869 ps, south 565 ps, north 393 ps and west 434 ps. The runs
 were ``make worst-paths`` and ``make path-classes`` with ``SPEED_GRADE=1150``
 and ``ROUTED_DIR`` at that layout, one session a mode and corner, on the final
 parasitics, in the layout tool's timer.

@@ -3,8 +3,8 @@ Level-5 throughput at seven and eight lanes
 
 The block is built with three lanes, but the specification accepts 3 to 8
 and sets the throughput target at 1,300 / ``LANES`` cycles a level-5 block.
-We built the RTL at other lane counts (the top's ``LANES`` default set by
-``sed`` in a copy) and ran the locked testbench on sustained level-5 streams
+The RTL was built at other lane counts (the top's ``LANES`` default set by
+``sed`` in a copy), and the locked testbench ran on sustained level-5 streams
 of random surfaces (``model/gen_cases.py``, ``sustained_case``): triangles
 back to back from the first cycle after reset, each storing a slot on edge 0
 and loading on edge 1 the slot stored ``LANES`` + 1 triangles earlier, with
@@ -27,7 +27,7 @@ broadcast bus only when the target lane can take it. A lane writes the
 payload into its grid buffer, whose one port also serves the passes' target
 reads, the commit reads and the drain, and payload writes come last. So a
 triangle sent to a lane that is still encoding holds the south port until
-that lane's port has had 118 free cycles. We counted the port's use in
+that lane's port has had 118 free cycles. The port's use was counted in
 lane 0 against the cycle of the triangle's start (three lanes, workload
 case):
 
@@ -57,7 +57,7 @@ else the lowest-numbered free lane that is quiet, or else the
 lowest-numbered free lane. A triangle sent to a quiet lane takes 145 to 170
 cycles on the bus, against about 118 into an idle lane.
 
-We tried two other rules first. Giving payload writes the port ahead of the
+Two other rules were tried first. Giving payload writes the port ahead of the
 pass reads whenever the pass had two words in hand took the lane time from
 1,264 and 1,269 cycles to up to 1,308, which the bench's lane checkers
 refused. Preferring the lane that became free most recently was worse than

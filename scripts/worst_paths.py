@@ -374,7 +374,7 @@ def main():
                     print(f"worst_paths: no note for {check} {key_of(start)} -> {key_of(end)}")
                 table.append([row["rank"], label(row["start"], start), label(row["end"], end), row["slack_ps"],
                               limit or limit_of(mapper, start, end), note])
-            out += list_table(title, ["#", "start", "end", "slack (ps)", "limiting line", "what we would change"],
+            out += list_table(title, ["#", "start", "end", "slack (ps)", "limiting line", "possible change"],
                               table, [3, 24, 24, 7, 14, 28])
         if args.signoff_report:
             out += list_table("Worst slack against sign-off (ps)", ["check", "this report", "sign-off", "difference"],
