@@ -378,6 +378,21 @@ path-classes: $(ROUTED_DIR)/final.odb
 	  echo "path_classes: mode $$1, $$2 at $$3"; grep "^path_classes:" $(PATHS_DIR)/classes_$$session.log; \
 	done
 
+# Port and hold figures of a routed layout with both corners loaded, with the
+# constraints read before the parasitics and after them (run 058). The final
+# layout by default; ORDER_DB=detail_route ORDER_SPEF=eco_before gives the
+# ECO stage's input.
+ORDER_DB ?= final
+ORDER_SPEF ?= final
+parasitics-order: $(ROUTED_DIR)/$(ORDER_DB).odb
+	@mkdir -p $(PATHS_DIR)
+	@for order in before after; do \
+	  log=$(PATHS_DIR)/parasitics_order_$(ORDER_DB)_$$order.log; \
+	  DB_FILE=$(ROUTED_DIR)/$(ORDER_DB).odb SPEF_FILE=$(ROUTED_DIR)/$(ORDER_SPEF).spef ORDER=$$order \
+	    $(LAYOUT) scripts/parasitics_order.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	  grep "^parasitics_order:" $$log; \
+	done
+
 # The mapping on a copy of the path tables whose worst setup path ends at a
 # register that the RTL lacks, which it must refuse
 worst-paths-selftest: worst-paths
