@@ -30,9 +30,12 @@ wall time                               1 h 14 min        50 min            1 h 
 ======================================  ================  ================  ================  ================
 
 (1) on ``spare_4_oai21/B``, an input of a spare gate that revision A1's ECO
-uses. The other columns' worst pins are SE pins of register clock gates.
+uses. Revision A's worst pin is a register clock gate's SE pin (run 055),
+revision B's a scan flop's SE pin on ``scan_en``'s tree (run 058); the
+grade's was not looked up.
 
-(2) 29 checks passed, and the record check failed on one figure alone:
+(2) 29 checks passed, and the record check failed on one figure alone
+(run 058 is revision B's release run against the figure recorded here):
 the routed wire length, 807,196 um, lies 2.01% under the 823,769 um that
 runs/signoff.csv held for revision B's layout of run 054, against the
 check's 2%. Revision B's layout changed in run 056, so the figure was

@@ -64,3 +64,4 @@ run,rtl,lanes,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,utili
 057-release-grade-1150,d928006,3,release run (1.15 GHz grade),16.0,0,7.8,,0,18204,,,"make release-1150 on a clean clone: SIGNOFF PASS, 29 checks; power 78.82 mW; worst SE slew 221.3 ps; every own check and proof passed; DRC 0 on 92 of 459 windows"
 057-release-revision-a1,d928006,3,release run (revision A1),22.9,0,8.9,,0,18009,,,"make release-a1 on a clean clone: SIGNOFF PASS, 30 checks; frozen 11 of 11; worst slew 296.8 ps on spare_4_oai21/B; every own check and proof passed"
 057-release-revision-b,85e86a0,3,release run (revision B),19.1,0,8.4,,0,17962,,,"make release-b on a clean clone, third try (two stopped by the kernel when memory ran out beside another sign-off run): 29 checks passed, record failed on wire length 807196 um against 823769 recorded for run 054's layout (2.01%, limit 2%); every own check and proof passed; DRC 0 on 81 of 405 windows; wire length then recorded"
+058-release-revision-b,8afe38e,3,release run (revision B),19.1,0,8.4,,0,17962,,,"make release-b on a clean clone against the wire length recorded from run 056's layout: SIGNOFF PASS, 30 checks; record 16 of 16; every own check and proof passed; 1 h 46 min; bench workload 10922 cycles against 11919 before commit 317badb, which accounts for the power rise"
