@@ -51,20 +51,22 @@ Views in a top
 --------------
 
 The release clone's views of revision B, which sign-off found equal to the
-committed views of commit 85e86a0, and those of revisions A and A1, built
-afterwards in the same clone with ``make handoff-revision_a`` and ``make
-handoff-revision_a1`` and equal file for file to the committed ones (small
-views and ``MANIFEST.sha256``), were checked from the development checkout
-with ``VIEWS_IN_TOP_ROOT`` and ``PLACED_TOP_ROOT`` at the clone's views:
+committed views of commit 85e86a0, and those of revisions A and A1 and the
+grade, built afterwards in the same clone with ``make
+handoff-revision_a``, ``make handoff-revision_a1`` and ``make
+SPEED_GRADE=1150 handoff-grade_1150`` and equal file for file to the
+committed ones (small views and ``MANIFEST.sha256``), were checked from the
+development checkout with ``VIEWS_IN_TOP_ROOT`` and ``PLACED_TOP_ROOT`` at
+the clone's views (``SPEED_GRADE=1150`` for the grade):
 
-==========================================  ============  ============  ============
-make target (REVISION=...)                  revision A    revision B    revision A1
-==========================================  ============  ============  ============
-check-views-in-top-revision                 pass          pass          pass
-check-views-in-top-selftest-revision        10 of 10      10 of 10      10 of 10
-check-placed-top-revision                   pass          not run       pass
-check-placed-top-selftest                   9 of 9        9 of 9        9 of 9
-==========================================  ============  ============  ============
+==========================================  ============  ============  ============  ============
+make target (REVISION=...)                  revision A    revision B    revision A1   grade
+==========================================  ============  ============  ============  ============
+check-views-in-top-revision                 pass          pass          pass          pass
+check-views-in-top-selftest-revision        10 of 10      10 of 10      10 of 10      10 of 10
+check-placed-top-revision                   pass          not run       pass          pass
+check-placed-top-selftest                   9 of 9        9 of 9        9 of 9        9 of 9
+==========================================  ============  ============  ============  ============
 
 Each pass of the views-in-top check holds the models within 2.0 ps of flat
 timing and no hold more than 0.5 ps better, in modes func and shift at SS,
@@ -76,11 +78,12 @@ DRC draws
 
 Sign-off's drc check runs the deck on a fifth of the die's 10 um windows
 in a run, and ``--seed N`` draws another fifth. After the release run,
-``signoff run CONFIG --only drc --seed N -j 4`` ran seeds 1 to 3 in full on
-revision B's GDS (sha256 a7a3b100...) and on revision A's (sha256
-93683d5f...), both equal to the committed views' checksums. Revision A's
-default draw, which run 057's release run checked, was mapped by a run
-stopped once it had cut its windows. Every run passed, with no violation:
+``signoff run CONFIG --only drc --seed N -j 3`` or ``-j 4`` ran seeds 1 to 3
+in full on the GDS of revision B (sha256 a7a3b100...), revision A
+(93683d5f...) and the grade (e7bbc41e...), each equal to the committed
+views' checksum. The default draws of revision A and the grade, which run
+057's release runs checked, were mapped by runs stopped once they had cut
+their windows. Every run passed, with no violation:
 
 ==========  =====================  ==========================  ============
 layout      draws                  windows checked             run time
@@ -89,12 +92,14 @@ revision A  default (057), 1-3     242 of 459 (92, 64, 51,     1,257 to
                                    35 new a draw)              1,282 s
 revision B  default (058), 1-3     210 of 405 (81, 55, 48,     1,301 to
                                    26 new a draw)              1,903 s
+grade       default (057), 1-3     247 of 459 (92, 66, 53,     1,236 to
+                                   36 new a draw)              1,675 s
 ==========  =====================  ==========================  ============
 
-The windows of each draw are in ``runs/drc-draws-run058-revision_a.txt``
-and ``runs/drc-draws-run058-revision_b.txt`` (``scripts/drc_windows.py
---list``). The other windows, the grade's beyond its default draw and
-revision A1's beyond its default draw, were not checked on these layouts.
+The windows of each draw are in ``runs/drc-draws-run058-revision_a.txt``,
+``-revision_b.txt`` and ``-grade_1150.txt`` (``scripts/drc_windows.py
+--list``). The other windows, and revision A1's beyond its default draw,
+were not checked on these layouts.
 
 Workload length and power
 -------------------------

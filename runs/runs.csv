@@ -65,6 +65,6 @@ run,rtl,lanes,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,utili
 057-release-revision-a1,d928006,3,release run (revision A1),22.9,0,8.9,,0,18009,,,"make release-a1 on a clean clone: SIGNOFF PASS, 30 checks; frozen 11 of 11; worst slew 296.8 ps on spare_4_oai21/B; every own check and proof passed"
 057-release-revision-b,85e86a0,3,release run (revision B),19.1,0,8.4,,0,17962,,,"make release-b on a clean clone, third try (two stopped by the kernel when memory ran out beside another sign-off run): 29 checks passed, record failed on wire length 807196 um against 823769 recorded for run 054's layout (2.01%, limit 2%); every own check and proof passed; DRC 0 on 81 of 405 windows; wire length then recorded"
 058-release-revision-b,8afe38e,3,release run (revision B),19.1,0,8.4,,0,17962,,,"make release-b on a clean clone against the wire length recorded from run 056's layout: SIGNOFF PASS, 30 checks; record 16 of 16; every own check and proof passed; 1 h 46 min; bench workload 10922 cycles against 11919 before commit 317badb, which accounts for the power rise"
-058-drc-draws,8afe38e,3,DRC draws (revisions A and B),,,,,0,,,,"signoff --only drc seeds 1 to 3 on the release clone's GDS of revisions A and B: no violation; with the default draws 242 of 459 (A) and 210 of 405 (B) windows checked"
-058-views-in-top,8afe38e,3,views of revisions A B A1,,,,,,,,,"views rebuilt equal to commit 85e86a0's; views-in-top pass and self-test 10 of 10 on A, B, A1; placed-top pass on A and A1, self-test 9 of 9 on A, B, A1"
+058-drc-draws,8afe38e,3,DRC draws (revisions A and B and the grade),,,,,0,,,,"signoff --only drc seeds 1 to 3 on the release clone's GDS of revisions A and B and the grade: no violation; with the default draws 242 of 459 (A), 210 of 405 (B) and 247 of 459 (grade) windows checked"
+058-views-in-top,8afe38e,3,views of every configuration,,,,,,,,,"views rebuilt equal to commit 85e86a0's; views-in-top pass and self-test 10 of 10 on A, B, A1 and the grade; placed-top pass on A, A1 and the grade, self-test 9 of 9 on all four"
 058-parasitics-order,8afe38e,3,flow timing order (revision B),12.7,0,8.79,,,,,,"make parasitics-order: order moves port figures by at most 2.3 ps; inputs within 1.5 ps of sign-off; outputs 36.5 / 23.8 ps below sign-off (one reference register for both corners)"
